@@ -1,5 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# a ceiling, twice the estimate of 17,000 cells
 cells = 34000
 
 [limits]
@@ -26,3 +27,9 @@ name = "tck"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at 58% starting utilization: 316,607 um2 of synthesized cells with
+# scan flip-flops need a core of 545,900 um2, about 1,709 by 330 um as a die.
+[[goal]]
+figure = "die_area_um2"
+max = 575000

@@ -1,5 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# a ceiling, twice the estimate of 12,000 cells
 cells = 24000
 
 [limits]
@@ -58,3 +59,9 @@ output_ns = [0.0, 16.0]
 [[goal]]
 figure = "bench_buffer_bits_per_cycle"
 min = 4.0
+
+# Outline at 52% starting utilization of the free core around four partitions
+# at their own outline and eight SRAMs, about 2,960 by 1,474 um (2:1).
+[[goal]]
+figure = "die_area_um2"
+max = 4400000
