@@ -104,6 +104,7 @@ $(BUILD)/$(1)/reports/modes.ok: $(BUILD)/$(1)/modes.sha256
 
 $(BUILD)/$(1)/reports/floorplan_check.txt: $(BUILD)/$(1)/placed.odb scripts/check_floorplan.py flow/$(1).tcl
 	python3 scripts/check_floorplan.py --design $(1) --def $(BUILD)/$(1)/placed.def \
+	    --start-def $(BUILD)/$(1)/2_2_scan.def \
 	    --settings flow/$(1).tcl $(addprefix --lef ,$($(1)_MACRO_VIEWS)) | tee $$@.tmp
 	mv $$@.tmp $$@
 

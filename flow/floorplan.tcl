@@ -35,7 +35,7 @@ foreach inst [rdc::macros] {
     set master [$inst getMaster]
     set macro_area [expr {$macro_area + [rdc::um [$master getWidth]] * [rdc::um [$master getHeight]]}]
 }
-set planned_area [expr {($cell_area + $scan_area) * (1.0 + $cfg(growth))}]
+set planned_area [expr {$cell_area + $scan_area}]
 
 if {[info commands ::cfg_die_area] ne ""} {
     # a die that the level's settings derive (the top); its core inside the margins
@@ -52,27 +52,8 @@ if {[info commands ::cfg_die_area] ne ""} {
     set sites [expr {int(ceil($planned_area / $cfg(utilization) / $core_h / $kit::site_width))}]
     set die_w [expr {$sites * $kit::site_width + 2 * ceil($cfg(core_margin_x) / $kit::site_width - 1e-9) * $kit::site_width}]
 }
-set core_w [expr {$sites * $kit::site_width}]
-set core_h [expr {$rows * $kit::row_height}]
-# the core's corner on the site and row grid, from the die's corner
-set x0 [expr {ceil($cfg(core_margin_x) / $kit::site_width - 1e-9) * $kit::site_width}]
-set y0 [expr {ceil($cfg(core_margin_y) / $kit::row_height - 1e-9) * $kit::row_height}]
 # on the manufacturing grid
 proc snap {value} { return [expr {round($value / $kit::grid) * $kit::grid}] }
-set x0 [snap $x0]; set y0 [snap $y0]
-initialize_floorplan -site $kit::site \
-    -die_area [list 0 0 [snap $die_w] [snap $die_h]] \
-    -core_area [list $x0 $y0 [expr {$x0 + $core_w}] [expr {$y0 + $core_h}]]
-
-dict for {layer pitches} $kit::tracks {
-    lassign $pitches xo xp yo yp
-    make_tracks $layer -x_offset $xo -x_pitch $xp -y_offset $yo -y_pitch $yp
-}
-rdc::setup_layers
-
-# ------------------------------------------------------------------ macros
-# The level's own placement of its macros (the top), then rows cut around them.
-if {[info commands ::cfg_place_macros] ne ""} { ::cfg_place_macros }
 
 # The free core: the rows that cells may take (after the rows are cut around
 # macros) less the hard placement blockages on them.
@@ -98,12 +79,117 @@ proc free_area {} {
     }
     return [expr {$area / [rdc::dbu] / [rdc::dbu]}]
 }
+
+proc lay_out {die_w die_h rows sites} {
+    global cfg
+    set core_w [expr {$sites * $kit::site_width}]
+    set core_h [expr {$rows * $kit::row_height}]
+    # the core's corner on the site and row grid, from the die's corner
+    set x0 [snap [expr {ceil($cfg(core_margin_x) / $kit::site_width - 1e-9) * $kit::site_width}]]
+    set y0 [snap [expr {ceil($cfg(core_margin_y) / $kit::row_height - 1e-9) * $kit::row_height}]]
+    initialize_floorplan -site $kit::site \
+        -die_area [list 0 0 [snap $die_w] [snap $die_h]] \
+        -core_area [list $x0 $y0 [expr {$x0 + $core_w}] [expr {$y0 + $core_h}]]
+
+    dict for {layer pitches} $kit::tracks {
+        lassign $pitches xo xp yo yp
+        make_tracks $layer -x_offset $xo -x_pitch $xp -y_offset $yo -y_pitch $yp
+    }
+    rdc::setup_layers
+
+    # the level's own placement of its macros (the top), rows cut around them
+    if {[info commands ::cfg_place_macros] ne ""} { ::cfg_place_macros }
+}
+
+lay_out $die_w $die_h $rows $sites
 set free_area [free_area]
+
+# The top's derivation estimates the free core that the macros and halos
+# leave. The die is laid out again once with its logic channels corrected by
+# the measured shortfall, which every row of the core crosses twice.
+if {[info commands ::cfg_die_area] ne ""} {
+    set core_h [expr {$rows * $kit::row_height}]
+    set shift [expr {($planned_area / $cfg(utilization) - $free_area) / (2.0 * $core_h)}]
+    set shift [expr {round($shift / $kit::site_width) * $kit::site_width}]
+    if {$shift != 0} {
+        rdc::log [format "free core %.0f um2 against %.0f: channels %+.2f um" $free_area [expr {$planned_area / $cfg(utilization)}] $shift]
+        foreach blockage [[rdc::block] getBlockages] { odb::dbBlockage_destroy $blockage }
+        foreach inst [[rdc::block] getInsts] {
+            if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+        }
+        set cfg(channel_width) [expr {$cfg(channel_width) + $shift}]
+        set die_w [expr {$die_w + 2 * $shift}]
+        set sites [expr {$sites + int(round(2 * $shift / $kit::site_width))}]
+        lay_out $die_w $die_h $rows $sites
+        set free_area [free_area]
+    }
+}
+# ------------------------------------------------------------------ macro ties
+# A tied macro input gets a tie cell of a group of neighbouring pins, kept
+# from the repairs. Left to them, every SRAM pin got a tie cell of its own
+# (2,065 cells, 15,000 um2 at the pins).
+proc tie_of {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] in [list [lindex $kit::tie_low 0] [lindex $kit::tie_high 0]]} { return [$iterm getInst] }
+    }
+    return ""
+}
+proc share_macro_ties {group} {
+    set block [rdc::block]
+    set db [ord::get_db]
+    set old {}
+    set count 0
+    foreach inst [rdc::macros] {
+        set tied {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set tie [tie_of $net]
+            if {$tie eq ""} continue
+            lappend old $tie
+            lassign [$iterm getAvgXY] ok x y
+            dict lappend tied [[$tie getMaster] getName] [list [expr {$x + $y}] $iterm]
+        }
+        dict for {master pins} $tied {
+            set pins [lsort -integer -index 0 $pins]
+            set pin [expr {$master eq [lindex $kit::tie_low 0] ? [lindex $kit::tie_low 1] : [lindex $kit::tie_high 1]}]
+            for {set i 0} {$i < [llength $pins]} {incr i $group} {
+                set name tie_[incr count]
+                set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+                set net [odb::dbNet_create $block ${name}_net]
+                [$cell findITerm $pin] connect $net
+                foreach item [lrange $pins $i [expr {$i + $group - 1}]] {
+                    set iterm [lindex $item 1]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                $cell setDoNotTouch 1
+                $net setDoNotTouch 1
+            }
+        }
+    }
+    # the synthesized ties that nothing reads any more
+    foreach tie [lsort -unique $old] {
+        set net [[$tie findITerm [expr {[[$tie getMaster] getName] eq [lindex $kit::tie_low 0] ? [lindex $kit::tie_low 1] : [lindex $kit::tie_high 1]}]] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+        odb::dbInst_destroy $tie
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+    return $count
+}
+if {[info exists cfg(macro_tie_group)]} {
+    rdc::log "macro ties: [share_macro_ties $cfg(macro_tie_group)] cells of up to $cfg(macro_tie_group) pins"
+}
+
+set core_w [expr {$sites * $kit::site_width}]
+set core_h [expr {$rows * $kit::row_height}]
 set lines [list \
     "cell_area_um2 $cell_area" \
     "scan_flops $scan_flops" \
     "scan_growth_um2 $scan_area" \
-    "growth_share $cfg(growth)" \
     "planned_area_um2 $planned_area" \
     "macro_area_um2 $macro_area" \
     "die_um [snap $die_w] [snap $die_h]" \
@@ -152,6 +238,8 @@ if {[info exists cfg(pin_spans)]} {
         lappend taken {*}$names
     }
 }
+# groups whose places follow from the macros' (the top)
+if {[info commands ::cfg_pin_groups] ne ""} { lappend cfg(pin_groups) {*}[::cfg_pin_groups] }
 if {[info exists cfg(pin_groups)]} {
     foreach group $cfg(pin_groups) {
         lassign $group edge from to patterns

@@ -2,14 +2,15 @@
 """Hold a placed layout to its floorplan targets.
 
     check_floorplan.py --design NAME --def PLACED.def --settings flow/NAME.tcl
-                       [--lef FILE ..] [--limits signoff/NAME.limits.toml] [--report FILE]
+                       [--start-def SCAN.def] [--lef FILE ..] [--limits signoff/NAME.limits.toml] [--report FILE]
 
 It reads the DEF, the LEF of the kit's cells (its platform in $FLOW_HOME) and of any
 other LEF named, and the level's settings (the Tcl file of flow/, read by
 tclsh), and checks:
 
-  utilization  cells over the free core: at most the target, at least the
-               target less the growth still to come (clock tree, repairs)
+  utilization  the start: synthesized cells with their scan flops over the
+               free core, within 2 points of the target either way (read
+               from --start-def, the layout after the scan swap, if given)
   halos        no cell inside a macro's halo; macros inside the core, apart
   pins         each signal pin on the edge (and span) that the settings give
   macros       each macro in an orientation that the settings allow
@@ -259,19 +260,20 @@ def check_utilization(chk, design, lef, cfg, units):
             macro_area += area
         elif comp["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
+        elif name.startswith("scan_tie_"):
+            # the scan swap's ties on the scan data pins, gone once stitched
+            continue
         else:
             cell_area += area
     util = cell_area / free if free > 0 else 1.0
     target = float(cfg["utilization"])
-    growth = float(cfg.get("growth", "0"))
-    tol = float(cfg.get("utilization_tolerance", "0.03"))
-    least = target / (1.0 + growth) - tol
-    chk.note(f"utilization {util:.3f} of the free core ({cell_area:.0f} of {free:.0f} um2 of rows; target {target}, "
-             f"at least {least:.3f} before the tree)")
-    if util > target + 1e-6:
-        chk.fail(f"utilization: {util:.3f} is over the target {target}, with the tree still to come")
-    if util < least:
-        chk.fail(f"utilization: {util:.3f} is under {least:.3f} (target {target} less the growth {growth})")
+    tol = 0.02
+    chk.note(f"starting utilization {util:.3f} of the free core ({cell_area:.0f} of {free:.0f} um2 of rows; "
+             f"target {target} within {tol})")
+    if util > target + tol:
+        chk.fail(f"utilization: {util:.3f} is over {target + tol:.3f} (target {target})")
+    if util < target - tol:
+        chk.fail(f"utilization: {util:.3f} is under {target - tol:.3f} (target {target})")
 
 
 def lef_row_height(lef):
@@ -543,6 +545,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--start-def")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--limits")
     parser.add_argument("--report")
@@ -566,7 +569,8 @@ def main():
     if design["die"] is None:
         chk.fail("the DEF has no die area")
     else:
-        check_utilization(chk, design, lef, cfg, units)
+        start = read_def(args.start_def) if args.start_def else design
+        check_utilization(chk, start, lef, cfg, start["units"])
         check_macros(chk, design, lef, cfg, units)
         check_pins(chk, design, cfg)
         check_scan(chk, design, lef, cfg)
