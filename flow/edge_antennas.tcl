@@ -11,6 +11,8 @@ proc edge_antennas {} {
         foreach iterm [$part getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            # a tied input: its tie cell stands at the pin and is kept as it is
+            if {[$net isDoNotTouch]} continue
             if {[$iterm isInputSignal]} {
                 set box [$iterm getBBox]
                 lappend wanted [list $net [rdc::um [expr {([$box xMin] + [$box xMax]) / 2}]] \

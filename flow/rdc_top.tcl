@@ -36,21 +36,19 @@ set cfg(write_def)  1
 # ------------------------------------------------------------------ floorplan
 # The die follows from the macros and the top's own cells: the partitions'
 # stack and the SRAM columns fix the height and most of the width; the two
-# logic channels between facing SRAM pin edges take the width that the top's
-# cells need at the utilization (scan and the tree's growth included), and no
-# less than room for the SRAMs' pins.
+# logic channels between facing SRAM pin edges take the width that the
+# synthesized cells with their scan flip-flops need at the starting
+# utilization, and no less than room for the SRAMs' pins.
 set cfg(utilization)    0.52
-# growth after synthesis: the tree and repairs, and on this die the buffers
-# of its long wires (partition pins, SRAM pins and ports lie up to 3 mm
-# apart): the first placement added 30% in repair_design alone
-set cfg(growth)         0.45
 set cfg(core_margin_x)  4.8
 set cfg(core_margin_y)  3.78
-# channel between stacked partitions, and the margins from the die's edge
+# channel between stacked partitions, and the margins from the die's edge.
+# North and south the margin is small: rows there, above and below the
+# partitions, lie far from the logic channels and took only stray cells.
 set cfg(partition_gap)  30.0
 set cfg(margin_west)    30.0
 set cfg(margin_east)    30.0
-set cfg(margin_ns)      30.0
+set cfg(margin_ns)      10.0
 # SRAM pin channels: the least width for the pins' wires
 set cfg(channel_least)  80.0
 # halos (um): no cell closer to a macro (hard placement blockages); the rows
@@ -82,6 +80,8 @@ set cfg(macro_orient) {
 # each partition's regional sclk gate (the cell that drives its sclk pin) at
 # that pin, with the register that holds its enable beside it
 set cfg(gate_pin) sclk
+# tied macro inputs a tie cell, within the fan-out limit
+set cfg(macro_tie_group) 8
 # the burst controller's request registers, which feed the enable registers:
 # shares of the first logic channel's width and of the die's height
 set cfg(request_place) {0.5 0.4}
@@ -90,6 +90,7 @@ set cfg(request_place) {0.5 0.4}
 set cfg(pin_spans) {
     sclk       {left 0.492 0.508}
     sclk_rst_n {left 0.492 0.508}
+    tck        {left 0.47 0.49}
 }
 set cfg(pin_groups) {
     {left 0.76 0.97 {sample0_data* sample0_valid}}
@@ -182,7 +183,7 @@ proc cfg_die_area {cell_area scan_area} {
     global cfg
     set g [cfg_geometry]
     dict with g {}
-    set need [expr {($cell_area + $scan_area) * (1.0 + $cfg(growth)) / $cfg(utilization)}]
+    set need [expr {($cell_area + $scan_area) / $cfg(utilization)}]
     set core_h [expr {$height - 2 * $cfg(core_margin_y)}]
     # free core: all but the partitions' stack with its halo, and the SRAMs with theirs
     set stack_box [expr {($pw + 2 * $hp) * ($stack + 2 * $hp)}]
@@ -191,8 +192,24 @@ proc cfg_die_area {cell_area scan_area} {
     set channel [expr {max($cfg(channel_least), ($width_need - $fixed) / 2.0)}]
     set cfg(channel_width) $channel
     rdc::log [format "top: partitions %.2f x %.2f, channels %.1f um (%.0f um2 of cells at %.2f need %.0f um2 free)" \
-        $pw $ph $channel [expr {($cell_area + $scan_area) * (1.0 + $cfg(growth))}] $cfg(utilization) $need]
+        $pw $ph $channel [expr {$cell_area + $scan_area}] $cfg(utilization) $need]
     return [list [expr {$fixed + 2 * $channel}] $height]
+}
+
+# The ring's pins on the north edge over the first logic channel, where the
+# ring node is placed, and the test pins and head_switch below it. tck
+# stands beside sclk on the west edge, at the sclk mux.
+proc cfg_pin_groups {} {
+    global cfg
+    set g [cfg_geometry]
+    dict with g {}
+    set die_w [rdc::um [[[rdc::block] getDieArea] xMax]]
+    set x0 [expr {$cfg(margin_west) + $pw + $g1 + $sw}]
+    set x1 [expr {$x0 + $cfg(channel_width)}]
+    set from [expr {$x0 / $die_w}]
+    set to [expr {$x1 / $die_w}]
+    return [list [list top $from $to {ring_in_* rclk rclk_rst_n ring_out_*}] \
+                 [list bottom $from $to {head_switch test_mode scan_en scan_in* scan_out*}]]
 }
 
 proc cfg_snap {um pitch} { return [expr {round($um / $pitch) * $pitch}] }
@@ -259,6 +276,16 @@ proc cfg_place_macros {} {
         odb::dbBlockage_create $block [expr {[$box xMin] - $d}] [expr {[$box yMin] - $d}] \
             [expr {[$box xMax] + $d}] [expr {[$box yMax] + $d}]
     }
+    # The channels between the partitions and the strips above and below them
+    # carry the sclk trunk, the regional gates and their enable registers
+    # alone. Left open, they drew the ring node and the burst controller west,
+    # and global routing overflowed there. A soft blockage keeps the placer
+    # out and still lets the legalizer use the rows.
+    set core [$block getCoreArea]
+    set stack_x0 [expr {[[[lindex $parts 0] getBBox] xMin] - [rdc::dbu_of $hp]}]
+    set stack_x1 [rdc::dbu_of [expr {[lindex $column_x 0] - $hs}]]
+    set soft [odb::dbBlockage_create $block $stack_x0 [$core yMin] $stack_x1 [$core yMax]]
+    $soft setSoft
     # the regional gates at the partitions' sclk pins, just outside the halo,
     # with the register that holds the enable beside them
     set enables {}
@@ -366,27 +393,67 @@ proc cfg_put {inst x y} {
 }
 
 # TopMetal2 straps along the channels between the partitions, so that the rails
-# of the rows there (where the regional gates stand) reach the grid: one pair
-# a channel, at its middle.
+# of the rows there (where the regional gates stand) reach the grid. The
+# core's own TopMetal2 straps (VDD and VSS alternating every half pitch) may
+# cross a channel: each net that has none over the channel's rows gets one
+# there, clear of the others.
 proc cfg_pdn_core_items {} {
     global cfg
+    set block [rdc::block]
     set parts [lmap m [rdc::macros] { if {[[$m getMaster] getName] ne $cfg(partition)} continue; set m }]
-    set ys [lsort -real [lmap m $parts { rdc::um [[$m getBBox] yMin] }]]
-    set core_y [rdc::um [[[rdc::block] getCoreArea] yMin]]
-    set items {}
+    set core_y [rdc::um [[$block getCoreArea] yMin]]
+    set core_top [rdc::um [[$block getCoreArea] yMax]]
     set width 2.2
-    set spacing 4.0
+    set clearance 3.0
+    foreach item $cfg(pdn_core) {
+        if {[lrange $item 0 1] eq {stripe TopMetal2}} {
+            set pitch [dict get [lrange $item 2 end] -pitch]
+            set offset [dict get [lrange $item 2 end] -offset]
+        }
+    }
+    set nets $cfg(supply_nets)
+    set items {}
     foreach m $parts {
-        set box [$m getBBox]
-        set top [rdc::um [$box yMax]]
-        # the channel above this partition, if another partition stands there
+        set top [rdc::um [[$m getBBox] yMax]]
         foreach other $parts {
             set bottom [rdc::um [[$other getBBox] yMin]]
-            if {$bottom > $top && $bottom - $top <= $cfg(partition_gap) + 1.0} {
-                set mid [expr {($top + $bottom) / 2.0}]
-                set offset [expr {$mid - $core_y - $width - $spacing / 2.0}]
-                lappend items [list stripe TopMetal2 -width $width -spacing $spacing -pitch 1000.0 \
-                                   -offset $offset -number_of_straps 1]
+            if {$bottom <= $top || $bottom - $top > $cfg(partition_gap) + 1.0} continue
+            # the rows' span in the channel
+            set lo $bottom; set hi $top
+            foreach row [$block getRows] {
+                set box [$row getBBox]
+                set y0 [rdc::um [$box yMin]]; set y1 [rdc::um [$box yMax]]
+                if {$y0 >= $top && $y1 <= $bottom} { set lo [expr {min($lo, $y0)}]; set hi [expr {max($hi, $y1)}] }
+            }
+            if {$hi <= $lo} continue
+            # the core's straps near the channel: {centre net}
+            set straps {}
+            for {set k 0} {$core_y + $offset + $k * $pitch / 2.0 < $core_top} {incr k} {
+                set centre [expr {$core_y + $offset + $k * $pitch / 2.0 + $width / 2.0}]
+                if {$centre > $lo - $pitch && $centre < $hi + $pitch} { lappend straps [list $centre [lindex $nets [expr {$k % 2}]]] }
+            }
+            foreach net $nets {
+                set covered 0
+                foreach strap $straps {
+                    lassign $strap centre owner
+                    if {$owner eq $net && $centre - $width / 2.0 >= $lo && $centre + $width / 2.0 <= $hi} { set covered 1 }
+                }
+                if {$covered} continue
+                # the place over the rows farthest from every other strap
+                set best ""
+                set best_gap -1
+                for {set c [expr {$lo + $width / 2.0}]} {$c <= $hi - $width / 2.0} {set c [expr {$c + 0.05}]} {
+                    set gap 1e9
+                    foreach strap $straps { set gap [expr {min($gap, abs($c - [lindex $strap 0]) - $width)}] }
+                    if {$gap > $best_gap} { set best_gap $gap; set best $c }
+                }
+                if {$best eq "" || $best_gap < $clearance} {
+                    rdc::fail [format "no room for a %s strap in the channel at %.2f to %.2f um" $net $top $bottom]
+                    continue
+                }
+                lappend straps [list $best $net]
+                lappend items [list stripe TopMetal2 -width $width -pitch 1000.0 -nets $net \
+                                   -offset [expr {$best - $width / 2.0 - $core_y}] -number_of_straps 1]
             }
         }
     }
@@ -430,6 +497,13 @@ set cfg(cts_cluster_size)  8
 set cfg(cts_max_sink_slew) 0.15
 # the clocks whose trees start at their muxes
 set cfg(tree_clocks)       {dclk rclk}
+# the partitions' other clock pins, brought to their sclk pin in shift
+set cfg(partition_clock_pins) {rclk}
+# SRAM clock pins ahead of their leaf (ns), for their inputs' hold: the
+# write port's alone
+set cfg(sram_clock_lead)   {A_CLK 0.3}
+# and no farther from the driver of the net they move to (um)
+set cfg(sram_clock_reach)  150.0
 set cfg(region_tolerance) 0.02
 # The long waits (a partition's enable register, alone on its leaf, and the
 # test clock into the dclk and rclk muxes) take delay cells first, to keep

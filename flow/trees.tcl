@@ -95,6 +95,52 @@ foreach entry $srams {
 }
 estimate_parasitics -placement
 
+# The SRAMs hold their inputs 0.37 ns after the clock at the fast corner, so
+# on the leaf net every data and address pin of the write port took a delay
+# cell or two. Its clock pin moves up its leaf's branch instead, to the net
+# of the leaf's polarity whose arrival comes nearest the lead before the
+# leaf's. The read port stays: an early clock there moves the hold misses to
+# the registers that take its data.
+proc inverts {inst} { string match *inv* [master_of $inst] }
+foreach entry $srams {
+    lassign $entry iterm root
+    if {![dict exists $cfg(sram_clock_lead) [[$iterm getMTerm] getName]]} continue
+    set lead [dict get $cfg(sram_clock_lead) [[$iterm getMTerm] getName]]
+    set leaf [$iterm getNet]
+    set want [expr {[arrival $iterm] - $lead}]
+    set best $leaf
+    set error [expr {abs([arrival $iterm] - $want)}]
+    set net $leaf
+    set parity 0
+    while {$net ne $root} {
+        set driver [driver_of $net]
+        if {$driver eq "" || [llength [inputs_of $driver]] != 1} break
+        if {[inverts $driver]} { set parity [expr {1 - $parity}] }
+        set net [[input_of $driver] getNet]
+        if {$parity || [llength [loads_of $net]] >= $cfg(cts_cluster_size)} continue
+        # a far driver would slow the whole branch with the wire to the pin
+        lassign [centre [driver_of $net]] dx dy
+        set box [$iterm getBBox]
+        set reach [expr {abs($dx - [rdc::um [expr {([$box xMin] + [$box xMax]) / 2}]]) \
+                        + abs($dy - [rdc::um [expr {([$box yMin] + [$box yMax]) / 2}]])}]
+        if {$reach > $cfg(sram_clock_reach)} continue
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        set gap [expr {abs([arrival $iterm] - $want)}]
+        if {$gap < $error} { set best $net; set error $gap }
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    if {$best ne $leaf} {
+        $iterm disconnect
+        $iterm connect $best
+    }
+    estimate_parasitics -placement
+    note [format "%s/%s on %s, %.3f ns (%.3f ns wanted)" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$best getName] [arrival $iterm] $want]
+}
+
 # ------------------------------------------------------------------ regions
 # Every sclk region is brought to the latest one's mean leaf latency: pads
 # behind an early gate, in front of the ungated tap, and in front of each
@@ -174,10 +220,36 @@ foreach {clock nets} $roots {
     set test_input ""
     foreach iterm [inputs_of $mux] { if {[port_behind [$iterm getNet]] eq $cfg(test_clock)} { set test_input $iterm } }
     set sinks [sinks_of [lindex $nets 0]]
+    set goal $target
+    set what "registers"
+    # A clock that also enters the partitions is aimed at their ports instead:
+    # the partitions' own timing cannot see these, the top's repairs see
+    # its own registers.
+    if {$clock in $cfg(partition_clock_pins)} {
+        set sinks [lmap entry $partition_gates { [lindex $entry 1] findITerm $clock }]
+        set goal [mean_arrival [lmap entry $partition_gates { [lindex $entry 1] findITerm $cfg(gate_pin) }]]
+        set what "partitions' ports"
+    }
     set before [mean_arrival $sinks]
     set pads [pad ${clock}_test_pad [$test_input getNet] [list $test_input] [list mean_arrival $sinks] \
-        $target $cfg(region_tolerance) $cfg(long_pads)]
-    note [format "test clock at the %s registers %.3f ns, %d pads: %.3f ns" $clock $before [llength $pads] [mean_arrival $sinks]]
+        $goal $cfg(region_tolerance) $cfg(long_pads)]
+    note [format "test clock at the %s %s %.3f ns, %d pads: %.3f ns (aim %.3f ns)" $clock $what $before \
+        [llength $pads] [mean_arrival $sinks] $goal]
+}
+# A partition's constraints take tck at its clock ports as balanced in shift
+# (within the derate of the two branches). Its other clock ports get pads
+# until tck reaches them with its sclk port.
+foreach entry $partition_gates {
+    lassign $entry gate partition
+    set target [arrival [$partition findITerm $cfg(gate_pin)]]
+    foreach name $cfg(partition_clock_pins) {
+        set pin [$partition findITerm $name]
+        set before [arrival $pin]
+        set pads [pad [$partition getName]_${name}_pad [$pin getNet] [list $pin] [list arrival $pin] \
+            $target $cfg(region_tolerance) $cfg(long_pads)]
+        note [format "test clock at %s/%s %.3f ns, %d pads: %.3f ns (%s %.3f ns)" [$partition getName] $name \
+            $before [llength $pads] [arrival $pin] $cfg(gate_pin) $target]
+    }
 }
 rdc::connect_supplies
 detailed_placement
