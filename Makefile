@@ -417,7 +417,8 @@ test-trunk-report-bad: $(TOP)/4_1_cts.odb
 # with scripts in flow/, stamped like the clock stages:
 #   5_2_route  edge_route.tcl    antenna cells at the partitions' edges (edge_antennas.tcl),
 #                                detailed route
-#              route_repair.tcl  hold repair on the extracted layout, only where it misses
+#              eco.tcl           the last repairs on the extracted layout (setup, hold,
+#                                electrical limits), changed nets routed again
 #   6_final    final.tcl         fill, final checks, DEF and netlist
 # final.def, .odb and .v are copies of 6_final. The GDS takes the layouts of
 # the cells, the routed partition and the SRAM (merge_gds.py keeps each
@@ -425,16 +426,16 @@ test-trunk-report-bad: $(TOP)/4_1_cts.odb
 # hashed into the stamp, but not a prerequisite, like its views.
 SRAM_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 
-# The route and, where the extracted layout misses hold, a repair of it.
+# The route, and the ECO stage on it where the extracted layout misses.
 $(TOP)/5_2_route.sha256: $(TOP)/5_1_grt.odb FORCE
-	@scripts/stamp.sh $@ $(TOP)/5_1_grt.odb flow/edge_route.tcl flow/route_repair.tcl flow/edge_antennas.tcl \
+	@scripts/stamp.sh $@ $(TOP)/5_1_grt.odb flow/edge_route.tcl flow/eco.tcl flow/edge_antennas.tcl \
 	    flow/trunk_lib.tcl flow/rdc_top.tcl \
 	    $(FLOW_COMMON) $(call sdc_files,rdc_top) $(rdc_top_LIBS) $(rdc_top_LEFS) $(TOP_VIEWS) $(TOP_FAST_LIBS) $(RCX_RULES) \
 	    -- $(PNR_VERSION) $(PNR_OPTS)
 $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(call run_pnr,rdc_top,5_2_route,edge_route)
-	$(call run_pnr,rdc_top,5_2_repair,route_repair)
+	$(call run_pnr,rdc_top,5_2_eco,eco)
 $(eval $(call top_clock_stage,6_final,final,$(TOP)/5_2_route.odb $(RCX_RULES)))
 
 $(TOP)/final.odb: $(TOP)/6_final.odb

@@ -4,14 +4,6 @@ source /opt/signoff/sdc.tcl
 # In shift the top's clock muxes put tck on every clock pin of the partition,
 # so the one clock tck enters on both clock ports.
 create_clock -name tck -period 40.0 [get_ports {sclk rclk}]
-# The top brings tck to the two ports by separate branches (the sclk trunk
-# and the rclk tree, about 3 ns each) and balances them at the ports. Its 5%
-# derate on those branches can still put rclk up to 0.3 ns ahead of or
-# behind sclk, which the partition's own timing would not see: the source
-# latency gives that to the paths between the two domains, and reconvergence
-# pessimism removal takes it off the paths within one.
-set_clock_latency -source -early -0.3 [get_ports rclk]
-set_clock_latency -source -late   0.3 [get_ports rclk]
 
 # ---------------------------------------------------------------- mode
 # shift: test mode on (specification, "Clocks, modes and resets")

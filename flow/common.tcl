@@ -390,7 +390,39 @@ proc rdc::read_modes {modes} {
         rdc::read_constraints $mode
         if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
     }
+    if {[info exists ::cfg(crossing_hold_margin)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        rdc::crossing_margin $modes
+    }
     set_mode [lindex $modes 0]
+}
+
+# In shift one clock enters every clock port, and the paths between the
+# functional domains are timed as paths of that clock. The top brings it to
+# each port by its own branch, whose derate the level cannot see, so the
+# repairs here give those paths' capture registers a larger hold margin
+# (cfg(crossing_hold_margin): func clock pairs and the margin). Sign-off
+# reads the constraints alone.
+proc rdc::crossing_margin {modes} {
+    lassign $::cfg(crossing_hold_margin) pairs test_mode margin
+    if {"func" ni $modes || $test_mode ni $modes} return
+    set_mode func
+    set names {}
+    foreach {from to} $pairs {
+        foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                         -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set inst [[$end endpoint] instance]
+            if {$inst ne "NULL"} { lappend names [get_full_name $inst] }
+        }
+    }
+    set pins {}
+    foreach name [lsort -unique $names] {
+        foreach pin [get_pins -quiet $name/*] {
+            if {[get_property $pin is_register_clock]} { lappend pins $pin }
+        }
+    }
+    set_mode $test_mode
+    if {[llength $pins]} { set_clock_uncertainty -hold $margin $pins }
+    rdc::log "crossing hold margin $margin ns at [llength $pins] registers in $test_mode"
 }
 
 # check_setup of each mode, with the modes' scenes in place.

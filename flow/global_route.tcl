@@ -35,6 +35,15 @@ repair_timing -setup_margin $cfg(grt_setup_margin) -hold_margin $cfg(grt_hold_ma
 rdc::connect_supplies
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
+
+# ------------------------------------------------------------------ antennas again
+# The repair's buffers split and move nets, which can leave a new antenna
+# (a reset port's net on the top did).
+global_route -start_incremental
+repair_antennas $cfg(antenna_diode) -ratio_margin $cfg(antenna_ratio_margin)
+rdc::connect_supplies
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------ checks

@@ -10,7 +10,19 @@ estimate_parasitics -placement
 # Test inputs held by case analysis get neither a port buffer nor a tree under
 # it: both are made with the hold lifted, which is then set again.
 foreach {port value} $cfg(test_inputs) { unset_case_analysis [get_ports $port] }
+set before [lmap inst [[rdc::block] getInsts] { $inst getName }]
 buffer_ports -buffer_cell $kit::port_buffer
+# The input ports' buffers stay at their pins: once a repair had taken one
+# out, the long wire from a reset port to its next buffer broke the antenna
+# rule. (The scan order stage still moves the outputs' buffers.)
+foreach inst [[rdc::block] getInsts] {
+    if {[$inst getName] in $before} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
 # Legal places first: where rows are cut (the top's channels) they can lie far
 # from the global ones, and the repair is to see the wires as they will be.
 rdc::connect_supplies

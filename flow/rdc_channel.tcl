@@ -95,6 +95,15 @@ set cfg(corners) {slow fast}
 set cfg(cts_max_skew)      0.3
 set cfg(cts_cluster_size)  8
 set cfg(cts_max_sink_slew) 0.15
+# Both trees end at the same mean latency, so that tck, balanced at the
+# ports by the top, is balanced at the registers too.
+set cfg(equal_trees)       {sclk rclk}
+set cfg(tree_tolerance)    0.02
+set cfg(tree_pads)         {sg13g2_dlygate4sd3_1 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+# In shift the paths between sclk and rclk registers are repaired to 0.35 ns
+# of hold (the 0.05 ns uncertainty and 0.3 ns for the top's derate on its two
+# branches to the clock ports)
+set cfg(crossing_hold_margin) {{rclk sclk sclk rclk} shift 0.35}
 # Hold is repaired with a margin for the extracted wires to come (0.03 ns left
 # nothing at sign-off on IHP).
 set cfg(cts_setup_margin)  0.0

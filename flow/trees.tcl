@@ -220,25 +220,15 @@ foreach {clock nets} $roots {
     set test_input ""
     foreach iterm [inputs_of $mux] { if {[port_behind [$iterm getNet]] eq $cfg(test_clock)} { set test_input $iterm } }
     set sinks [sinks_of [lindex $nets 0]]
-    set goal $target
-    set what "registers"
-    # A clock that also enters the partitions is aimed at their ports instead:
-    # the partitions' own timing cannot see these, the top's repairs see
-    # its own registers.
-    if {$clock in $cfg(partition_clock_pins)} {
-        set sinks [lmap entry $partition_gates { [lindex $entry 1] findITerm $clock }]
-        set goal [mean_arrival [lmap entry $partition_gates { [lindex $entry 1] findITerm $cfg(gate_pin) }]]
-        set what "partitions' ports"
-    }
     set before [mean_arrival $sinks]
     set pads [pad ${clock}_test_pad [$test_input getNet] [list $test_input] [list mean_arrival $sinks] \
-        $goal $cfg(region_tolerance) $cfg(long_pads)]
-    note [format "test clock at the %s %s %.3f ns, %d pads: %.3f ns (aim %.3f ns)" $clock $what $before \
-        [llength $pads] [mean_arrival $sinks] $goal]
+        $target $cfg(region_tolerance) $cfg(long_pads)]
+    note [format "test clock at the %s registers %.3f ns, %d pads: %.3f ns" $clock $before [llength $pads] [mean_arrival $sinks]]
 }
 # A partition's constraints take tck at its clock ports as balanced in shift
-# (within the derate of the two branches). Its other clock ports get pads
-# until tck reaches them with its sclk port.
+# (within the derate of the two branches), and its trees have equal
+# latencies, so the ports follow from the registers. A port still early
+# gets pads until tck reaches it with the sclk port.
 foreach entry $partition_gates {
     lassign $entry gate partition
     set target [arrival [$partition findITerm $cfg(gate_pin)]]

@@ -172,6 +172,43 @@ note "test clock $cfg(test_clock) to the mux:"
 set path [list [list $test_x $test_y] [list $test_x $south_y] [list $west_x $south_y] [list $west_x [expr {$mux_y - $kit::row_height}]]]
 $test_input connect [lindex [chain $cfg(test_clock)_repeater $cfg(test_clock_buffer) $path $cfg(test_clock_step) [$test_port getNet]] end]
 
+# The other muxes get repeaters of their own, east along the middle channel
+# and on to the mux. Left to the repairs, tck reached the dclk mux through a
+# 2.5 mm wire from one small buffer, 1 ns later at the fast corner than the
+# slow corner's balance allowed for.
+set middle_y [lindex $middle 0]
+foreach clock $cfg(tree_clocks) {
+    set loads [loads_of [[$block findBTerm $clock] getNet]]
+    if {[llength $loads] != 1} { rdc::fail "$clock drives [llength $loads] pins, not its mux alone"; continue }
+    set clock_mux [[lindex $loads 0] getInst]
+    set clock_input ""
+    foreach iterm [inputs_of $clock_mux] {
+        if {[port_behind [$iterm getNet]] eq $cfg(test_clock)} { set clock_input $iterm }
+    }
+    if {$clock_input eq ""} { rdc::fail "no input of [$clock_mux getName] comes from $cfg(test_clock)"; continue }
+    $clock_input disconnect
+    lassign [centre $clock_mux] cx cy
+    note "test clock $cfg(test_clock) to the $clock mux:"
+    set path [list [list $test_x $test_y] [list $west_x $middle_y] [list $cx $middle_y] [list $cx $cy]]
+    $clock_input connect [lindex [chain ${clock}_$cfg(test_clock)_repeater $cfg(test_clock_buffer) $path \
+                                      $cfg(test_clock_step) [$test_port getNet]] end]
+}
+# the buffers that carried tck before, now driving nothing
+proc drop_unloaded {net} {
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[llength [inputs_of $inst]] != 1 || [output_of $inst] eq "" || [$inst getName] in [lmap c $::clock_cells { $c getName }]} continue
+        set out [[output_of $inst] getNet]
+        drop_unloaded $out
+        if {![llength [loads_of $out]] && ![llength [$out getBTerms]]} {
+            $inst setDoNotTouch 0
+            drop_cell $inst
+            odb::dbNet_destroy $out
+        }
+    }
+}
+drop_unloaded [$test_port getNet]
+
 # ------------------------------------------------------------------ legal places
 proc settle {} {
     rdc::connect_supplies

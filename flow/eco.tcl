@@ -1,5 +1,5 @@
 source flow/common.tcl
-rdc::begin 5_2_repair
+rdc::begin 5_2_eco
 rdc::load_corners $rdc::build/5_2_route.odb $cfg(corners)
 set ::clock_tree_built 1
 source flow/trunk_lib.tcl
@@ -27,19 +27,24 @@ rdc::read_modes $cfg(modes)
 foreach line [rdc::scene_slacks] { rdc::log "extracted: $line" }
 
 # Setup stops the run; hold is repaired where a scene misses its floor.
-set misses {}
+# ------------------------------------------------------------------ what is left
+# Setup under its floor and every electrical limit that a wire broke are
+# repaired on the routed layout; hold where a scene misses its floor.
+set setup_misses {}
+set hold_misses {}
 foreach scene [get_scenes] {
     set name [$scene name]
-    set setup [worst_slack -max -scene $name]
-    if {$setup < $cfg(route_setup_floor)} { rdc::fail [format "%s: setup slack %.3f ns after routing" $name $setup] }
-    if {[worst_slack -min -scene $name] < $cfg(route_hold_floor)} { lappend misses $name }
+    if {[worst_slack -max -scene $name] < $cfg(route_setup_floor)} { lappend setup_misses $name }
+    if {[worst_slack -min -scene $name] < $cfg(route_hold_floor)} { lappend hold_misses $name }
 }
-rdc::stop_on_failures
-if {![llength $misses]} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                      + [sta::max_fanout_violation_count]}]
+if {![llength $setup_misses] && ![llength $hold_misses] && !$electrical} {
     rdc::log "no repair needed"
     exit 0
 }
-rdc::log "hold repair for [join $misses {, }]"
+rdc::log "repair: setup in [expr {[llength $setup_misses] ? [join $setup_misses {, }] : "none"}],\
+ hold in [expr {[llength $hold_misses] ? [join $hold_misses {, }] : "none"}], $electrical electrical limits broken"
 
 # ------------------------------------------------------------------ repair
 # The cells that were there stay put while the new and resized ones are
@@ -63,7 +68,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $cfg(route_hold_margin)
+if {$electrical} { repair_design }
+if {[llength $setup_misses]} { repair_timing -setup -setup_margin 0.0 -few_cells }
+if {[llength $hold_misses]} { repair_timing -hold -hold_margin $cfg(route_hold_margin) }
 edge_antennas
 set locked {}
 foreach inst [$block getInsts] {
@@ -86,11 +93,11 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr rerouted
 }
-set congestion $rdc::build/reports/5_2_repair.congestion.rpt
+set congestion $rdc::build/reports/5_2_eco.congestion.rpt
 global_route -end_incremental -congestion_report_file $congestion
 rdc::log "$rerouted nets to route again"
 
-set violations $rdc::build/reports/5_2_repair.drc.rpt
+set violations $rdc::build/reports/5_2_eco.drc.rpt
 file delete $violations
 detailed_route -output_drc $violations -top_routing_layer $cfg(route_max) -verbose 1
 rdc::connect_supplies
@@ -99,7 +106,7 @@ rdc::connect_supplies
 set markers [rdc::router_markers $violations]
 rdc::log "router violations: $markers"
 if {$markers} { rdc::fail "$markers router violations (see $violations)" }
-set antennas [check_antennas -report_file $rdc::build/reports/5_2_repair.antenna.txt]
+set antennas [check_antennas -report_file $rdc::build/reports/5_2_eco.antenna.txt]
 if {$antennas} { rdc::fail "$antennas antenna violations after the repair" }
 rdc::check_legal
 rdc::check_supplies
