@@ -114,7 +114,7 @@ Findings
 Checked and found sound
 -----------------------
 
-* Throughput of 4 bits per sclk cycle (460.8 Mb/s) against 3.2 Gb/s of read capacity.
+* Throughput of 4 bits per sclk cycle (460.8 Mb/s) against 1.92 Gb/s of read capacity (three words in five dclk cycles; the plan counted one word per cycle).
 * Segment size.
 * SRAM footprint and pin edge.
 * SRAM read path at dclk, with about 1.5 ns of slack when the capture registers sit at the macro pins.

@@ -237,7 +237,7 @@ The words of a segment leave in address order. ``rd_first`` marks word 0, ``rd_l
 Throughput
 ~~~~~~~~~~
 
-With all four heads on tape every cycle, 4 decisions per sclk cycle (460.8 Mb/s) go into the buffers. The read side can take 32 bits per dclk cycle (3.2 Gb/s). The workload run prints ``FIGURE buffer_bits_per_cycle``, the bits delivered for the samples accepted in its steady window divided by the window's sclk cycles, which must be 4.0.
+With all four heads on tape every cycle, 4 decisions per sclk cycle (460.8 Mb/s) go into the buffers. The read port delivers three 32-bit words in every five dclk cycles while ``rd_ready`` is held at 1 (1.92 Gb/s), 4.2 times that. The workload run prints ``FIGURE buffer_bits_per_cycle``, the bits delivered for the samples accepted in its steady window divided by the window's sclk cycles, which must be 4.0.
 
 Resets of one domain
 --------------------
@@ -307,21 +307,27 @@ The eight SRAMs (685.49 by 219.77 um, all pins on one long edge) lie east of the
 
 The top routes Metal1 to Metal5. Its grid is TopMetal1 and TopMetal2, joined to the partitions' TopMetal1 pins from TopMetal2 and to the SRAMs' Metal4 supply pins through Metal5 stripes and via stacks. Static IR drop is split as 1.5% in the partition and 1.5% at the top.
 
-The starting utilization is 58% in the partitions and 52% of the top's free area (what the macros and halos leave), with an aspect of about 2:1. The first estimate was a die of about 2.9 by 1.45 mm with strips of about 1,800 by 330 um.
+The starting utilization is 58% in the partitions and 52% of the top's free area, with an aspect of about 2:1. The first estimate was a die of about 2.9 by 1.45 mm with strips of about 1,800 by 330 um.
 
 Outline
 ~~~~~~~
 
-The outline follows from the synthesized RTL (runs r07 and r08):
+The starting utilization is the one that the floorplan is made with: the synthesized cells with their scan flip-flops over the free core, with no allowance for trees, hold buffers or repair. The free core is the area of the rows that the macros and their halos leave (10 um around a partition, 20 um around an SRAM). What the layout adds after the floorplan shows in the routed utilization, which each run records. The floorplan check holds the start to its target within 2 points.
 
-* Partition. The synthesized cells take 274,847 um2, and the scan flip-flops add 41,760 um2. With 15% for the tree and repair, 364,098 um2 at 58% need a core of 627,756 um2. The strip is 330 um high, so that four strips and three 30 um channels fill the top's height, which gives a core of 1,954.08 by 321.3 um (85 rows) and a die of 1,963.68 by 330 um. The routed partition's cells take 340,523 um2, 54.2% of its core.
-* Top height. Four strips and three channels are 1,410 um, and two 30 um margins make 1,470 um, rounded to whole rows as 1,474.2 um. The two rows of turned SRAMs with their halos (1,411 um) fit inside.
-* Top width. The west margin, the strips, the four SRAM columns (219.77 um each, with 20 um halos) and the east margin take about 2,986 um before any logic channel. The two logic channels take the width that the top's cells need at 52%, with 45% for the trees, hold buffers and repair of long wires, which gave 189.7 um each and a die of 3,365.28 by 1,474.2 um.
+Partition:
 
-Neither starting figure holds exactly, because the partitions came out 9% longer than the estimate and the top's own logic is smaller than planned (9,385 cells synthesized against 12,000):
+* The synthesized cells take 274,847 um2 and the scan flip-flops add 41,760 um2, so 316,607 um2 at 58% need a core of 545,874 um2.
+* The strip is 330 um high, so that four strips and three 30 um channels fill the top's height. Its 85 rows (321.3 um) then need 1,698.96 um, rounded up to whole sites as 1,699.2 um.
+* Core 1,699.2 by 321.3 um (545,953 um2, a start of 57.99%), die 1,708.8 by 330 um (563,904 um2, 2% under the limit of 575,000 um2).
 
-* The aspect is 2.28:1. A 2:1 die would be 2,948 um wide, less than the strips and SRAM columns alone, so the aspect gives first.
-* The routed top's cells take 262,525 um2, 42.6% of its free core (615,882 um2), against the 52% start. The three 30 um channels between the strips and the margins are free area that the top's logic hardly uses. Narrowing each logic channel by about 38 um would bring the top to 52% and the aspect to 2.23:1. This is listed as open.
+Top:
+
+* Height. Four strips and three channels take 1,410 um and the two rows of turned SRAMs with their halos between them 1,411 um. With 10 um margins north and south the die is 1,432.62 um (whole rows). The margins are narrow because rows above and below the partition stack lie far from the logic channels.
+* Width. The west margin (30 um), the strips, the gap to the first SRAM column (40 um, both halos), the four SRAM columns (219.77 um each), the gap between the two middle columns (40 um) and the east margin (30 um) take 2,727.9 um. The two logic channels, each between two facing SRAM pin edges, take the rest.
+* The top's synthesized cells take 170,958 um2 and its scan flip-flops add 31,992 um2, so 202,950 um2 at 52% need 390,288 um2 of free core. The channels come out at 147.2 um (107.2 um between the halos), with a free core of 390,850 um2 (a start of 51.93%).
+* Die 3,022.56 by 1,432.62 um (4,330,199 um2, 1.6% under the limit of 4,400,000 um2), core 3,012.96 by 1,425.06 um, an aspect of 2.11:1.
+
+The rows between and around the partitions count as free core but carry only the sclk trunk, the regional gates with their enable registers, and buffers of the wires that pass there. A soft placement blockage keeps the top's logic out of them. About a third of the top's free core lies there, so the logic channels themselves are fuller than 52%.
 
 Test
 ----
@@ -398,7 +404,7 @@ The model does not cover the top's buffering against the RTL. Its packer and rea
 RTL freeze
 ----------
 
-The RTL is frozen at commit 04e9765, the last change to ``rtl/``, on which both levels have passed the sign-off command's whole run. The outline derived from it is in `Outline`_: a partition die of 1,963.68 by 330 um (core 1,954.08 by 321.3 um) and a top die of 3,365.28 by 1,474.2 um (core 3,355.68 by 1,466.64 um). From here on, every change to the RTL names the report, review finding or failing test that calls for it.
+The RTL is frozen at commit 04e9765, the last change to ``rtl/``, on which both levels have passed the sign-off command's whole run. The outline derived from it is in `Outline`_: a partition die of 1,708.8 by 330 um (core 1,699.2 by 321.3 um) and a top die of 3,022.56 by 1,432.62 um (core 3,012.96 by 1,425.06 um). A first outline, made with allowances for growth, gave larger dies (1,963.68 by 330 um and 3,365.28 by 1,474.2 um) and was replaced. From here on, every change to the RTL names the report, review finding or failing test that calls for it.
 
 Sizes
 -----

@@ -96,7 +96,8 @@ module rdc_read_port (
   // ISSUE
   // At most three words are in flight between the address registers and the
   // port, which the capture registers and the two-entry skid buffer hold
-  // without a stall reaching the SRAM. The rate is three words in four cycles.
+  // without a stall reaching the SRAM. A word's place is free again five
+  // cycles after its issue, so the rate is three words in five cycles.
 
   logic [2:0] in_flight;
   logic       issue;
