@@ -469,6 +469,18 @@ route-rdc_top: global-route-rdc_top $(TOP)/final.odb $(TOP)/final.gds $(TOP)/fin
 # sign-off's slow parasitics as TRUNK_SPEF. Sign-off's own layout/final.odb
 # has a database schema that the layout tool does not read.
 
+# ---------------------------------------------------------------- growth by class
+# Cells and area that each stage adds to the synthesized netlist, by class,
+# over the free core of the floorplan.
+GROWTH_STAGES := placed:3_3_place cts:4_1_cts grt:5_1_grt routed:6_final
+growth_core = $$(awk '/^free_core_um2/ {print $$2}' $(BUILD)/$(1)/reports/floorplan.txt)
+.PHONY: $(addprefix growth-report-,$(LEVELS))
+$(addprefix growth-report-,$(LEVELS)): growth-report-%: $(BUILD)/%/final.odb
+	python3 scripts/growth_report.py --start $(BUILD)/$*/2_1_floorplan.def \
+	    $(foreach stage,$(GROWTH_STAGES),--stage $(word 1,$(subst :, ,$(stage))) $(BUILD)/$*/$(word 2,$(subst :, ,$(stage))).def) \
+	    $(addprefix --lef ,$(SRAM_LEF) $(filter %.lef,$($*_MACRO_VIEWS))) --core $(call growth_core,$*) \
+	    | tee $(BUILD)/$*/reports/growth.txt
+
 # ---------------------------------------------------------------- idle power and flat timing
 # Two checks that signoff does not make, on each level's final netlist where
 # it is current and on its placed one until then (the output says which):

@@ -68,9 +68,25 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {$electrical} { repair_design }
 if {[llength $setup_misses]} { repair_timing -setup -setup_margin 0.0 -few_cells }
 if {[llength $hold_misses]} { repair_timing -hold -hold_margin $cfg(route_hold_margin) }
+# last, for the loads that the new hold cells drive (a delay cell before a
+# wide net broke the capacitance limit)
+repair_design
+# A net held between synchronizer stages takes no buffer: a driver over its
+# limits there takes the next size up.
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+foreach line [split $limits \n] {
+    if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch]} continue
+    set bigger [[ord::get_db] findMaster [regsub {_1$} [[$inst getMaster] getName] _2]]
+    if {$bigger eq "NULL" || $bigger eq [$inst getMaster]} continue
+    $inst swapMaster $bigger
+    rdc::log "held net [[$iterm getNet] getName]: [$inst getName] now [$bigger getName]"
+}
 edge_antennas
 set locked {}
 foreach inst [$block getInsts] {

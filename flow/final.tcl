@@ -28,3 +28,10 @@ write_verilog $rdc::build/6_final.v
 # ------------------------------------------------------------------ timing
 rdc::read_extracted
 rdc::report_stage "extracted: "
+
+# ------------------------------------------------------------------ electrical limits
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                      + [sta::max_fanout_violation_count]}]
+rdc::log "electrical limits broken on the extracted layout: $electrical"
+if {$electrical} { rdc::fail "$electrical electrical limits broken (see reports/6_final.electrical.txt)" }
+rdc::stop_on_failures

@@ -15,8 +15,8 @@ CLASSES = [
     ("antenna cells", lambda name, master: master == "sg13g2_antennanp"),
     ("scan", lambda name, master: re.match(r"(scan_|lockup)", name)),
     ("tie cells", lambda name, master: master.startswith("sg13g2_tie")),
-    ("sclk trunk", lambda name, master: re.match(r"(sclk_trunk|sclk_end|sclk_ungated|sclk_pad|sclk_enable|tck_repeater)", name)),
-    ("clock trees", lambda name, master: re.match(r"(clkbuf|clkload|clone_clk|cts|sclk_region|\w+_test_pad|delaybuf)", name)),
+    ("trunk and test clock", lambda name, master: re.match(r"(sclk_trunk|sclk_end|sclk_ungated|sclk_pad|sclk_enable|\w*tck_repeater)", name)),
+    ("clock trees", lambda name, master: re.match(r"(clkbuf|clkload|clone_clk|cts|sclk_region|\w+_test_pad|\w+_tree_pad|u_channel_\d+_\w+_pad|delaybuf)", name)),
     ("port buffers", lambda name, master: re.match(r"(input|output)\d+$", name)),
     ("hold cells", lambda name, master: re.match(r"hold\d+", name)),
     ("electrical repair", lambda name, master: re.match(r"(max_length|load_slew|fanout|max_cap|wire|slew)\d+", name)),
@@ -106,7 +106,7 @@ def main():
         table.append((stage, counts, areas))
 
     order = ["synthesized", "scan", "tie cells", "port buffers", "electrical repair", "timing repair",
-             "sclk trunk", "clock trees", "hold cells", "antenna cells"]
+             "trunk and test clock", "clock trees", "hold cells", "antenna cells"]
     labels = [l for l in order if l in labels] + sorted(l for l in labels if l not in order and l != "fill")
     width = max(len(l) for l in labels + ["total (no fill)"])
     print(f"{'class':<{width}}" + "".join(f" {stage:>22}" for stage, _, _ in table))
