@@ -290,7 +290,7 @@ ci-model:
 	@mkdir -p $(CI_DIR)
 	python3 scripts/model_compare.py --jobs 4 2>&1 | tee $(CI_DIR)/model_compare.log
 
-ci-test-checks: test-checks
+ci-test-checks: test-checks test-abstract-bad
 
 # ---------------------------------------------------------------- rdc_channel: placed to routed
 # The partition from placed.odb to its routed layout, GDS and views, one
@@ -557,3 +557,5 @@ signoff-checks: signoff-rdc_top
 	$(MAKE) --no-print-directory trunk-report-rdc_top TRUNK_LAYOUT=$(BUILD)/rdc_top/final.odb TRUNK_SPEF=$(SIGNOFF_SPEF)
 	$(MAKE) --no-print-directory scan-shift-rdc_channel scan-shift-rdc_top four-state-rdc_channel four-state-rdc_top
 	$(MAKE) --no-print-directory idle-power flat-timing
+
+include flow/handoff.mk
