@@ -185,6 +185,9 @@ module rdc_top_tb;
   bit  background_valid [HEADS];
   bit  quiet = 1'b0;                   // every sample 0, for long waits off tape
   bit  hold_samples = 1'b0;            // every sample held_sample
+  bit  directed = 1'b0;                // every sample from directed_samples
+  int  directed_start = 0;             // cycle of directed_samples[0]
+  logic [7:0] directed_samples [$];
   int  common_noise = 0;               // amplitude of noise common to all heads
   logic [7:0] held_sample = '0;
 
@@ -273,6 +276,11 @@ module rdc_top_tb;
       sample_valid[h] = (runs[h].size() > 0 && runs[h][0].start <= c) ? 1'b1 : background_valid[h];
       if (quiet || hold_samples) begin
         sample_data[h] = quiet ? 8'd0 : held_sample;
+        continue;
+      end
+      if (directed) begin
+        sample_data[h] = (c >= directed_start && c - directed_start < directed_samples.size()) ?
+                         directed_samples[c - directed_start] : 8'd0;
         continue;
       end
 

@@ -630,6 +630,7 @@ task automatic test_ring();
 
   test_config_copies();
   test_identical_heads();
+  test_best_state_ties();
   test_status_survives();
 endtask
 
@@ -891,6 +892,77 @@ task automatic test_identical_heads();
   align_sclk();
   pulse_sclk_reset();
   wait_config();
+endtask
+
+// TIES OF THE BEST STATE
+// With every loop and the canceller off and unit gain, the detectors see
+// the samples unchanged, and each case holds two or more paths at the same
+// smallest metric through most of its burst, in states whose survivors
+// differ in the bit that leaves. The lowest-numbered state must win: 5
+// against 7 (steady_pair), 2 against 5 (alternating_pair) and 0 against 2
+// (zeros). An sclk reset first puts every metric at 0, so the outcome does
+// not depend on earlier bursts or the seed. The samples and the model's
+// decisions come from a script of the project.
+`include "rdc_ties.svh"
+
+task automatic ties_burst(input int index);
+  int trigger = sclk_count + 40;
+  int start = trigger + 32;
+  int id;
+  int errors;
+  int first;
+  bit got;
+  directed_samples.delete();
+  for (int i = 0; i < TIES_LEAD + TIES_COUNT; i++) directed_samples.push_back(TIES_SAMPLES[index][8*i +: 8]);
+  directed_start = start - TIES_LEAD;
+  schedule_pulse(trigger, 16);
+  for (int h = 0; h < HEADS; h++) begin
+    id = window_burst(h, trigger, 0, 30, 0, TIES_COUNT, 0);
+    bursts[id].skip = TIES_COUNT;
+  end
+  wait_cycle(trigger + 16 * 30 + 16 + DRAIN_CYCLES + 40);
+  wait_deliveries(50000.0);
+
+  for (int h = 0; h < HEADS; h++) begin
+    errors = 0;
+    first = -1;
+    if (last_segment_count[h] != TIES_COUNT) begin
+      fail("best_state_ties", $sformatf("%s, head %0d: %0d decisions for %0d samples", TIES_NAMES[index], h,
+           last_segment_count[h], TIES_COUNT));
+      continue;
+    end
+    for (int j = 0; j < TIES_COUNT; j++) begin
+      got = last_segment[h][j >> 5][j & 31];
+      if (got !== TIES_DECISIONS[index][j]) begin
+        errors++;
+        if (first < 0) first = j;
+      end
+    end
+    if (errors != 0)
+      fail("best_state_ties", $sformatf("%s, head %0d: %0d of %0d decisions differ from the model, the first is decision %0d",
+           TIES_NAMES[index], h, errors, TIES_COUNT, first));
+  end
+endtask
+
+task automatic test_best_state_ties();
+  int adapt [HEADS];
+  for (int h = 0; h < HEADS; h++) begin
+    copy_gain[h] = 256;
+    for (int j = 0; j < eq_taps; j++) copy_coef[h][j] = (j == eq_taps / 2) ? 128 : 0;
+    for (int i = 0; i < 16; i++) copy_tap[h][i] = 0;
+    adapt[h] = 16'h0092;
+  end
+  write_copies(0, 16'h00A4, adapt);
+  set_all_windows(1'b0, 0, 30);
+  directed = 1'b1;
+  for (int i = 0; i < TIES_CASES; i++) begin
+    align_sclk();
+    pulse_sclk_reset();
+    wait_config();
+    ties_burst(i);
+  end
+  directed = 1'b0;
+  write_copies(CTRL_DEFAULT, 16'h00A4, adapt);
 endtask
 
 // PHASE_SAT ACROSS AN RCLK RESET
@@ -1253,6 +1325,225 @@ task automatic test_reset_sclk();
   for (int h = 0; h < HEADS; h++) ring_write(TOP_NODE, TOP_WIN_DELAY + 4 * h, 0);
   wait_config();
   run_equal_round(4'hF, 16, window_room(16), ids);
+
+  test_short_sclk_resets();
+  set_all_windows(1'b0, 0, 16);
+  wait_config();
+  run_equal_round(4'hF, 16, window_room(16), ids);
+endtask
+
+// SHORT SCLK RESETS ACROSS THE HANDSHAKES
+// An sclk reset of the minimum length (4 sclk cycles) is shorter than one
+// rclk cycle. It starts at every sclk edge from 3 cycles before the copy
+// requests of channel h and the top rise to past their full handshake, and
+// then again across their snapshot requests. Ring writes go out just
+// before, during and after it. When the copies have settled, every written
+// register must read its last value from the master and from the sclk side,
+// with the loops off, and the top's last WIN_LENGTH must set the window
+// exactly. Resets with the copy engine idle check the flag's handshake.
+localparam int SHORT_RESET_STEPS = 32;
+
+int pending_cycles [$];
+int short_reset_edge;
+
+function automatic real rclk_edge_at(int index);
+  return rclk_edge_time + (index - rclk_count) * RCLK_PERIOD;
+endfunction
+
+// The reset falls 1 ns after the first falling sclk edge from target on.
+// The first rclk edge at or after it is short_reset_edge.
+task automatic short_reset_at(input real target);
+  #(target - $realtime);
+  @(negedge sclk);
+  #1.0;
+  short_reset_edge = (rclk_edge_time == $realtime) ? rclk_count : rclk_count + 1;
+  sclk_reset_at($realtime);
+endtask
+
+// Reads STATUS of a channel in every ring slot and gives the rclk edge, as
+// a count from short_reset_edge, on which cfg_pending was stored as 0 after
+// the reset had raised it, or -1. A read performed on edge n returns the
+// value stored on edge n - 1.
+task automatic pending_after_reset(input int head, output int cycles);
+  int ids [$];
+  int id;
+  int first_slot;
+  frame_t f;
+  bit lost;
+  bit high = 1'b0;
+  @(negedge rclk);
+  #0.1;
+  first_slot = rclk_count + 1;
+  for (int i = 0; i < 220; i++) begin
+    ring_post(1'b0, head, CH_STATUS, 0, id, first_slot + i);
+    ids.push_back(id);
+  end
+  cycles = -1;
+  foreach (ids[i]) begin
+    ring_wait(ids[i], f, lost);
+    if (!lost && f.data[1] === 1'b1) high = 1'b1;
+    if (high && cycles < 0 && !lost && f.data[1] === 1'b0) cycles = first_slot + i + head - short_reset_edge;
+  end
+endtask
+
+// Fails unless the register reads one of the allowed values, each given
+// as written and compared as read back.
+task automatic expect_one_of(input int node, input int addr, input int allowed [$], input string check);
+  logic [15:0] value;
+  string text = "";
+  reg_desc_t d = node_reg(node, addr, eq_taps);
+  ring_read(node, addr, value);
+  foreach (allowed[i]) begin
+    if (value === reg_value(d, allowed[i])) return;
+    text = {text, $sformatf(" 0x%04h", reg_value(d, allowed[i]))};
+  end
+  fail(check, $sformatf("node %0d addr 0x%02h reads 0x%04h, expected one of%s", node, addr, value, text));
+endtask
+
+// Values on the sclk side of each channel, from the writes of the sweep
+int short_gain [HEADS];
+int short_coef [HEADS][16];
+int short_tap [HEADS][16];
+int short_length [HEADS];
+
+typedef enum int {ACROSS_COPY, ACROSS_SNAPSHOT, ENGINE_IDLE} short_reset_t;
+
+task automatic short_reset_step(input int step, input short_reset_t kind);
+  int head = step % HEADS;
+  int gain_first = 300 + step;
+  int gain_last = 600 + step;
+  int coef_index = step % eq_taps;
+  int coef = (-40 - step) & 16'h03FF;
+  int tap_index = step % 16;
+  int tap = (step * 7 - 100) & 16'h00FF;
+  int length = 3 + step % 3;
+  int first_slot;
+  int ids [$];
+  int id;
+  int edge_cycle;
+  int cycles;
+  int write_slot;
+  frame_t f;
+  bit lost;
+  logic [15:0] busy;
+
+  // Node h performs a frame h + 1 edges after its slot and the top 5 edges
+  // after, so the top's frame goes 4 - h slots ahead and both requests rise
+  // on edge first_slot + 2 + h.
+  @(negedge rclk);
+  #0.1;
+  first_slot = rclk_count + 6;
+  if (kind == ENGINE_IDLE) begin
+    short_reset_at(rclk_edge_at(first_slot) + step * sclk_period);
+  end else begin
+    if (kind == ACROSS_SNAPSHOT) begin
+      ring_post(1'b1, TOP_NODE, TOP_SNAPSHOT, 1, id, first_slot - 4 + head);
+      ids.push_back(id);
+      ring_post(1'b1, head, CH_SNAPSHOT, 1, id, first_slot);
+      ids.push_back(id);
+      write_slot = first_slot + 1;
+    end else begin
+      ring_post(1'b1, TOP_NODE, TOP_WIN_LENGTH + 4 * head, 2, id, first_slot - 4 + head);
+      ids.push_back(id);
+      write_slot = first_slot;
+    end
+    ring_post(1'b1, head, CH_GAIN, gain_first, id, write_slot);
+    ids.push_back(id);
+    ring_post(1'b1, head, CH_EQ_COEF + coef_index, coef, id, write_slot + 2);
+    ids.push_back(id);
+    ring_post(1'b1, head, CH_GAIN, gain_last, id, write_slot + 3);
+    ids.push_back(id);
+    ring_post(1'b1, head, CH_CANCEL_N + tap_index, tap, id, write_slot + 4);
+    ids.push_back(id);
+    ring_post(1'b1, TOP_NODE, TOP_WIN_LENGTH + 4 * head, length, id, write_slot + 6);
+    ids.push_back(id);
+
+    short_reset_at(rclk_edge_at(first_slot + 2 + head) + (step - 3) * sclk_period);
+    foreach (ids[i]) begin
+      ring_wait(ids[i], f, lost);
+      if (lost || f.ack !== 1'b1)
+        fail("short_reset_write", $sformatf("step %0d: ring write %0d came back with ack %b (lost %b)", step, i, f.ack, lost));
+    end
+  end
+
+  // The copies count only from the flag's fall, which needs the flag seen
+  // (2 rclk edges), acknowledged and seen low (2 more). Each copy then holds
+  // the engine for 6 edges, request and release each followed by the
+  // acknowledge through two stages.
+  if (kind == ENGINE_IDLE) begin
+    pending_after_reset(head, cycles);
+    pending_cycles.push_back(cycles);
+    if (cycles < 5 + 6 * (5 + eq_taps + 16))
+      fail("short_reset_flag", $sformatf("step %0d: cfg_pending of channel %0d fell %0d rclk edges after the reset, before a full copy after the flag",
+           step, head, cycles));
+  end
+  if (kind == ACROSS_SNAPSHOT) begin
+    ring_read(head, CH_SNAPSHOT, busy);
+    if (busy[0] !== 1'b0) fail("short_reset_snapshot", $sformatf("step %0d: SNAPSHOT.busy of channel %0d stays 1", step, head));
+    ring_read(TOP_NODE, TOP_SNAPSHOT, busy);
+    if (busy[0] !== 1'b0) fail("short_reset_snapshot", $sformatf("step %0d: SNAPSHOT.busy of the top stays 1", step));
+    // Captured before the reset, after it, or after some of the new copies
+    expect_one_of(head, CH_SNAP_GAIN, '{short_gain[head], 256, gain_first, gain_last}, "short_reset_snapshot");
+    expect_one_of(head, CH_SNAP_EQ + coef_index,
+                  '{short_coef[head][coef_index], (coef_index == eq_taps / 2) ? 128 : 0, coef}, "short_reset_snapshot");
+    expect_one_of(head, CH_SNAP_CANCEL_N + tap_index, '{short_tap[head][tap_index], 0, tap}, "short_reset_snapshot");
+  end
+  wait_config();
+
+  if (kind != ENGINE_IDLE) begin
+    short_gain[head] = gain_last;
+    short_coef[head][coef_index] = coef;
+    short_tap[head][tap_index] = tap;
+    short_length[head] = length;
+  end
+
+  // Masters, checked by the ring agent against its own copy of every write
+  ring_read(head, CH_GAIN, busy);
+  ring_read(head, CH_EQ_COEF + coef_index, busy);
+  ring_read(head, CH_CANCEL_N + tap_index, busy);
+  ring_read(TOP_NODE, TOP_WIN_LENGTH + 4 * head, busy);
+
+  take_snapshot(head);
+  expect_one_of(head, CH_SNAP_GAIN, '{short_gain[head]}, "short_reset_copy");
+  expect_one_of(head, CH_SNAP_EQ + coef_index, '{short_coef[head][coef_index]}, "short_reset_copy");
+  expect_one_of(head, CH_SNAP_CANCEL_N + tap_index, '{short_tap[head][tap_index]}, "short_reset_copy");
+  expect_top_counters_clear("short_reset_counters");
+
+  edge_cycle = sclk_count + 40;
+  schedule_pulse(edge_cycle, 16);
+  id = exact_window(head, edge_cycle, 0, 16 * short_length[head], -1);
+  bursts[id].skip = 16 * short_length[head];
+  wait_cycle(edge_cycle + 16 * short_length[head] + DRAIN_CYCLES + 100);
+  wait_deliveries(20000.0);
+endtask
+
+task automatic test_short_sclk_resets();
+  int adapt [HEADS];
+  string text;
+  for (int h = 0; h < HEADS; h++) begin
+    short_gain[h] = 256;
+    for (int j = 0; j < 16; j++) short_coef[h][j] = (j == eq_taps / 2) ? 128 : 0;
+    for (int i = 0; i < 16; i++) short_tap[h][i] = 0;
+    short_length[h] = 3;
+  end
+  write_all_channels(CH_CTRL, 0);
+  set_all_windows(1'b0, 0, 3);
+  enable_heads(4'hF);
+  wait_config();
+  ready_mode = READY_ALWAYS;
+  for (int step = 0; step < 10; step++) short_reset_step(step, ENGINE_IDLE);
+  text = "";
+  foreach (pending_cycles[i]) text = {text, $sformatf(" %0d", pending_cycles[i])};
+  note($sformatf("short sclk resets with the copy engine idle, cfg_pending stored as 0 after%s rclk edges", text));
+  for (int step = 0; step < SHORT_RESET_STEPS; step++) short_reset_step(step, ACROSS_COPY);
+  for (int step = 0; step < SHORT_RESET_STEPS; step++) short_reset_step(step, ACROSS_SNAPSHOT);
+  for (int h = 0; h < HEADS; h++) begin
+    copy_gain[h] = 256;
+    for (int j = 0; j < eq_taps; j++) copy_coef[h][j] = (j == eq_taps / 2) ? 128 : 0;
+    for (int i = 0; i < 16; i++) copy_tap[h][i] = 0;
+    adapt[h] = 16'h0092;
+  end
+  write_copies(CTRL_DEFAULT, 16'h00A4, adapt);
 endtask
 
 task automatic test_reset_dclk();
@@ -1307,6 +1598,65 @@ task automatic test_reset_dclk();
   for (int h = 0; h < HEADS; h++) ring_write(TOP_NODE, TOP_WIN_DELAY + 4 * h, 0);
   wait_config();
   run_equal_round(4'hF, 16, window_room(16), ids);
+
+  test_clock_switch();
+  run_equal_round(4'hF, 16, window_room(16), ids);
+endtask
+
+// TEST CLOCK MUXES
+// test_mode puts tck in place of every functional clock. Switched in and
+// out while every clock and tck are low, it must make no edge in any
+// domain. A segment waits at the read port with rd_ready high across the
+// switch and a stretch in test_mode with tck held low, so a single dclk
+// edge would take its first word.
+task automatic wait_clocks_low();
+  while (sclk !== 1'b0 || dclk !== 1'b0 || rclk !== 1'b0 || tck !== 1'b0) #0.1;
+endtask
+
+function automatic logic [42:0] read_fields();
+  return {rd_valid, rd_data, rd_head, rd_first, rd_last, rd_bits};
+endfunction
+
+task automatic test_clock_switch();
+  int ids [HEADS];
+  int samples [HEADS];
+  logic [42:0] held_word;
+  real limit;
+
+  for (int h = 0; h < HEADS; h++) samples[h] = (h == 0) ? 200 : 0;
+  set_all_windows(1'b0, 0, 20);
+  wait_config();
+  ring_drain();
+  ready_mode = READY_RANDOM;
+  ready_percent = 0;
+  run_round(4'h1, 0, 20, samples, 64, ids);
+  limit = $realtime + 5000.0;
+  while (rd_valid !== 1'b1 && $realtime < limit) @(negedge dclk);
+  if (rd_valid !== 1'b1) fail("clock_switch", "no segment waits at the read port");
+
+  // The read agent sets rd_ready 0.05 ns after its edge, so it is paused
+  // a little later.
+  @(negedge dclk);
+  #1.0;
+  read_enabled = 1'b0;
+  wait_clocks_low();
+  held_word = read_fields();
+  rd_ready = 1'b1;
+  test_mode = 1'b1;
+  #(4.0 * RCLK_PERIOD);
+  if (read_fields() !== held_word)
+    fail("clock_switch", $sformatf("the read port moved from 0x%011h to 0x%011h on the switch to tck", held_word, read_fields()));
+  rd_ready = 1'b0;
+  wait_clocks_low();
+  test_mode = 1'b0;
+  #1.0;
+  if (read_fields() !== held_word)
+    fail("clock_switch", $sformatf("the read port moved from 0x%011h to 0x%011h on the switch back", held_word, read_fields()));
+  ready_mode = READY_ALWAYS;
+  held = 1'b0;
+  read_enabled = 1'b1;
+  wait_deliveries(20000.0);
+  repeat (8) @(negedge rclk);
 endtask
 
 task automatic test_reset_rclk();
