@@ -111,6 +111,71 @@ Findings
      - Dirty bits reset to 1, so an rclk reset copies the defaults across at once. The outcome is stated in the specification, Resets of one domain.
      - ``test=reset_rclk``
 
+After the RTL freeze
+-------------------
+
+These were found by verification and layout after the freeze. The RTL changed for none of them except a comment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - F1
+     - The read port delivers three words in five dclk cycles, not one word per cycle as the throughput section said (and not three in four, as its comment said). A word's place in flight frees five cycles after its issue.
+     - low
+     - None in the design: 1.92 Gb/s is 4.2 times the write rate. The documents and the comment give the rate, and the integration notes the segment rate at which a head can lose a segment.
+     - A simulation of the read port alone (854 dclk cycles a full segment) and ``FIGURE buffer_bits_per_cycle`` of the workload run.
+   * - F2
+     - The Viterbi best-state compare mutant (a bit of the pair-1 metric stuck) was caught only because the golden stimulus was generated with a seed that reached it.
+     - medium
+     - Directed bursts with two states at the same smallest metric (5 and 7, 2 and 5, 0 and 2), compared with the model decision by decision.
+     - ``test=ring``; the mutant is caught for golden seeds 3, 9, 12 and 33.
+   * - F3
+     - ``sclk_rst_n`` at its minimum of 4 sclk cycles (34.7 ns) is shorter than one rclk period, so it can fall inside the copy or snapshot handshake with rclk.
+     - medium
+     - None needed: the sclk side's synchronizers and dirty bits restart the handshake, and no write is lost or applied twice.
+     - ``test=reset_sclk`` holds the reset for exactly 4 cycles at each sclk edge across both handshakes (74 positions).
+   * - F4
+     - In ``shift``, tck reached each partition's rclk registers before its sclk registers, and flat timing missed hold by 0.242 ns on paths between the two inside the partitions.
+     - medium
+     - The partition's two trees end at the same latency, tck reaches the dclk and rclk muxes by repeaters, and the partition's repairs keep 0.35 ns of hold on its paths between the two domains in ``shift``.
+     - Flat timing in both modes at both corners (runs r10 to r13).
+
+Mutants that no test kills
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every other mutant of the draw is caught (28 of 30 at the partition, 27 of 30 at the top, 20 of 20 in control logic at both).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mutant
+     - Change
+     - Why no output can differ
+   * - top 24
+     - ``phase_sum[17]`` inverted in ``phase_sum > 22'sh3ffff`` (``chan_timing``)
+     - The compare is true only when bit 21 is 0 and bits 20 to 18 are not all 0, so bit 17 never decides it. A SAT proof and an exhaustive run over all 2^22 values agree.
+   * - top 19
+     - ``align_sample`` of the canceller never reset
+     - A stale entry moves only beside a valid bit that the reset cleared. The detector gives an invalid sample a branch metric of 0 and the canceller's LMS steps only on valid samples, so the stale value is never used.
+   * - top 11
+     - ``branch_step`` of the preliminary detector never reset
+     - During any sclk reset the top holds every partition's clock gate open, and the register reloads from inputs that the reset holds at 0 on the first edge, so at release it holds the reset value.
+   * - partition 12
+     - ``dec_data`` never reset
+     - As above, it reloads on the first edge of the reset. Before that edge only ``dec_data`` differs, while ``dec_valid`` is 0, and the interface leaves ``dec_data`` undefined then.
+   * - partition 31
+     - the equalizer's ``history`` never reset
+     - As above, its six entries reload from the zero samples within the reset's 4 + 2 edges.
+
+Partition mutants 12 and 31 and top mutant 11 would show only at the partition's own pins while ``dec_valid`` is 0, or with its clock stopped during reset, which the top never does. A bench of the partition alone could reach them, and none was written.
+
 Checked and found sound
 -----------------------
 

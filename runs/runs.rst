@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something has a record here. Figures are placed slow-corner timing with ideal clocks, scan flip-flops, clock gates, 5% derates and uncertainty in, unless the record says otherwise. Hold, overflow and DRC need a routed layout, so they stay empty until a run reaches routing.
+Every run that decided something has a record here. Figures are placed slow-corner timing with ideal clocks, scan flip-flops, clock gates, 5% derates and uncertainty in, unless the record says otherwise. Hold, overflow and DRC need a routed layout, so they stay empty until a run reaches routing. From r10 on, figures of a routed run are the flow's own on the extracted layout (the hold of r13's partition includes the 0.35 ns margin that its repairs keep between its two domains in shift), and those of a sign-off run are the sign-off command's.
 
 .. list-table::
    :header-rows: 1
@@ -106,5 +106,54 @@ Every run that decided something has a record here. Figures are placed slow-corn
      - 0
      - 0
      - 340,523, 262,525
-
-Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ and `r09, sign-off <r09_signoff.rst>`_.
+   * - r10
+     - rdc_channel
+     - 616c4f2
+     - GDS at the 58% start
+     - +1.083 (sclk)
+     - 0.000
+     - +0.087
+     - 0
+     - 0
+     - 347,536
+   * - r11
+     - rdc_top
+     - 616c4f2
+     - global route at the 52% start (failed)
+     - +0.254 (sclk, trees)
+     - 0.000
+     - +0.080
+     - 3,581 edges
+     -
+     -
+   * - r12
+     - rdc_top
+     - 2089400
+     - GDS at the 52% start
+     - +1.216 (sclk)
+     - 0.000
+     - +0.110
+     - 0
+     - 0
+     - 258,242
+   * - r13
+     - both
+     - 784cd62
+     - GDS, flat timing in both modes
+     - +1.052, +1.628
+     - 0.000
+     - +0.056, +0.107
+     - 0
+     - 0
+     - 348,341, 262,357
+   * - r14
+     - both
+     - 942da59
+     - whole sign-off, recorded
+     - +1.027, +1.549
+     - 0.000
+     - +0.094, +0.106
+     - 0
+     - 0
+     - 348,340, 262,350
+Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ `r09, sign-off <r09_signoff.rst>`_, `r10 to r13, the outline at the starting utilization <r10_r13_outline.rst>`_ and `r14, sign-off at the new outline <r14_signoff.rst>`_.
