@@ -112,7 +112,7 @@ Findings
      - ``test=reset_rclk``
 
 After the RTL freeze
--------------------
+--------------------
 
 These were found by verification and layout after the freeze. The RTL changed for none of them except a comment.
 

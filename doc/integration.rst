@@ -1,37 +1,486 @@
 Kinoite-RDC integration notes
 =============================
 
-These notes are for the team that places ``rdc_top`` in the playback processor. The ports and registers are given in *Kinoite-RDC interface*, and the behaviour in *Kinoite-RDC read channel specification*.
+``rdc_top`` is a hard block in IHP SG13G2. Four instances of the hardened channel partition ``rdc_channel`` (``u_channel_0`` to ``u_channel_3``, head order north to south) are stacked along its west edge. East of them stand the eight 512x32 two-port SRAMs in four columns, and most of the top's own logic stands in the two channels between the SRAM pin edges. Samples and the clocks ``sclk`` and ``tck`` enter on the west edge and the deformatter reads on the east edge. The register ring uses the north edge and the other test pins the south edge, both over the first logic channel. The ports and registers are given in *Kinoite-RDC interface*, and the behaviour in *Kinoite-RDC read channel specification*.
 
-Clocks and resets
------------------
+Figures that depend on the layout are kept in one table under `Layout figures`_, each with the run it comes from. Everything else here follows from the RTL, the constraints and the flow settings, and stays when the layout is rebuilt.
 
-* ``sclk`` comes from the analog front end's PLL at 115.2 MHz, ``dclk`` from the deformatter at 100 MHz and ``rclk`` from the register ring at 25 MHz. The three are asynchronous to each other and need no phase relation.
-* ``tck`` (25 MHz) replaces all three in scan shift. Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
-* Each reset is active low and may be asserted at any time without a clock. It must stay low for at least 4 cycles of its own clock. The block synchronizes the release itself.
-* At power-up the three resets should overlap. A reset of one domain alone is allowed at any time, and its effect is given in the specification's section on resets of one domain.
+Clocks
+------
 
-Sample and read ports
----------------------
+.. list-table::
+   :header-rows: 1
 
-* Each head's sample bus is registered at the partition's west edge. The sample clock's edge at the pin is the reference for the 4.3 ns input budget.
-* The read port is a valid/ready port on ``dclk``. The deformatter may hold ``rd_ready`` low for any time without losing a word. Segments of different heads leave in any order, and each head's segments leave in the order written.
-* A segment's first and last words are marked by ``rd_first`` and ``rd_last``, and ``rd_bits`` gives the valid bits of the last word.
+   * - Clock
+     - Pin edge
+     - Period
+     - Setup uncertainty
+     - Used in
+   * - ``sclk``
+     - west, middle
+     - 8.68 ns
+     - 0.261 ns
+     - ``func``
+   * - ``dclk``
+     - east
+     - 10.0 ns
+     - 0.300 ns
+     - ``func``
+   * - ``rclk``
+     - north
+     - 40.0 ns
+     - 1.200 ns
+     - ``func``
+   * - ``tck``
+     - west, beside ``sclk``
+     - 40.0 ns
+     - 1.200 ns
+     - ``shift``
 
-Register ring
--------------
+The three functional clocks are asynchronous to each other and need no phase relation at the chip. Every crossing inside the block passes a two-stage synchronizer or is held stable under one. In ``func`` (``test_mode`` and ``scan_en`` at 0) each clock mux passes its functional clock and ``tck`` is unused. In ``shift`` (both at 1) ``tck`` drives every register through the three clock muxes, and ``sclk``, ``dclk`` and ``rclk`` are unused.
 
-The block is one part of a unidirectional ring. A frame entering at ``ring_in_*`` leaves at ``ring_out_*`` exactly 6 rclk cycles later. The four channels answer as nodes 0 to 3 and the top as node 4. After reset every head is disabled. Software programs the windows and sets ``CTRL.head_enable`` at node 4, and the channels start from their reset configuration, which needs no write.
+Hold uncertainty is 50 ps for every clock, and 5% derates apply early and late to cells and nets. Setup is signed off at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners (1.32 V, -40 C). The kit gives the SRAM's fast view only at -55 C, which the fast corner uses. Every port is timed as driven by ``sg13g2_buf_4``, clocks included, and every output into 10 fF. Sign-off timing, and with it every insertion delay at the clock pins, assumes that driver.
 
-Physical
---------
+Resets
+------
 
-* The block is a rectangle of about 2:1. The sample pins and ``sclk`` lie on the west edge, the read port on the east edge, the ring on the north edge and ``head_switch`` and the test pins on the south edge.
-* Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the block's grid, and the parent must reach its supply pins on TopMetal2.
-* The block's static IR-drop budget is 1.5% at the top and 1.5% in each partition, so the parent's own drop comes on top of 3%.
-* The hand-over views (GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and the SDC of both modes) are built by ``make``. Until the routed layouts exist, the figures in the README rest on placement.
+Each reset is active low and may be asserted at any time without a clock. It is released through a two-stage synchronizer in its own domain, so the pins carry no input delay in ``func``. The constraints bound each reset pin to its synchronizer by one period of its own clock, with latency ignored, so that an assertion reaches both stages within a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Least assertion
+     - Bound to the synchronizer
+   * - ``sclk_rst_n``
+     - 4 sclk cycles (34.72 ns)
+     - 8.68 ns
+   * - ``dclk_rst_n``
+     - 4 dclk cycles (40.0 ns)
+     - 10.0 ns
+   * - ``rclk_rst_n``
+     - 4 rclk cycles (160.0 ns)
+     - 40.0 ns
+
+The logic leaves reset on the second rising edge of its clock after the pin rises, and the first transfer taken is the one sampled on the third. ``rd_valid`` and ``ring_out_valid`` are 0 during their domain's reset. A reset of one domain alone is allowed at any time, and its effect is given in the specification's section "Resets of one domain". The partitions receive ``sclk_rst_n`` and ``rclk_rst_n`` from the top's synchronizers. In ``shift``, ``test_mode`` bypasses the synchronizers and the reset pins are timed on ``tck`` like the other held inputs.
+
+Port budgets of the top
+-----------------------
+
+A budget counts from the mean clock arrival at the block's registers, not from the clock pin. An input must settle at its pin within its budget after the mean arrival. An output leaves the block no later than the period, less the setup uncertainty and its budget, after the mean arrival, so the chip's logic has the budget before the next edge. Every budget has a minimum of 0 ns. Inputs must therefore hold their value at the pin until the mean arrival, and outputs hold theirs until then. Referred to the clock pin, both bounds move later by the block's mean insertion delay at that corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock in ``func``
+     - ``func`` budget
+     - Left inside the block
+     - ``shift`` budget (``tck``)
+   * - samples
+     - ``sample<h>_data``, ``sample<h>_valid``
+     - ``sclk``
+     - input 4.3 ns
+     - 4.12 ns
+     - input 8.0 ns
+   * - head switch
+     - ``head_switch``
+     - ``sclk``
+     - input 4.6 ns
+     - 3.82 ns
+     - input 8.0 ns
+   * - read port
+     - ``rd_ready``
+     - ``dclk``
+     - input 4.0 ns
+     - 5.7 ns
+     - input 8.0 ns
+   * - read port
+     - ``rd_valid``, ``rd_data``, ``rd_head``, ``rd_first``, ``rd_last``, ``rd_bits``
+     - ``dclk``
+     - output 4.5 ns
+     - 5.2 ns
+     - output 8.0 ns
+   * - register ring
+     - ``ring_in_*``
+     - ``rclk``
+     - input 16.0 ns
+     - 22.8 ns
+     - input 8.0 ns
+   * - register ring
+     - ``ring_out_*``
+     - ``rclk``
+     - output 16.0 ns
+     - 22.8 ns
+     - output 8.0 ns
+   * - scan, sclk chains
+     - ``scan_in`` and ``scan_out`` bits 0, 2, 4, 6, 8
+     - ``sclk``
+     - 1.736 ns each way
+     - 6.68 ns
+     - 8.0 ns each way
+   * - scan, dclk chain
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``dclk``
+     - 2.0 ns each way
+     - 7.7 ns
+     - 8.0 ns each way
+   * - scan, rclk chains
+     - ``scan_in`` and ``scan_out`` bits 1, 3, 5, 7, 10
+     - ``rclk``
+     - 8.0 ns each way
+     - 30.8 ns
+     - 8.0 ns each way
+   * - scan enable
+     - ``scan_en``
+     - held at 0
+     -
+     -
+     - input 8.0 ns
+   * - test mode
+     - ``test_mode``
+     - held at 0
+     -
+     -
+     - held at 1
+   * - resets
+     - ``sclk_rst_n``, ``dclk_rst_n``, ``rclk_rst_n``
+     - asynchronous
+     - bound above
+     -
+     - input 8.0 ns
+
+"Left inside" is the period less the setup uncertainty and the budget. In ``shift`` every port has 20% of the ``tck`` period each way, and the tester holds the functional ports. In ``func`` a chain's links are paths of its own domain, so its scan ports carry 20% of that clock's period.
+
+``head_switch`` is taken by a single register in the burst controller, not by a synchronizer, so the chip must deliver it synchronous to ``sclk``. The sample buses pass from the west pins to the partitions' input registers with no register in the top.
+
+Pins
+----
+
+Shares are fractions of the edge, counted from its south end on the west edge. A group is kept together in its listed order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Place
+   * - west
+     - ``sample0_data``, ``sample0_valid``
+     - 0.76 to 0.97, beside ``u_channel_0``
+   * - west
+     - ``sample1_data``, ``sample1_valid``
+     - 0.52 to 0.73, beside ``u_channel_1``
+   * - west
+     - ``sclk``, ``sclk_rst_n``
+     - 0.492 to 0.508, the channel between ``u_channel_1`` and ``u_channel_2``
+   * - west
+     - ``tck``
+     - 0.47 to 0.49, beside ``sclk``
+   * - west
+     - ``sample2_data``, ``sample2_valid``
+     - 0.27 to 0.48, beside ``u_channel_2``
+   * - west
+     - ``sample3_data``, ``sample3_valid``
+     - 0.03 to 0.24, beside ``u_channel_3``
+   * - south
+     - ``head_switch``, ``test_mode``, ``scan_en``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - below the first logic channel
+   * - east
+     - ``dclk``, ``dclk_rst_n``, ``rd_*``
+     - anywhere on the edge
+   * - north
+     - ``ring_in_*``, ``rclk``, ``rclk_rst_n``, ``ring_out_*``, in that order
+     - above the first logic channel
+
+Pins on the west and east edges are on Metal3, and those on the north and south edges on Metal2. They keep at least 10 um from the corners. The exact places are chosen by the pin placer and come with the abstract.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are joined to it inside, so the array needs no supply of its own.
+
+The top's grid is TopMetal1 and TopMetal2 straps, 2.2 um wide at a pitch of 50.4 um, and its TopMetal2 straps are the supply pins. TopMetal2 is the kit's top metal, so the chip's grid must meet the block on TopMetal2. Inside, each partition carries its own grid on Metal5 and TopMetal1 with TopMetal1 pins, which the top joins from TopMetal2. The SRAMs' Metal4 supply pins are reached by TopMetal1 straps at a 21 um pitch over each macro, with stacked vias through Metal5.
+
+Static IR drop is budgeted at 1.5% in each partition and 1.5% in the top, so up to 3% of the supply may be lost between the block's TopMetal2 pins and its cells. The chip's own drop to those pins comes on top.
+
+Halos and what the block leaves out
+-----------------------------------
+
+* The partitions have 10 um halos and the SRAMs 20 um halos, held by hard placement blockages, and the rows are cut around every macro.
+* The partitions keep 30 um from the west edge and the SRAMs 30 um from the east edge. North and south the macros keep about 10 um from the die edge. The rows stop 4.8 um inside the west and east edges and 3.78 um inside the north and south edges.
+* A soft placement blockage keeps the top's logic off the rows between and around the partitions, which carry the sclk trunk, the regional clock gates with their enable registers and repeaters.
+* Signals route on Metal1 to Metal5 and the grid uses TopMetal1 and TopMetal2, so every layer is in use over the block. The flow sets no halo outside the die, which is left to the chip.
+* The block's GDS contains the partitions' and the SRAMs' layouts.
+* The rows are filled with filler cells alone. The kit's decap cells break rule M1.b, so the block has no decoupling cells.
+* The block has no metal or active fill, which the chip adds. The kit's density rules were not run on the block, and neither was the stricter antenna deck.
 
 Test
 ----
 
-Scan uses eleven chains, each within one clock domain. Chains 0 to 7 run through the four partitions (two each, sclk and rclk), and chains 8 to 10 hold the top's own sclk, dclk and rclk registers. The chain lengths are in the flow's stitching report of each level.
+Every register is on one of eleven scan chains, and each chain stays within one functional clock domain. The stages of a synchronizer are stitched one after the other and never end a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan ports
+     - Chain
+     - Domain
+   * - ``scan_in[0]``, ``[2]``, ``[4]``, ``[6]``
+     - chain 0 of ``u_channel_0`` to ``u_channel_3``
+     - ``sclk``
+   * - ``scan_in[1]``, ``[3]``, ``[5]``, ``[7]``
+     - chain 1 of ``u_channel_0`` to ``u_channel_3``
+     - ``rclk``
+   * - ``scan_in[8]``
+     - the top's own registers
+     - ``sclk``
+   * - ``scan_in[9]``
+     - the top's own registers
+     - ``dclk``
+   * - ``scan_in[10]``
+     - the top's own registers
+     - ``rclk``
+
+Each ``scan_out`` bit ends the chain of the same number. In ``shift``, ``test_mode`` and ``scan_en`` are 1 and ``tck`` drives every register through one clock mux per clock. Every clock gate is held open by its test enable (``scan_en``), and the reset synchronizers are bypassed. ``test_mode`` is held static in both modes. The chain lengths known from the runs are under `Layout figures`_.
+
+The SRAMs are on no chain, and their BIST ports are tied off inside the block. The arrays can therefore be tested only through the datapath.
+
+Partition budgets
+-----------------
+
+The abstract of ``rdc_channel`` carries port budgets of its own, so that the partition closes alone before the top is built. They count from the mean clock arrival at the partition's registers. The trunk balances the regions' mean latencies to each other, so this reference and the top's agree to within tens of picoseconds (see `Layout figures`_).
+
+With a period P and setup uncertainty U, an input budget B leaves P - U - B inside the partition, which is 8.419 - B ns at sclk and 38.8 - B ns at rclk. The top's path from its launch to the pin must fit in B. Where a wire joins two partition pins, the two budgets leave B_out + B_in - (P - U) for the wire if both partitions use their whole inside share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - ``func`` budget
+     - Clock
+     - Inside in ``func``
+     - ``shift`` budget (``tck``)
+   * - ``sample_data``, ``sample_valid``
+     - in
+     - 5.0 ns
+     - ``sclk``
+     - 3.42 ns
+     - 8.0 ns
+   * - ``on_tape``
+     - in
+     - 3.5 ns
+     - ``sclk``
+     - 4.92 ns
+     - 8.0 ns
+   * - ``sclk_rst_n``
+     - in
+     - 4.0 ns
+     - ``sclk``
+     - 4.42 ns
+     - 8.0 ns
+   * - ``nbr_n_in_*``, ``nbr_s_in_*``
+     - in
+     - 6.0 ns
+     - ``sclk``
+     - 2.42 ns
+     - 8.0 ns
+   * - ``nbr_n_out_*``, ``nbr_s_out_*``
+     - out
+     - 6.0 ns
+     - ``sclk``
+     - 2.42 ns
+     - 8.0 ns
+   * - ``dec_data``, ``dec_valid``
+     - out
+     - 4.0 ns
+     - ``sclk``
+     - 4.42 ns
+     - 8.0 ns
+   * - ``ring_in_*``
+     - in
+     - 20.0 ns
+     - ``rclk``
+     - 18.8 ns
+     - 8.0 ns
+   * - ``ring_out_*``
+     - out
+     - 20.0 ns
+     - ``rclk``
+     - 18.8 ns
+     - 8.0 ns
+   * - ``cfg_pending``
+     - out
+     - 20.0 ns
+     - ``rclk``
+     - 18.8 ns
+     - 8.0 ns
+   * - ``rclk_rst_n``, ``node_id``
+     - in
+     - 20.0 ns
+     - ``rclk``
+     - 18.8 ns
+     - 8.0 ns
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - in, out
+     - 1.736 ns
+     - ``sclk``
+     - 6.68 ns
+     - 8.0 ns
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - in, out
+     - 8.0 ns
+     - ``rclk``
+     - 30.8 ns
+     - 8.0 ns
+   * - ``scan_en``
+     - in
+     - held at 0
+     -
+     -
+     - 8.0 ns
+   * - ``test_mode``
+     - in
+     - held at 0
+     -
+     -
+     - held at 1
+
+Every minimum is 0 ns. The budgets follow from the top's paths:
+
+* **Samples, 5.0 ns.** The top's own input budget of 4.3 ns at its west pins, plus 0.7 ns for the top's port buffer and the short route into the partition's west edge. The partition keeps 3.42 ns to its input register.
+* **on_tape, 3.5 ns.** ``on_tape`` is launched by an output register of the burst controller, in the same stage as the enable registers. It copies the head's window through wire alone and is clocked by a leaf of the ungated branch at the regions' latency. The top's share is that register's clock-to-output and the route from the first logic channel to the partition's east edge. When the budget was set, placement (r04) delivered ``on_tape`` 0.42 to 1.39 ns after the clock edge. The partition keeps 4.92 ns, more than for the samples, because ``on_tape`` enters on the east edge and meets the samples from the west edge at the input register.
+* **sclk_rst_n, 4.0 ns.** The clock-to-output of the top's sclk reset synchronizer and the top's buffer tree to the four partitions. The partition keeps 4.42 ns for its own reset tree to the recovery checks.
+* **Neighbour buses, 6.0 ns each way.** Each bus runs from one partition's output register across the 30 um channel to the neighbour's input register, and in the middle channel the top crosses the in and out pairs. Each end keeps 2.42 ns, which leaves 6.0 + 6.0 - 8.419 = 3.58 ns for the wire.
+* **Decisions, 4.0 ns.** From the partition's east edge the top routes ``dec_data`` and ``dec_valid`` to the head's packer and meets its setup. The packers of heads 0 and 2 stand in the first logic channel, beyond one SRAM column, and those of heads 1 and 3 in the second, beyond three. The partition keeps 4.42 ns from its output register.
+* **Ring, 20 ns each way.** The ring passes one register per node, so each side of a pin takes half of the 40 ns period. Each end keeps 18.8 ns, which leaves 20 + 20 - 38.8 = 1.2 ns for the wire between two nodes if both use their whole share.
+* **cfg_pending, 20 ns.** It is set like the ring. The top reads it in sclk through a two-stage synchronizer and bounds the crossing by 8.68 ns with latency ignored. That bound is checked at the top on the partition's timing view, and the partition's 20 ns budget does not imply it.
+* **rclk_rst_n and node_id, 20 ns.** The reset comes from the top's rclk synchronizer, and ``node_id`` is tied by the top. Both take half the period as for the ring.
+* **Scan ports and shift.** These carry 20% of their clock's period, the same figures as at the top's pins (1.736 ns for chain 0, 8.0 ns for chain 1 and 8.0 ns for every port in ``shift``). They are not derived from the top's paths. The route from the top's south pins to a partition's east edge is covered only by the top's own timing on the partition's views.
+
+Layout figures
+--------------
+
+Run r14 signed off both layouts (commit 942da59), and the release run repeated it from a clean checkout. Insertion and skew are nominal arrivals at the slow corner on the sign-off parasitics, from the clock pin through the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - top die (core)
+     - 3,022.56 by 1,432.62 um (3,012.96 by 1,425.06 um), aspect 2.11:1
+     - r14
+   * - partition die (core)
+     - 1,708.8 by 330 um (1,699.2 by 321.3 um)
+     - r14
+   * - west pins, from the south corner
+     - ``sample0`` 1,353.7 to 1,360.4 um, ``sample1`` 990.8 to 997.5 um, ``sclk`` 726.2 um, ``sclk_rst_n`` 727.0 um, ``tck`` 701.8 um, ``sample2`` 438.9 to 445.6 um, ``sample3`` 79.4 to 86.1 um
+     - r14
+   * - north and south pins, from the west corner
+     - ring 1,998.7 to 2,057.3 um (``rclk`` 2,027.5 um), test pins and ``head_switch`` 1,998.7 to 2,021.8 um
+     - r14
+   * - east pins, from the south corner
+     - ``rd_*`` 618.7 to 832.9 um, ``dclk_rst_n`` 441.4 um
+     - r14
+   * - sclk insertion, pin to every sink
+     - first 2.483 ns, mean 2.685 ns, last 2.745 ns
+     - r14
+   * - sclk at the regional gates
+     - 1.197 to 1.289 ns
+     - r14
+   * - sclk means of the six regions
+     - 0.042 ns apart
+     - r14
+   * - sclk skew
+     - 0.262 ns, and 0.464 ns with the 5% derate on the uncommon path. The SRAM write clocks lead their leaves by design (about 0.2 ns).
+     - r14
+   * - dclk insertion and skew
+     - first 0.795 ns, mean 0.820 ns, last 0.844 ns, skew 0.049 ns
+     - r14
+   * - rclk insertion and skew
+     - first 1.746 ns, mean 1.814 ns, last 1.962 ns, skew 0.215 ns
+     - r14
+   * - partition chains
+     - chain 0 2,342 registers, chain 1 535 registers
+     - r14
+   * - top chains 8, 9 and 10
+     - 1,239, 634 and 331 registers
+     - r14
+   * - setup and hold slack
+     - partition +1.027 ns and +0.094 ns, top +1.549 ns and +0.106 ns
+     - r14
+   * - flat timing across the hierarchy
+     - met in ``func`` and ``shift`` at both corners, worst hold +0.107 ns (fast)
+     - r13, r14
+   * - static IR drop
+     - 0.020% in the partition, 0.089% in the top
+     - r14
+   * - utilization
+     - partition 57.99% at the start and 63.8% routed, top 51.93% and 67.1% of its free core (390,850 um2)
+     - r14
+
+Known limitations
+-----------------
+
+**Read rate.** The read port keeps at most three words in flight between its SRAM address registers and the port. A word is transferred 4 cycles after its address is issued, and the count of words in flight drops only on the edge after the transfer, so each of the three places serves one word every 5 cycles. With ``rd_ready`` held at 1 the port therefore delivers 3 words in every 5 dclk cycles (1.92 Gb/s). A simulation of ``rdc_read_port`` alone with two full segments queued gave exactly this pattern and 854 dclk cycles from the end of one segment to the end of the next. This is 4.2 times the 460.8 Mb/s written with all four heads on tape.
+
+**Segment loss.** A closed segment holds its buffer until the reader has read it, and a head whose two buffers are both waiting when its next segment starts drops that segment and counts it in ``SNAP_OVERFLOW[h]``. A full segment of 512 words holds the read port for 854 dclk cycles (8.54 us, about 984 sclk cycles), and the head's own segment and the hand-over add a few cycles more. A head that closes segments more often than about every 1,000 sclk cycles can therefore lose one while another head's full segment is read. If each of the three other heads has a full segment ahead of it in the round-robin, the interval grows to about 3,000 sclk cycles. On tape a head closes a full segment no more often than every 16,384 sclk cycles and opens one window per head-switch period, so it can lose a segment this way only if its windows repeat within about 1,000 to 3,000 sclk cycles. Holding ``rd_ready`` low stops the reads altogether, and every head then loses segments once both of its buffers wait.
+
+**Equivalence.** The equivalence check proves the placed partition against its RTL in ``func`` only. Both clocks run, ``scan_en`` and ``test_mode`` are held at 0, and the scan outputs are left out because the RTL ties them to 0. The check does not judge glitches or crossings. The routed partition and the top are compared with the RTL only by the sign-off command's own check, which also holds ``scan_en`` and ``test_mode`` at 0 and leaves some compare points to random simulation. The scan paths are covered by a gate-level flush of every chain on the layout's netlist, not by a comparison.
+
+**Capture.** Only ``func`` and ``shift`` are constrained. A capture cycle (``test_mode`` at 1 and ``scan_en`` at 0) is timed in neither mode.
+
+**Timing views.** The Liberty views of both levels are written in ``func``, from the constraints without ``set_driving_cell``, one corner a session. They hold no arcs of ``scan_en``, ``test_mode`` or ``tck``, so a parent cannot time ``shift`` from them. The model writer drops exceptions with ``-to`` or ``-through`` (the crossing and reset bounds), so the views may be tighter than the layout, and it writes the resets' recovery and removal checks as setup and hold.
+
+**Parasitics.** The slow and fast SPEF differ from the nominal one only in their ``*C_UNIT`` line (1.12 and 0.88), as the flow scales its extraction. A reader that ignores the unit reads nominal capacitance.
+
+**Not run.** The kit's density rules were not run, since the block has no fill. The stricter antenna deck found no marker on the top's GDS with the partitions and SRAMs merged (r14).
+
+Hand-off files
+--------------
+
+``make handoff`` builds the views of both levels into ``build/handoff/`` after ``make signoff``, from the final databases and committed files alone, with a ``SHA256SUMS`` of every file. Each abstract is held to its netlist and DEF by ``scripts/check_abstract.py``, and the target fails if any report holds a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path under ``build/handoff/``
+     - Contents
+     - Written by
+   * - ``gds/rdc_channel.gds``
+     - partition layout with the cells' layouts
+     - ``flow/stream_gds.py``
+   * - ``gds/rdc_top.gds``
+     - top merged with the four partitions, the eight SRAMs from the kit and the cells
+     - ``flow/merge_gds.py``
+   * - ``lef/rdc_channel.lef``, ``lef/rdc_top.lef``
+     - abstracts: die size, every pin with its shapes, ``VDD`` and ``VSS`` as power and ground, each layer in use blocked over the die
+     - ``flow/views.tcl``, slow session, once ``scripts/check_abstract.py`` passes
+   * - ``reports/LEVEL.abstract_check.txt``
+     - each abstract held to the netlist with supply pins and to the DEF
+     - ``scripts/check_abstract.py``
+   * - ``lib/LEVEL_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``, ``_fast_1p32V_m40C``
+     - timing views of both levels at three corners, extracted, ``func``
+     - ``flow/views.tcl``, one session a corner
+   * - ``verilog/LEVEL.v``, ``verilog/LEVEL.pg.v``
+     - netlists without and with supply pins (fill cells included)
+     - ``flow/handoff.tcl``
+   * - ``spef/LEVEL.nominal.spef``, ``.slow.spef``, ``.fast.spef``
+     - parasitics of both levels at each extraction corner
+     - ``flow/handoff.tcl``
+   * - ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``
+     - each mode's constraints as sign-off reads them, ``drivers.sdc`` written in
+     - ``scripts/handoff_sdc.py``
+   * - ``sdc/LEVEL.MODE.no_driving_cell.sdc``
+     - the same without ``set_driving_cell``, as the views were written
+     - ``scripts/handoff_sdc.py``
+   * - ``reports/trunk_report.txt``
+     - sclk and dclk insertion and skew on the extracted top, flat through the partitions
+     - ``scripts/trunk_report``
+   * - ``reports/idle_power.txt``, ``power_workload.txt``, ``power_idle.txt``
+     - idle and full-load power of the standard cells and their ratio
+     - ``scripts/idle_power``
