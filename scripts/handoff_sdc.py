@@ -17,10 +17,20 @@ class Failure(Exception):
     pass
 
 
+def modes(config):
+    """The [[mode]] entries of a configuration and of the files it includes
+    (paths from the project's root)."""
+    settings = tomllib.loads(config.read_text())
+    found = list(settings.get("mode", []))
+    included = settings.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        found += modes(pathlib.Path(name))
+    return found
+
+
 def mode_files(config, mode):
     """The SDC files of a mode, in the order that sign-off reads them."""
-    settings = tomllib.loads(config.read_text())
-    for entry in settings.get("mode", []):
+    for entry in modes(config):
         if entry.get("name") == mode:
             files = entry.get("sdc", [])
             if not files:

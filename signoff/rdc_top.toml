@@ -1,117 +1,7 @@
-include = "signoff/rdc_top.limits.toml"
+include = ["signoff/rdc_top.limits.toml", "signoff/rdc_top.common.toml"]
 design = "designs/rdc_top.json"
 
 [files]
 synth = "build/rdc_top/synth.v"
 def = "build/rdc_top/final.def"
 gds = "build/rdc_top/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rdc_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rdc_top.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "rdc_channel"
-lef = "build/rdc_channel/rdc_channel.lef"
-gds = "build/rdc_channel/final.gds"
-lib = { slow = "build/rdc_channel/rdc_channel_slow_1p08V_125C.lib", typical = "build/rdc_channel/rdc_channel_typ_1p20V_25C.lib", fast = "build/rdc_channel/rdc_channel_fast_1p32V_m40C.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps in scan flip-flops and stitches the chains after the floorplan"
-
-# PORT BUDGETS
-# Drivers and loads of every port, and the test ports, which the project sets.
-
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# In func a chain's links are paths of its own domain, so its ports take 20%
-# of that clock's period. The even bits feed the partitions' chains 0 and bit 8
-# the top's own chain, all on sclk. Bit 9 is the top's dclk chain, and the odd
-# bits up to 7 and bit 10 are the rclk chains.
-[[timing.port]]
-name = ["scan_in[0]", "scan_in[2]", "scan_in[4]", "scan_in[6]", "scan_in[8]",
-        "scan_out[0]", "scan_out[2]", "scan_out[4]", "scan_out[6]", "scan_out[8]"]
-modes = ["func"]
-input_ns = [0.0, 1.736]
-output_ns = [0.0, 1.736]
-
-[[timing.port]]
-name = ["scan_in[9]", "scan_out[9]"]
-modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["scan_in[1]", "scan_in[3]", "scan_in[5]", "scan_in[7]", "scan_in[10]",
-        "scan_out[1]", "scan_out[3]", "scan_out[5]", "scan_out[7]", "scan_out[10]"]
-modes = ["func"]
-input_ns = [0.0, 8.0]
-output_ns = [0.0, 8.0]
-
-# In shift tck reaches every register through the clock muxes, and the tester
-# holds the functional ports, which keep 20% of the tck period like the scan
-# ports.
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 8.0]
-output_ns = [0.0, 8.0]
-
-# CROSSINGS
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_channel_*.cfg_pending", "u_ring_node.copy_request", "u_ring_node.copy_ack", "u_ring_node.flag", "u_ring_node.flag_ack", "u_ring_node.snapshot_request", "u_ring_node.snapshot_ack", "u_segment_*_*.full", "u_segment_*_*.owned"]
-reason = "the partitions' configuration requests, the four-phase handshakes of the top's configuration copy, sclk-reset flag and snapshot, and each buffer's full and owned flags, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["sclk_rst_n"]
-to = ["u_sclk_rst_sync.stage1", "u_sclk_rst_sync.stage2"]
-modes = ["func"]
-reason = "asserted at once and released through the sclk reset synchronizer, which test_mode bypasses in shift"
-
-[[crossing]]
-scheme = "reset"
-from = ["dclk_rst_n"]
-to = ["u_dclk_rst_sync.stage1", "u_dclk_rst_sync.stage2"]
-modes = ["func"]
-reason = "asserted at once and released through the dclk reset synchronizer, which test_mode bypasses in shift"
-
-[[crossing]]
-scheme = "reset"
-from = ["rclk_rst_n"]
-to = ["u_rclk_rst_sync.stage1", "u_rclk_rst_sync.stage2"]
-modes = ["func"]
-reason = "asserted at once and released through the rclk reset synchronizer, which test_mode bypasses in shift"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_segment_*_*.write_words", "u_segment_*_*.write_bits", "u_segment_*_*.write_seq"]
-to = ["u_segment_*_*.desc_words", "u_segment_*_*.desc_bits", "u_segment_*_*.desc_seq"]
-reason = "the segment descriptor is written at close and stays until the buffer is reused, and the reader copies it when its synchronized full flag rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.held_overflow", "u_ring_node.held_drum"]
-to = ["u_ring_node.snap_overflow", "u_ring_node.snap_drum"]
-reason = "the snapshot is held in sclk after the request and taken in rclk on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.copy_index", "u_ring_node.copy_data"]
-to = ["u_ring_node.head_enable", "u_ring_node.window_delay", "u_ring_node.window_falling", "u_ring_node.window_length"]
-reason = "index and data of a copy are held under the request and taken in sclk on the request's synchronized edge"
