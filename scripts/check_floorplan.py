@@ -126,8 +126,8 @@ def statements(text):
     section = None
     for raw in text.split(";"):
         words = raw.split()
-        while words and words[0] in ("END",) and len(words) >= 2 and words[1] in (
-                "COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "GROUPS", "REGIONS"):
+        # a routed DEF has more sections (NONDEFAULTRULES) ahead of COMPONENTS
+        while words and words[0] == "END" and len(words) >= 2 and words[1].isupper():
             section = None
             words = words[2:]
         if not words:
@@ -478,7 +478,8 @@ def check_scan(chk, design, lef, cfg):
 
 
 def through_buffers(net, nets, comps, pin_net):
-    """The net and the nets behind buffers (port buffers, repair buffers) that it feeds."""
+    """The net and the nets behind buffers (port buffers, repair buffers, hold
+    cells) and inverters, which routed layouts put on chain links, that it feeds."""
     found, todo = [], [net]
     while todo:
         n = todo.pop()
@@ -488,6 +489,8 @@ def through_buffers(net, nets, comps, pin_net):
         for inst, pin in nets.get(n, []):
             if inst in comps and pin == "A" and re.match(r"sg13g2_(buf|dlygate)", comps[inst]["master"]):
                 todo.append(pin_net.get((inst, "X")))
+            elif inst in comps and pin == "A" and re.match(r"sg13g2_inv_", comps[inst]["master"]):
+                todo.append(pin_net.get((inst, "Y")))
     return found
 
 
