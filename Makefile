@@ -215,7 +215,7 @@ include tools/equiv.mk
 CI_DIR := $(BUILD)/ci
 # Without mutants (CI_FUNCTION_CHECKS=lock,design,bench) if they outgrow the time.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_PARTS := function-rdc_top function-rdc_channel loop flow equiv early-rdc_channel early-rdc_top model test-checks
+CI_PARTS := function-rdc_top function-rdc_channel function-rdc_top_eco loop flow equiv early-rdc_channel early-rdc_top model test-checks
 
 # The partition's equivalence: every clock, the test inputs held as in func,
 # and the scan outputs, which the RTL ties to 0 and the flow stitches.
@@ -536,12 +536,13 @@ test-flat-timing-bad:
 # ---------------------------------------------------------------- sign-off
 # Every level from the RTL to GDS, then the sign-off command on each, the
 # partition first since the top's levels check reads its verdict, then the
-# project's own checks of what the command does not measure.
+# project's own checks of what the command does not measure; then the same
+# for release 1.1's functional ECO on the released top (flow/functional_eco.mk).
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_SPEF := $(SIGNOFF_DIR)/rdc_top/parasitics/slow_1p08V_125C.spef
 
 .PHONY: signoff signoff-rdc_channel signoff-rdc_top signoff-checks
-signoff: signoff-rdc_channel signoff-rdc_top signoff-checks
+signoff: signoff-rdc_channel signoff-rdc_top signoff-checks eco-checks
 
 signoff-rdc_channel: route-rdc_channel
 	@mkdir -p $(SIGNOFF_DIR)
@@ -558,4 +559,5 @@ signoff-checks: signoff-rdc_top
 	$(MAKE) --no-print-directory scan-shift-rdc_channel scan-shift-rdc_top four-state-rdc_channel four-state-rdc_top
 	$(MAKE) --no-print-directory idle-power flat-timing
 
+include flow/functional_eco.mk
 include flow/handoff.mk

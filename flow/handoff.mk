@@ -23,19 +23,27 @@ handoff_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_$(2)).lib \
 handoff_pnr = RDC_DESIGN=$(1) RDC_BUILD=$(HANDOFF_WORK)/$(1) RDC_THREADS=$(THREADS) RDC_PNR_HOOK=$(PNR_HOOK) \
     $(PNR) $(PNR_OPTS) flow/$(3).tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)/logs/$(2).log
 
+# Release 1.1 hands off the top from its functional ECO: the layout, the
+# sign-off configuration and the bench of the ECO.
+HANDOFF_FROM_rdc_channel   := $(BUILD)/rdc_channel
+HANDOFF_FROM_rdc_top       := $(BUILD)/rdc_top_eco
+HANDOFF_CONFIG_rdc_channel := signoff/rdc_channel.toml
+HANDOFF_CONFIG_rdc_top     := signoff/rdc_top_eco.toml
+HANDOFF_DESIGN             := designs/rdc_top_eco.json
+
 # $(call handoff_sdc,LEVEL,MODE,MORE OPTIONS,OUTPUT)
-handoff_sdc = python3 scripts/handoff_sdc.py --config signoff/$(1).toml --mode $(2) $(3) --out $(4)
+handoff_sdc = python3 scripts/handoff_sdc.py --config $(HANDOFF_CONFIG_$(1)) --mode $(2) $(3) --out $(4)
 
 define handoff_level
 # ---- $(1): the final database
 # The copy is checked against the stamp, in case the level is saved again
 # while it is copied.
 $(HANDOFF_WORK)/$(1)/final.sha256: FORCE
-	@scripts/stamp.sh $$@ $(BUILD)/$(1)/final.odb
+	@scripts/stamp.sh $$@ $(HANDOFF_FROM_$(1))/final.odb
 $(HANDOFF_WORK)/$(1)/6_final.odb: $(HANDOFF_WORK)/$(1)/final.sha256
 	@mkdir -p $(HANDOFF_WORK)/$(1)/logs
-	cp $(BUILD)/$(1)/final.odb $$@.tmp
-	@grep -q "^file $$$$(sha256sum < $$@.tmp | cut -d' ' -f1) " $$< || { echo "$(BUILD)/$(1)/final.odb changed while it was copied"; exit 1; }
+	cp $(HANDOFF_FROM_$(1))/final.odb $$@.tmp
+	@grep -q "^file $$$$(sha256sum < $$@.tmp | cut -d' ' -f1) " $$< || { echo "$(HANDOFF_FROM_$(1))/final.odb changed while it was copied"; exit 1; }
 	mv $$@.tmp $$@
 
 # ---- $(1): netlists, DEF and the parasitics of each extraction corner
@@ -60,13 +68,14 @@ $(HANDOFF)/lef/$(1).lef $(HANDOFF)/reports/$(1).abstract_check.txt &: $(HANDOFF_
 
 # ---- $(1): copies
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(HANDOFF_WORK)/$(1)/$(1)_$(HANDOFF_$(corner)).lib,$(HANDOFF)/lib/$(1)_$(HANDOFF_$(corner)).lib))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES_$(1)),$(call handoff_copy,$(HANDOFF_WORK)/$(1)/$(1)_$(mode)_$(HANDOFF_$(corner)).lib,$(HANDOFF)/lib/$(1)_$(mode)_$(HANDOFF_$(corner)).lib)))
 $(foreach rc,$(HANDOFF_RC),$(call handoff_copy,$(HANDOFF_WORK)/$(1)/handoff.$(rc).spef,$(HANDOFF)/spef/$(1).$(rc).spef))
 $(call handoff_copy,$(HANDOFF_WORK)/$(1)/$(1).v,$(HANDOFF)/verilog/$(1).v)
 $(call handoff_copy,$(HANDOFF_WORK)/$(1)/$(1).pg.v,$(HANDOFF)/verilog/$(1).pg.v)
 
 # ---- $(1): each mode's SDC as sign-off reads it, and without the drivers
 $(HANDOFF_WORK)/$(1)/sdc.sha256: FORCE
-	@scripts/stamp.sh $$@ scripts/handoff_sdc.py signoff/$(1).toml $(call sdc_files,$(1))
+	@scripts/stamp.sh $$@ scripts/handoff_sdc.py $(HANDOFF_CONFIG_$(1)) signoff/rdc_top.common.toml $(call sdc_files,$(1))
 $(foreach mode,$(MODES),$(HANDOFF)/sdc/$(1).$(mode).sdc $(HANDOFF)/sdc/$(1).$(mode).no_driving_cell.sdc) &: \
     $(HANDOFF_WORK)/$(1)/sdc.sha256
 	@mkdir -p $(HANDOFF)/sdc
@@ -74,7 +83,8 @@ $(foreach mode,$(MODES),$(HANDOFF)/sdc/$(1).$(mode).sdc $(HANDOFF)/sdc/$(1).$(mo
 	    $(call handoff_sdc,$(1),$(mode),--no-driving-cell,$(HANDOFF)/sdc/$(1).$(mode).no_driving_cell.sdc) &&) true
 
 $(1)_HANDOFF := $(HANDOFF)/gds/$(1).gds $(HANDOFF)/lef/$(1).lef $(HANDOFF)/reports/$(1).abstract_check.txt \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(1)_$(HANDOFF_$(corner)).lib) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(1)_$(HANDOFF_$(corner)).lib \
+        $(foreach mode,$(HANDOFF_MODES_$(1)),$(HANDOFF)/lib/$(1)_$(mode)_$(HANDOFF_$(corner)).lib)) \
     $(HANDOFF)/verilog/$(1).v $(HANDOFF)/verilog/$(1).pg.v \
     $(foreach rc,$(HANDOFF_RC),$(HANDOFF)/spef/$(1).$(rc).spef) \
     $(foreach mode,$(MODES),$(HANDOFF)/sdc/$(1).$(mode).sdc $(HANDOFF)/sdc/$(1).$(mode).no_driving_cell.sdc)
@@ -83,14 +93,19 @@ $(1)_HANDOFF := $(HANDOFF)/gds/$(1).gds $(HANDOFF)/lef/$(1).lef $(HANDOFF)/repor
 handoff-$(1): $$($(1)_HANDOFF)
 endef
 
-# $(call handoff_view,LEVEL,CORNER)
+# $(call handoff_view,LEVEL,CORNER). The top's sessions write a view of
+# each mode (flow/mode_views.tcl), the partition's the functional one, as the
+# flow does for the top.
+HANDOFF_VIEWS_rdc_channel := views
+HANDOFF_VIEWS_rdc_top     := mode_views
+HANDOFF_MODES_rdc_top     := shift
 define handoff_view
 $(HANDOFF_WORK)/$(1)/views_$(2).sha256: $(HANDOFF_WORK)/$(1)/6_final.odb $(if $(filter rdc_top,$(1)),handoff-partition-views) FORCE
-	@scripts/stamp.sh $$@ $$< flow/views.tcl flow/$(1).tcl $(FLOW_COMMON) $(call sdc_files,$(1)) \
+	@scripts/stamp.sh $$@ $$< flow/$(HANDOFF_VIEWS_$(1)).tcl flow/$(1).tcl $(FLOW_COMMON) $(call sdc_files,$(1)) \
 	    $(call handoff_libs,$(1),$(2)) $(RCX_RULES) -- $(PNR_VERSION) $(PNR_OPTS)
-$(HANDOFF_WORK)/$(1)/$(1)_$(HANDOFF_$(2)).lib $(if $(filter slow,$(2)),$(HANDOFF_WORK)/$(1)/$(1).lef) &: \
-    $(HANDOFF_WORK)/$(1)/views_$(2).sha256
-	RDC_CORNER=$(2) $$(call handoff_pnr,$(1),views_$(2),views)
+$(HANDOFF_WORK)/$(1)/$(1)_$(HANDOFF_$(2)).lib $(foreach mode,$(HANDOFF_MODES_$(1)),$(HANDOFF_WORK)/$(1)/$(1)_$(mode)_$(HANDOFF_$(2)).lib) \
+    $(if $(filter slow,$(2)),$(HANDOFF_WORK)/$(1)/$(1).lef) &: $(HANDOFF_WORK)/$(1)/views_$(2).sha256
+	RDC_CORNER=$(2) $$(call handoff_pnr,$(1),views_$(2),$(HANDOFF_VIEWS_$(1)))
 
 endef
 
@@ -168,12 +183,12 @@ $(HANDOFF)/reports/trunk_report.txt: $(HANDOFF_TRUNK).sha256
 # under those names in HANDOFF_LEVELS.
 HANDOFF_POWER  := $(HANDOFF_WORK)/power
 HANDOFF_LEVELS := $(HANDOFF_WORK)/levels
-POWER_BENCH    := $(shell python3 -c "import json; bench = json.load(open('designs/rdc_top.json'))['bench']; \
+POWER_BENCH    := $(shell python3 -c "import json; bench = json.load(open('$(HANDOFF_DESIGN)'))['bench']; \
                       print(' '.join(bench['files'] + bench.get('data', [])))")
-$(HANDOFF_POWER).sha256: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/$(level).v) FORCE
+$(HANDOFF_POWER).sha256: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/$(level).v) $(ECO_SRC)/applied FORCE
 	@scripts/stamp.sh $@ $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/6_final.odb $(HANDOFF_WORK)/$(level)/$(level).v \
 	    $(HANDOFF_WORK)/$(level)/$(level).def $(HANDOFF_WORK)/$(level)/handoff.nominal.spef) \
-	    $(wildcard scripts/idle_power*) scripts/flat_timing_levels.py designs/rdc_top.json $(POWER_BENCH) \
+	    $(wildcard scripts/idle_power*) scripts/flat_timing_levels.py $(HANDOFF_DESIGN) $(POWER_BENCH) \
 	    $(rdc_top_MODELS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TYP_LIBS) $(call sdc_files,rdc_top) -- $(GATE_SIM_POWER)
 $(HANDOFF)/reports/idle_power.txt $(HANDOFF)/reports/power_workload.txt $(HANDOFF)/reports/power_idle.txt &: \
     $(HANDOFF_POWER).sha256
@@ -184,7 +199,7 @@ $(HANDOFF)/reports/idle_power.txt $(HANDOFF)/reports/power_workload.txt $(HANDOF
 	    ln -sf $$from/$$level.v $$to/final.v; ln -sf $$from/$$level.v $$to/6_final.v; \
 	    ln -sf $$from/handoff.nominal.spef $$to/6_final.nominal.spef; \
 	done
-	$(call idle_power,$(HANDOFF_POWER),--build $(HANDOFF_LEVELS)) 2>&1 | tee $(HANDOFF)/reports/idle_power.txt.tmp || true
+	$(call idle_power,$(HANDOFF_POWER),--build $(HANDOFF_LEVELS) --design $(HANDOFF_DESIGN)) 2>&1 | tee $(HANDOFF)/reports/idle_power.txt.tmp || true
 	@grep -q '^idle .* mW, full load .* mW' $(HANDOFF)/reports/idle_power.txt.tmp || \
 	    { echo "FAIL: the power check stopped before its figures (see $(HANDOFF_POWER))"; exit 1; }
 	@test $$(grep -c ': routed, parasitics extracted' $(HANDOFF)/reports/idle_power.txt.tmp) -eq 2 || \
