@@ -22,7 +22,7 @@ ECO     := $(BUILD)/rdc_top_eco
 ECO_RTL  = $(shell python3 scripts/rtl_files.py --dir $(ECO_SRC)/rtl --stop rdc_channel rdc_top)
 
 $(ECO)/synth.sha256: $(ECO_SRC)/applied FORCE
-	@scripts/stamp.sh $@ $(ECO_SRC)/applied $(rdc_top_LIBS) $(rdc_top_LEFS) $(WIRE_RC) $(SYNTH_SCRIPT) \
+	@scripts/stamp.sh $@ $(ECO_RTL) $(rdc_top_LIBS) $(rdc_top_LEFS) $(WIRE_RC) $(SYNTH_SCRIPT) \
 	    $(call sdc_files,rdc_top) -- $(SYNTH_VERSION) $(SYNTH_OPTS) $(SYNTH_DONT_USE) $(rdc_top_BLACKBOXES) $(rdc_top_RESETS)
 $(ECO)/synth.v: $(ECO)/synth.sha256
 	@mkdir -p $(ECO)/logs $(ECO)/reports
