@@ -189,3 +189,43 @@ Checked and found sound
 * Pins on each edge.
 * IR drop split of 1.5% per level.
 * Idle power target.
+
+Release 1.1 review
+------------------
+
+These findings concern the read-port change of release 1.1 and the ECO that builds it. Each fix is carried into the specification and the integration notes. The covering runs are named here without results, which are recorded with the ECO's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - E1
+     - Loading the next descriptor during issue reads a segment twice. Head 0 has buffers 0 and 1 taken and the other heads are idle. A selection made while buffer 0 is still being issued finds it ready and picks it again.
+     - high
+     - Selection and loading stay after the last issue, as released, at a cost of two cycles between segments (512 words in 514 cycles).
+     - The bursts run: two segments of head 0 (1 and 2, 2 and 3, 3 and 1, 1 and 1 words) queued behind a stopped reader with the other heads off, then read back to back with ``rd_ready`` at 1; the scoreboard takes each segment once and in sequence order. Assertions that the selected buffer is never the current one while it is active, nor one that is finishing.
+   * - E2
+     - A patch of the data cones alone misses the clock gates. Synthesis turns the port register's enable into clock gates, and after ``rd_ready`` is low for five cycles and high for two, the old gate's enable is 0 on the second pop, so one word goes twice and the next is lost. New gates also keep their test enable tied low, and the dclk chain breaks in ``shift``.
+     - high
+     - The unit of the patch is a register with its clock gate. Gate-enable cones are copied, new gates get ``scan_en`` as test enable, and new flip-flops are swapped for scan flip-flops. Synthesis of the top infers no clock gate in the read port in either release (its note on clock gating counts none), so the patch holds enable multiplexers only. The ECO script still takes a gate as a register and joins its test enable to ``scan_en``.
+     - Sign-off equivalence against the patched synthesis. The bursts run reads segments of 16 words on every head with ``rd_ready`` low for 5 to 9 cycles and then high for 2 or 3, on the RTL and on both netlists. The scan shift through the dclk chain.
+   * - E3
+     - Started from the filled layout, the ``[frozen]`` placement check fails on the fillers and on resized cells.
+     - medium
+     - The ECO starts from the routed database before fill, names new cells with the prefix ``eco_``, buffers or resizes existing cells in place and fills again before the GDS.
+     - The frozen check of the ECO's sign-off configuration.
+   * - E4
+     - The scan shift script compares with the released stitching report and would fail on the longer dclk chain.
+     - low
+     - The ECO writes its own stitching report.
+     - Scan shift on the ECO netlist.
+   * - E5
+     - No run measures the read rate, because the workload closes a segment per head only every 16,384 sclk cycles.
+     - low
+     - The overflow run holds ``rd_ready`` low until all eight buffers are full, then high, and prints ``FIGURE read_words_per_cycle``, which must be at least 0.99.
+     - The overflow run on the RTL and on both netlists (synthesis and ECO layout).

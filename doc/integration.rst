@@ -363,7 +363,7 @@ Every minimum is 0 ns. The budgets follow from the top's paths:
 Layout figures
 --------------
 
-Run r14 signed off both layouts (commit 942da59), and the release run repeated it from a clean checkout. Insertion and skew are nominal arrivals at the slow corner on the sign-off parasitics, from the clock pin through the hierarchy.
+Run r14 signed off both layouts of release 1.0 (commit 942da59), and the release run repeated it from a clean checkout. Insertion and skew are nominal arrivals at the slow corner on the sign-off parasitics, from the clock pin through the hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -423,18 +423,39 @@ Run r14 signed off both layouts (commit 942da59), and the release run repeated i
      - partition 57.99% at the start and 63.8% routed, top 51.93% and 67.1% of its free core (390,850 um2)
      - r14
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the read port ``rdc_read_port`` (specification, "Release 1.1"). It is built as a functional ECO on the released top's layout. The partition, the SRAMs, the pins, the outline, the clocks and the constraints are those of release 1.0, and so is everything in these notes that is not marked as release 1.1. The figures above are release 1.0's, and release 1.1's measured figures are added to that table once the ECO has been signed off.
+
+The ECO is built beside the released flow, which still rebuilds release 1.0:
+
+* The ECO's synthesis, sign-off configuration and checks read the patched copy of the RTL and testbench under ``build/eco/src``.
+* The layout ECO script takes the released top's routed database before fill. It puts in what the patched RTL synthesizes to for the changed registers' data and gate-enable cones, replaces the read port's clock gates with the patched ones and joins their test enables to ``scan_en``, swaps the new flip-flops for scan flip-flops and removes the dead cells.
+* New cells carry the name prefix ``eco_``. They are placed with every unchanged cell locked. Existing cells are only buffered or resized in place and never moved.
+* The new flip-flops join the dclk tree and the dclk chain (chain 9). The ECO writes its own stitching report, which the scan shift check of the ECO netlist reads.
+* The script then routes the changed nets, repairs, fills and streams the GDS.
+
+The ECO is signed off with its own configuration, ``signoff/rdc_top_eco.toml``. It includes the same locked limits and adds a ``[frozen]`` table against the released routed database. The pins, the pin order and the outline must be kept, and so must the placement and the clock tree except for the listed new and removed cells. Its own goal, ``bench_read_words_per_cycle``, is the ``FIGURE read_words_per_cycle`` of the overflow run, with the limit given in the specification under "Throughput". The sign-off equivalence check compares the ECO layout with the synthesis of the patched RTL.
+
+Until the ECO is measured, these estimates stand for release 1.1:
+
+* The dclk chain grows to about 810 registers, which is still shorter than the partition's chain 0, so the longest chain and the shift time stay as they are.
+* The top's routed utilization rises to about 70.7% of its free core.
+* Idle power stays about where it was, about 0.1 mW higher.
+
 Known limitations
 -----------------
 
-**Read rate.** The read port keeps at most three words in flight between its SRAM address registers and the port. A word is transferred 4 cycles after its address is issued, and the count of words in flight drops only on the edge after the transfer, so each of the three places serves one word every 5 cycles. With ``rd_ready`` held at 1 the port therefore delivers 3 words in every 5 dclk cycles (1.92 Gb/s). A simulation of ``rdc_read_port`` alone with two full segments queued gave exactly this pattern and 854 dclk cycles from the end of one segment to the end of the next. This is 4.2 times the 460.8 Mb/s written with all four heads on tape.
+**Read rate.** In release 1.0 the read port keeps at most three words in flight between its SRAM address registers and the port. A word is transferred 4 cycles after its address is issued, and the count of words in flight drops only on the edge after the transfer, so each of the three places serves one word every 5 cycles. With ``rd_ready`` held at 1 the port therefore delivers 3 words in every 5 dclk cycles (1.92 Gb/s). A simulation of ``rdc_read_port`` alone with two full segments queued gave exactly this pattern and 854 dclk cycles from the end of one segment to the end of the next. This is 4.2 times the 460.8 Mb/s written with all four heads on tape. Release 1.1 allows five words in flight, one for each cycle of that loop, and issues a word in every cycle while ``rd_ready`` is 1. It still spends two idle cycles between segments on selection and the descriptor load, and its rate is derived in the specification under "Throughput".
 
-**Segment loss.** A closed segment holds its buffer until the reader has read it, and a head whose two buffers are both waiting when its next segment starts drops that segment and counts it in ``SNAP_OVERFLOW[h]``. A full segment of 512 words holds the read port for 854 dclk cycles (8.54 us, about 984 sclk cycles), and the head's own segment and the hand-over add a few cycles more. A head that closes segments more often than about every 1,000 sclk cycles can therefore lose one while another head's full segment is read. If each of the three other heads has a full segment ahead of it in the round-robin, the interval grows to about 3,000 sclk cycles. On tape a head closes a full segment no more often than every 16,384 sclk cycles and opens one window per head-switch period, so it can lose a segment this way only if its windows repeat within about 1,000 to 3,000 sclk cycles. Holding ``rd_ready`` low stops the reads altogether, and every head then loses segments once both of its buffers wait.
+**Segment loss.** A closed segment holds its buffer until the reader has read it, and a head whose two buffers are both waiting when its next segment starts drops that segment and counts it in ``SNAP_OVERFLOW[h]``. In release 1.0 a full segment of 512 words holds the read port for 854 dclk cycles (8.54 us, about 984 sclk cycles), and in release 1.1 for 514 dclk cycles (about 592 sclk cycles). The head's own segment and the hand-over add a few cycles more. A head that closes segments more often than one full segment's read can therefore lose one while another head's full segment is read. If each of the three other heads has a full segment ahead of it in the round-robin, the interval triples. On tape a head closes a full segment no more often than every 16,384 sclk cycles and opens one window per head-switch period. It can lose a segment this way only if its windows repeat within about 600 to 1,800 sclk cycles in release 1.1, or about 1,000 to 3,000 in release 1.0. Holding ``rd_ready`` low stops the reads altogether, and every head then loses segments once both of its buffers wait.
 
 **Equivalence.** The equivalence check proves the placed partition against its RTL in ``func`` only. Both clocks run, ``scan_en`` and ``test_mode`` are held at 0, and the scan outputs are left out because the RTL ties them to 0. The check does not judge glitches or crossings. The routed partition and the top are compared with the RTL only by the sign-off command's own check, which also holds ``scan_en`` and ``test_mode`` at 0 and leaves some compare points to random simulation. The scan paths are covered by a gate-level flush of every chain on the layout's netlist, not by a comparison.
 
 **Capture.** Only ``func`` and ``shift`` are constrained. A capture cycle (``test_mode`` at 1 and ``scan_en`` at 0) is timed in neither mode.
 
-**Timing views.** The Liberty views of both levels are written in ``func``, from the constraints without ``set_driving_cell``, one corner a session. They hold no arcs of ``scan_en``, ``test_mode`` or ``tck``, so a parent cannot time ``shift`` from them. The model writer drops exceptions with ``-to`` or ``-through`` (the crossing and reset bounds), so the views may be tighter than the layout, and it writes the resets' recovery and removal checks as setup and hold.
+**Timing views.** In release 1.0 the Liberty views of both levels are written in ``func``, from the constraints without ``set_driving_cell``, one corner a session. They hold no arcs of ``scan_en``, ``test_mode`` or ``tck``, so a parent cannot time ``shift`` from them. In release 1.1 this still holds for the partition, while the top's views must cover ``shift`` as well as ``func``. The model writer drops exceptions with ``-to`` or ``-through`` (the crossing and reset bounds), so the views may be tighter than the layout, and it writes the resets' recovery and removal checks as setup and hold.
 
 **Parasitics.** The slow and fast SPEF differ from the nominal one only in their ``*C_UNIT`` line (1.12 and 0.88), as the flow scales its extraction. A reader that ignores the unit reads nominal capacitance.
 
@@ -444,6 +465,8 @@ Hand-off files
 --------------
 
 ``make handoff`` builds the views of both levels into ``build/handoff/`` after ``make signoff``, from the final databases and committed files alone, with a ``SHA256SUMS`` of every file. Each abstract is held to its netlist and DEF by ``scripts/check_abstract.py``, and the target fails if any report holds a failure.
+
+Release 1.1 hands off the partition's views as in release 1.0 and the top's views from the ECO layout.
 
 .. list-table::
    :header-rows: 1

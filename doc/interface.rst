@@ -123,7 +123,9 @@ Port budgets of the top are the specification's: samples 4.3 ns input and ``head
 Read port
 ~~~~~~~~~
 
-A word is transferred on each rising dclk edge at which ``rd_valid`` and ``rd_ready`` are both 1. While ``rd_valid`` is 1 and ``rd_ready`` is 0, every ``rd_*`` output holds. ``rd_ready`` may be held low for any time, and the port never drops a word. During a dclk reset ``rd_valid`` is 0, and a transfer in progress ends. The first word after a reset is offered no earlier than the third dclk edge after the reset pin rises.
+A word is transferred on each rising dclk edge at which ``rd_valid`` and ``rd_ready`` are both 1. While ``rd_valid`` is 1 and ``rd_ready`` is 0, every ``rd_*`` output holds. ``rd_ready`` may be held low for any time, and the port never drops a word. During a dclk reset ``rd_valid`` is 0, and a transfer in progress ends. The words still in flight are dropped, so the segment being read at the reset can end without ``rd_last``. The first word after a reset is offered no earlier than the third dclk edge after the reset pin rises.
+
+Release 1.1 keeps these rules and every port and budget of the read port. Within a segment it can offer a new word in every dclk cycle, where release 1.0 offers three in every five, and between segments it leaves two cycles without a new word. The rates and the words that a dclk reset can drop are given in the specification under "Throughput" and "Resets of one domain".
 
 Register ring
 ~~~~~~~~~~~~~

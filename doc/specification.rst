@@ -232,12 +232,36 @@ Read port (``rdc_read_port``)
 
 The reader takes every full buffer as soon as it sees ``full``. It keeps the segments that it has taken in a queue for each head, oldest sequence number first, and serves the heads round-robin among those that have a taken segment, starting after the head served last. Within one head, segments leave in the order written. Order between heads is free.
 
-The words of a segment leave in address order. ``rd_first`` marks word 0, ``rd_last`` the last word, and ``rd_bits`` is 32 on every word but the last, where it gives the descriptor's bit count (1 to 32). ``rd_head`` names the head. SRAM data go straight into capture registers at the macro pins, and a two-entry skid buffer drives the port. Once ``rd_valid`` is 1 the port holds its data until ``rd_ready`` is 1, except across a dclk reset.
+The words of a segment leave in address order. ``rd_first`` marks word 0, ``rd_last`` the last word, and ``rd_bits`` is 32 on every word but the last, where it gives the descriptor's bit count (1 to 32). ``rd_head`` names the head. Once ``rd_valid`` is 1 the port holds its data until ``rd_ready`` is 1, except across a dclk reset. Release 1.1 keeps the word order, these fields and the round-robin between heads.
+
+A word is issued to the SRAM address register, and the SRAM's read data are valid one cycle later. They go into a capture register at the macro pins and then to the port register. The place that a word holds counts as free only on the edge after its pop, so the loop from issue to a free place is five dclk cycles. The read data are valid for one cycle only, and no stall may reach the SRAM. Every word in flight must therefore have a register to wait in when ``rd_ready`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read port
+     - Release 1.0
+     - Release 1.1
+   * - words in flight, at most
+     - 3
+     - 5, the length of the loop
+   * - registers that hold them
+     - capture register, port register and a one-word skid
+     - port register and a four-word buffer behind it
+   * - issue with ``rd_ready`` at 1
+     - three words in every five cycles
+     - one word in every cycle of a segment
+
+``rd_ready`` goes only into the port's registers and the in-flight count in both releases, and its input budget is unchanged in release 1.1.
+
+A segment is selected and its descriptor loaded after the last word of the previous segment has been issued, in both releases. This costs two cycles without issue between segments. The next segment is not selected during issue. The buffer being read counts as finishing only from the issue of its last word, and a selection made before that finds it still ready and reads its segment a second time. The buffer is released (``read_done``) when its last word is in the SRAM output stage, in both releases.
 
 Throughput
 ~~~~~~~~~~
 
-With all four heads on tape every cycle, 4 decisions per sclk cycle (460.8 Mb/s) go into the buffers. The read port delivers three 32-bit words in every five dclk cycles while ``rd_ready`` is held at 1 (1.92 Gb/s), 4.2 times that. The workload run prints ``FIGURE buffer_bits_per_cycle``, the bits delivered for the samples accepted in its steady window divided by the window's sclk cycles, which must be 4.0.
+With all four heads on tape every cycle, 4 decisions per sclk cycle (460.8 Mb/s) go into the buffers. In release 1.0 the read port delivers three 32-bit words in every five dclk cycles while ``rd_ready`` is held at 1 (1.92 Gb/s), 4.2 times that. The workload run prints ``FIGURE buffer_bits_per_cycle``, the bits delivered for the samples accepted in its steady window divided by the window's sclk cycles, which must be 4.0.
+
+In release 1.1 a full segment takes 512 cycles of issue and the two cycles of selection and loading. Full segments queued back to back then give 512 words in 514 dclk cycles with ``rd_ready`` at 1, which is 0.996 words per cycle or about 3.19 Gb/s. The overflow run holds ``rd_ready`` at 0 until all eight buffers are full, then at 1, and prints ``FIGURE read_words_per_cycle``, which must be at least 0.99.
 
 Resets of one domain
 --------------------
@@ -252,7 +276,7 @@ Resets of one domain
      - the partitions' pipelines and loops, the burst controller (every head off tape), the packers, the segment being written, every closed segment that the reader has not yet taken, the overflow counters and the drum period
      - segments that the reader has taken, which are read out whole, and the rclk master registers, which are copied across again
    * - ``dclk_rst_n``
-     - every segment that the reader owns and any transfer on the read port
+     - every segment that the reader owns, every word in flight and any transfer on the read port
      - closed segments that the reader has not taken, which it takes after the reset
    * - ``rclk_rst_n``
      - the ring stages and every master register, which return to their defaults and are copied to the sclk side (every head is then disabled)
@@ -262,6 +286,8 @@ A segment whose hand-over is in flight at a reset is delivered whole or discarde
 
 * A segment that closed less than 3 dclk cycles before ``sclk_rst_n`` was asserted may be delivered whole or discarded. One that closed earlier has been taken and is delivered whole.
 * A segment taken less than 3 sclk cycles before ``dclk_rst_n`` was asserted may be delivered whole after the reset or discarded. One taken earlier is discarded.
+
+A segment's buffer is released at ``read_done`` while the last words of the segment are still in flight. A dclk reset after that point drops them, so the segment ends without ``rd_last``. Up to five words of the tail can be lost this way in release 1.1, and up to three in release 1.0.
 
 Because the reader orders each head's segments by sequence number and keeps no fixed alternation between the two buffers, a reset of either side alone never changes the order of a head's segments.
 
@@ -410,3 +436,12 @@ Sizes
 -----
 
 ``EQ_TAPS`` was set at the first synthesis to come nearest the planned 17,000 cells per partition. The partition synthesized to 17,662 cells at 7 taps, 19,772 at 10 and 22,160 at 13 (slow-corner library, 8.68 ns), so each tap adds about 700 cells and ``EQ_TAPS`` is 7. The centre tap is then j = 3, and the group delay of the default equalizer adds 3 cycles to the phase-to-phase delay of the timing loop. The ring node is larger than its estimate of 1,000 cells (about 2,600), because it holds a 261-bit master register file and two 245-bit snapshot banks. The top is compared with its estimate of 12,000 cells in the runs table.
+
+Release 1.1
+-----------
+
+Release 1.1 raises the read rate that release 1.0 kept (*Kinoite-RDC design review*, "After the RTL freeze", F1), and the change was reviewed in the same document under "Release 1.1 review". It changes only ``rdc_read_port``, as described under `Read port (rdc_read_port)`_ and `Throughput`_, and it is built as a functional ECO on the released top. The partition, the SRAMs, the pins, the outline, the clocks and the constraints do not change.
+
+The released RTL, testbench and flow scripts stay as they are, so the build still rebuilds release 1.0. The RTL and testbench changes are patches in ``eco/``, which the Makefile applies to a copy under ``build/eco/src``. The layout ECO starts from the released top's routed database before fill and puts in what the patched RTL synthesizes to. The unit of the patch is a register together with its clock gate. The gate-enable cones are therefore copied with the data cones, and the read port's clock gates are replaced by the patched ones with their test enables on ``scan_en``. The steps of the ECO and its own sign-off are given in *Kinoite-RDC integration notes*, "Release 1.1".
+
+The four-word buffer of 42-bit words takes 168 flip-flops, and its pointers and count 7 more, in place of the 43 of the one-word skid. Synthesis of the patched top gives 9,898 cells and 2,336 registers, against 9,397 and 2,204 in release 1.0. It infers no clock gate in the read port in either release, so the buffer's enables are multiplexers. The cones that the patch copies hold 1,078 cells, more than the 400 that were planned, because each buffer bit and each bit of the port register takes a multiplexer.
