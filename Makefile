@@ -349,7 +349,7 @@ $(eval $(call view_rule,fast,fast_1p32V_m40C))
 $(CHANNEL)/views_slow.sha256: $(CHANNEL)/6_final.odb FORCE
 	@scripts/stamp.sh $@ $< flow/views.tcl flow/rdc_channel.tcl $(FLOW_COMMON) $(call sdc_files,rdc_channel) \
 	    $(CELL_LIB) $(RCX_RULES) -- $(PNR_VERSION) $(PNR_OPTS)
-$(CHANNEL)/rdc_channel.lef: $(CHANNEL)/views_slow.sha256
+$(CHANNEL)/rdc_channel.lef $(CHANNEL)/rdc_channel_slow_1p08V_125C.lib &: $(CHANNEL)/views_slow.sha256
 	RDC_CORNER=slow $(call run_pnr,rdc_channel,views_slow,views)
 
 .PHONY: route-rdc_channel views-rdc_channel
