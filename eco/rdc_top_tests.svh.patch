@@ -1,6 +1,6 @@
 --- a/tb/rdc_top_tests.svh
 +++ b/tb/rdc_top_tests.svh
-@@ -334,6 +334,63 @@
+@@ -334,6 +334,73 @@
    end
  
    test_exact_windows();
@@ -10,35 +10,41 @@
 +endtask
 +
 +// QUEUED SEGMENTS OF ONE HEAD
-+// Two short segments of head 0 wait behind a stopped reader while the other
-+// heads are off, and are then read back to back with rd_ready at 1. A
-+// selection made while the first is still issued would read it twice, which
-+// the scoreboard sees as an unexpected segment or one out of order.
-+task automatic queued_pair(input int first_words, input int second_words);
++// A segment of 6 words on head 1 goes first behind a stopped reader and
++// keeps every place in flight taken, so both short segments of head 0 are
++// taken before either is issued. Without it, a segment of 5 words or less
++// would be issued whole while rd_ready is low, and head 0's two segments
++// would never wait together. With rd_ready at 1, head 0's second buffer must
++// be selected while the first is still being read. Picking the first again
++// shows as an unexpected segment or one out of order.
++task automatic queued_pair(input int first_decisions, input int second_decisions);
 +  int samples [HEADS];
 +  int ids [HEADS];
 +  ready_mode = READY_RANDOM;
 +  ready_percent = 0;
 +  samples = '{default: 0};
-+  samples[0] = 32 * first_words;
-+  run_round(4'h1, 0, 24, samples, 0, ids);
-+  samples[0] = 32 * second_words;
-+  run_round(4'h1, 0, 24, samples, 0, ids);
++  samples[1] = 6 * 32;
++  run_round(4'h2, 0, 17, samples, 64, ids);
++  samples[1] = 0;
++  samples[0] = first_decisions;
++  run_round(4'h1, 0, 17, samples, 0, ids);
++  samples[0] = second_decisions;
++  run_round(4'h1, 0, 17, samples, 0, ids);
 +  ready_mode = READY_ALWAYS;
 +  wait_deliveries(20000.0);
 +endtask
 +
 +task automatic test_queued_segments();
-+  int matched = segments_matched[0];
-+  set_all_windows(1'b0, 0, 24);
-+  enable_heads(4'h1);
++  int matched [HEADS] = segments_matched;
++  set_all_windows(1'b0, 0, 17);
++  enable_heads(4'h3);
 +  wait_config();
-+  queued_pair(1, 2);
-+  queued_pair(2, 3);
-+  queued_pair(3, 1);
-+  queued_pair(1, 1);
-+  if (segments_matched[0] != matched + 8)
-+    fail("queued_segments", $sformatf("head 0 delivered %0d of the 8 queued segments", segments_matched[0] - matched));
++  queued_pair(20, 50);
++  queued_pair(64, 90);
++  queued_pair(96, 32);
++  if (segments_matched[0] != matched[0] + 6 || segments_matched[1] != matched[1] + 3)
++    fail("queued_segments", $sformatf("heads 0 and 1 delivered %0d and %0d segments, expected 6 and 3",
++         segments_matched[0] - matched[0], segments_matched[1] - matched[1]));
 +  enable_heads(4'hF);
 +  wait_config();
 +endtask
@@ -50,6 +56,7 @@
 +task automatic test_ready_gaps();
 +  int ids [HEADS];
 +  int checks = hold_checks;
++  int resumes = stall_resumes;
 +  set_all_windows(1'b0, 0, 40);
 +  wait_config();
 +  ready_mode = READY_GAPS;
@@ -60,11 +67,14 @@
 +  run_equal_round(4'hF, 40, 512, ids);
 +  wait_deliveries(50000.0);
 +  ready_mode = READY_ALWAYS;
-+  note($sformatf("rd_ready in gaps: %0d gaps, %0d cycles held", gap_count, hold_checks - checks));
++  note($sformatf("rd_ready in gaps: %0d gaps, %0d cycles held, %0d stalls of 5 or more cycles ended by 2 transfers",
++       gap_count, hold_checks - checks, stall_resumes - resumes));
++  if (stall_resumes - resumes < 20)
++    fail("ready_gaps", $sformatf("only %0d stalls of 5 or more cycles were followed by 2 transfers", stall_resumes - resumes));
  endtask
  
  // EXACT WINDOWS
-@@ -1101,6 +1158,47 @@
+@@ -1101,6 +1168,50 @@
    end
  
    test_overflow_resume();
@@ -93,13 +103,16 @@
 +  for (int h = 0; h < HEADS; h++) ids[h] = window_burst(h, trigger, 0, length, 0, 2 * SEG_DECISIONS, 64);
 +  wait_cycle(trigger + 16 * length + 16 + DRAIN_CYCLES + 200);
 +
-+  @(negedge dclk);
++  // The read agent drives rd_ready at the falling edge, so the mode is
++  // changed between edges and the first edge with rd_ready at 1 is start + 1.
++  @(posedge dclk);
++  #1.0;
 +  words = words_seen;
 +  start = dclk_count;
 +  ready_mode = READY_ALWAYS;
 +  limit = $realtime + 100000.0;
 +  while (words_seen - words < 2 * HEADS * SEG_WORDS && $realtime < limit) @(posedge dclk);
-+  cycles = dclk_count - start;
++  cycles = last_pop_edge - start;
 +  wait_deliveries(20000.0);
 +  if (words_seen - words < 2 * HEADS * SEG_WORDS) begin
 +    fail("read_rate", $sformatf("%0d of the %0d queued words were read", words_seen - words, 2 * HEADS * SEG_WORDS));
