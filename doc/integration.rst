@@ -426,23 +426,62 @@ Run r14 signed off both layouts of release 1.0 (commit 942da59), and the release
 Release 1.1
 -----------
 
-Release 1.1 changes only the read port ``rdc_read_port`` (specification, "Release 1.1"). It is built as a functional ECO on the released top's layout. The partition, the SRAMs, the pins, the outline, the clocks and the constraints are those of release 1.0, and so is everything in these notes that is not marked as release 1.1. The figures above are release 1.0's, and release 1.1's measured figures are added to that table once the ECO has been signed off.
+Release 1.1 changes only the read port ``rdc_read_port`` (specification, "Release 1.1"). It is built as a functional ECO on the released top's layout. The partition, the SRAMs, the pins, the outline, the clocks and the constraints are those of release 1.0, and so is everything in these notes that is not marked as release 1.1. The figures above are release 1.0's, and release 1.1's are given below.
 
 The ECO is built beside the released flow, which still rebuilds release 1.0:
 
 * The ECO's synthesis, sign-off configuration and checks read the patched copy of the RTL and testbench under ``build/eco/src``.
-* The layout ECO script takes the released top's routed database before fill. It puts in what the patched RTL synthesizes to for the changed registers' data and gate-enable cones, replaces the read port's clock gates with the patched ones and joins their test enables to ``scan_en``, swaps the new flip-flops for scan flip-flops and removes the dead cells.
-* New cells carry the name prefix ``eco_``. They are placed with every unchanged cell locked. Existing cells are only buffered or resized in place and never moved.
+* ``scripts/eco_cones.py`` compares the released and the patched synthesis pin by pin, by the structure of each cone and, where synthesis built an unchanged function anew, by its leaves and random patterns. It lists the new registers, the removed ones and the cones to copy, and reuses released nets of the same function.
+* The layout ECO script takes the released top's routed database before fill. It puts in what the patched RTL synthesizes to for the changed registers' data and gate-enable cones, swaps the new flip-flops for scan flip-flops and removes the dead cells. A clock gate of the patch would be taken as a register and get ``scan_en`` as test enable, but synthesis infers none in the read port.
+* New cells carry the name prefix ``eco_``. They are placed with every unchanged cell locked. Existing cells are never moved or resized, and the repairs add buffers only. The cells' generated list of removed start cells is ``signoff/rdc_top_eco.frozen.toml``, which ``make eco-frozen`` renews and the sign-off target holds to the layout.
 * The new flip-flops join the dclk tree and the dclk chain (chain 9). The ECO writes its own stitching report, which the scan shift check of the ECO netlist reads.
 * The script then routes the changed nets, repairs, fills and streams the GDS.
 
 The ECO is signed off with its own configuration, ``signoff/rdc_top_eco.toml``. It includes the same locked limits and adds a ``[frozen]`` table against the released routed database. The pins, the pin order and the outline must be kept, and so must the placement and the clock tree except for the listed new and removed cells. Its own goal, ``bench_read_words_per_cycle``, is the ``FIGURE read_words_per_cycle`` of the overflow run, with the limit given in the specification under "Throughput". The sign-off equivalence check compares the ECO layout with the synthesis of the patched RTL.
 
-Until the ECO is measured, these estimates stand for release 1.1:
+The release run r16 (commit 744d3a3, from a clean checkout) measured release 1.1:
 
-* The dclk chain grows to about 810 registers, which is still shorter than the partition's chain 0, so the longest chain and the shift time stay as they are.
-* The top's routed utilization rises to about 70.7% of its free core.
-* Idle power stays about where it was, about 0.1 mW higher.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - read rate, full segments queued, ``rd_ready`` at 1
+     - 0.9966 words per dclk cycle (4,096 words)
+     - 0.5997 (the same bench on release 1.0's read port)
+   * - cells of the patch
+     - 1,078 from the patched synthesis, 175 of them flip-flops; 1,239 added in all with the clock leaves, taps and repairs; 547 start cells removed
+     - (no ECO)
+   * - start cells moved or resized
+     - none
+     - (no ECO)
+   * - nets routed again
+     - 2,617
+     - (no ECO)
+   * - top setup and hold slack
+     - +0.816 ns (``rd_ready`` to ``out_word``), +0.106 ns
+     - +1.549 ns, +0.106 ns
+   * - dclk insertion and skew
+     - first 0.793 ns, mean 0.865 ns, last 0.969 ns, skew 0.176 ns
+     - first 0.795 ns, mean 0.820 ns, last 0.844 ns, skew 0.049 ns
+   * - sclk insertion and skew
+     - 2.746 ns, 0.247 ns
+     - 2.745 ns, 0.262 ns
+   * - top chain 9 (dclk)
+     - 766 registers
+     - 634 registers
+   * - top cell area, routed
+     - 276,342 um2, 70.7% of the free core
+     - 262,353 um2, 67.1%
+   * - static IR drop of the top
+     - 0.091%
+     - 0.089%
+   * - idle power
+     - 11.8% (12.13 mW against 103.00 mW)
+     - 11.0%
+
+The new dclk leaves hang on the tree's last level but one, beside the released leaves, so the skew stays well under its 0.5 ns limit. The new cells are placed where the released layout had room, in the east logic channel beside the read port (x 2,645 to 2,739 um for nine in ten of them) but spread along its height (y 374 to 1,108 um). That lengthens the paths from ``rd_ready`` through the new multiplexers to the port register.
 
 Known limitations
 -----------------
@@ -455,7 +494,7 @@ Known limitations
 
 **Capture.** Only ``func`` and ``shift`` are constrained. A capture cycle (``test_mode`` at 1 and ``scan_en`` at 0) is timed in neither mode.
 
-**Timing views.** In release 1.0 the Liberty views of both levels are written in ``func``, from the constraints without ``set_driving_cell``, one corner a session. They hold no arcs of ``scan_en``, ``test_mode`` or ``tck``, so a parent cannot time ``shift`` from them. In release 1.1 this still holds for the partition, while the top's views must cover ``shift`` as well as ``func``. The model writer drops exceptions with ``-to`` or ``-through`` (the crossing and reset bounds), so the views may be tighter than the layout, and it writes the resets' recovery and removal checks as setup and hold.
+**Timing views.** In release 1.0 the Liberty views of both levels are written in ``func``, from the constraints without ``set_driving_cell``, one corner a session. They hold no arcs of ``scan_en``, ``test_mode`` or ``tck``, so a parent cannot time ``shift`` from them. In release 1.1 this still holds for the partition, while the top has a view of each mode at each corner, written from the same session by the mode's scene. The model writer drops exceptions with ``-to`` or ``-through`` (the crossing and reset bounds), so the views may be tighter than the layout, and it writes the resets' recovery and removal checks as setup and hold.
 
 **Parasitics.** The slow and fast SPEF differ from the nominal one only in their ``*C_UNIT`` line (1.12 and 0.88), as the flow scales its extraction. A reader that ignores the unit reads nominal capacitance.
 
@@ -489,6 +528,9 @@ Release 1.1 hands off the partition's views as in release 1.0 and the top's view
    * - ``lib/LEVEL_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``, ``_fast_1p32V_m40C``
      - timing views of both levels at three corners, extracted, ``func``
      - ``flow/views.tcl``, one session a corner
+   * - ``lib/rdc_top_shift_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``, ``_fast_1p32V_m40C``
+     - release 1.1: the top's timing views in ``shift``, the arcs of ``tck``, ``scan_en`` and the scan ports (the top's ``func`` views come from the same sessions)
+     - ``flow/mode_views.tcl``, one session a corner
    * - ``verilog/LEVEL.v``, ``verilog/LEVEL.pg.v``
      - netlists without and with supply pins (fill cells included)
      - ``flow/handoff.tcl``

@@ -167,4 +167,26 @@ Every run that decided something has a record here. Figures are placed slow-corn
      - 0
      - 348,340, 262,350
 
-Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ `r09, sign-off <r09_signoff.rst>`_, `r10 to r13, the outline at the starting utilization <r10_r13_outline.rst>`_ `r14, sign-off at the new outline <r14_signoff.rst>`_ and `r15, release 1.0 <r15_release.rst>`_.
+   * - r16
+     - both, ECO
+     - 744d3a3
+     - release 1.1 from a clean checkout: the ECO of the read port on the released top, make signoff, make handoff, --release
+     - +1.027, +0.816
+     - 0.000
+     - +0.094, +0.106
+     - 0
+     - 0
+     - 348,340, 276,342
+
+   * - r17
+     - ECO
+     - 3a2d8ec
+     - the ECO configuration whole with the strengthened queued-segment case, same layout
+     - +0.816
+     - 0.000
+     - +0.106
+     - 0
+     - 0
+     - 276,342
+
+Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ `r09, sign-off <r09_signoff.rst>`_, `r10 to r13, the outline at the starting utilization <r10_r13_outline.rst>`_ `r14, sign-off at the new outline <r14_signoff.rst>`_ `r15, release 1.0 <r15_release.rst>`_ and `r16 and r17, release 1.1 <r16_release_1_1.rst>`_.
