@@ -215,7 +215,7 @@ include tools/equiv.mk
 CI_DIR := $(BUILD)/ci
 # Without mutants (CI_FUNCTION_CHECKS=lock,design,bench) if they outgrow the time.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_PARTS := function-rdc_top function-rdc_channel function-rdc_top_eco loop flow equiv early-rdc_channel early-rdc_top model test-checks
+CI_PARTS := function-rdc_top function-rdc_channel loop flow equiv early-rdc_channel early-rdc_top model test-checks
 
 # The partition's equivalence: every clock, the test inputs held as in func,
 # and the scan outputs, which the RTL ties to 0 and the flow stitches.
@@ -536,13 +536,12 @@ test-flat-timing-bad:
 # ---------------------------------------------------------------- sign-off
 # Every level from the RTL to GDS, then the sign-off command on each, the
 # partition first since the top's levels check reads its verdict, then the
-# project's own checks of what the command does not measure; then the same
-# for release 1.1's functional ECO on the released top (flow/functional_eco.mk).
+# project's own checks of what the command does not measure.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_SPEF := $(SIGNOFF_DIR)/rdc_top/parasitics/slow_1p08V_125C.spef
 
 .PHONY: signoff signoff-rdc_channel signoff-rdc_top signoff-checks
-signoff: signoff-rdc_channel signoff-rdc_top signoff-checks eco-checks
+signoff: signoff-rdc_channel signoff-rdc_top signoff-checks
 
 signoff-rdc_channel: route-rdc_channel
 	@mkdir -p $(SIGNOFF_DIR)
@@ -557,7 +556,19 @@ signoff-rdc_top: route-rdc_top signoff-rdc_channel
 signoff-checks: signoff-rdc_top
 	$(MAKE) --no-print-directory trunk-report-rdc_top TRUNK_LAYOUT=$(BUILD)/rdc_top/final.odb TRUNK_SPEF=$(SIGNOFF_SPEF)
 	$(MAKE) --no-print-directory scan-shift-rdc_channel scan-shift-rdc_top four-state-rdc_channel four-state-rdc_top
-	$(MAKE) --no-print-directory idle-power flat-timing
+	$(MAKE) --no-print-directory idle-power flat-timing floorplan-check-routed-rdc_top
 
+# The floorplan check once more on the routed top: pins, pin order, outline,
+# macro places and the regional gates as the floorplan stage left them.
+.PHONY: floorplan-check-routed-rdc_top
+floorplan-check-routed-rdc_top: $(BUILD)/rdc_top/final.odb
+	python3 scripts/check_floorplan.py --design rdc_top --def $(BUILD)/rdc_top/final.def \
+	    --start-def $(BUILD)/rdc_top/2_2_scan.def --settings flow/rdc_top.tcl \
+	    $(addprefix --lef ,$(rdc_top_MACRO_VIEWS)) | tee $(BUILD)/rdc_top/reports/floorplan_check_routed.txt
+
+# A functional ECO on the routed top (flow/README.rst, "Functional ECO") has
+# its targets only while eco/ holds a patch.
+ifneq ($(wildcard eco/*.patch),)
 include flow/functional_eco.mk
+endif
 include flow/handoff.mk

@@ -1,7 +1,11 @@
-# ---------------------------------------------------------------- release 1.1: functional ECO
-# The released RTL and testbench stay as they are. The patches in eco/ are
-# applied to a copy under build/eco/src, which the ECO's synthesis, its
-# sign-off configuration and its checks read.
+# ---------------------------------------------------------------- functional ECO
+# The block's method for a late functional change on the routed top
+# (flow/README.rst, "Functional ECO"); the Makefile includes this file only
+# while eco/ holds a patch. The released RTL and testbench stay as they are.
+# The patches in eco/ are applied to a copy under build/eco/src, which the
+# ECO's synthesis, its sign-off configuration (signoff/rdc_top_eco.toml,
+# with designs/rdc_top_eco.json and the generated frozen list, written for
+# each ECO) and its checks read.
 ECO_SRC     := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 

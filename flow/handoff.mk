@@ -23,13 +23,12 @@ handoff_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_$(2)).lib \
 handoff_pnr = RDC_DESIGN=$(1) RDC_BUILD=$(HANDOFF_WORK)/$(1) RDC_THREADS=$(THREADS) RDC_PNR_HOOK=$(PNR_HOOK) \
     $(PNR) $(PNR_OPTS) flow/$(3).tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)/logs/$(2).log
 
-# Release 1.1 hands off the top from its functional ECO: the layout, the
-# sign-off configuration and the bench of the ECO.
+# The levels' layouts, sign-off configurations and the top's bench.
 HANDOFF_FROM_rdc_channel   := $(BUILD)/rdc_channel
-HANDOFF_FROM_rdc_top       := $(BUILD)/rdc_top_eco
+HANDOFF_FROM_rdc_top       := $(BUILD)/rdc_top
 HANDOFF_CONFIG_rdc_channel := signoff/rdc_channel.toml
-HANDOFF_CONFIG_rdc_top     := signoff/rdc_top_eco.toml
-HANDOFF_DESIGN             := designs/rdc_top_eco.json
+HANDOFF_CONFIG_rdc_top     := signoff/rdc_top.toml
+HANDOFF_DESIGN             := designs/rdc_top.json
 
 # $(call handoff_sdc,LEVEL,MODE,MORE OPTIONS,OUTPUT)
 handoff_sdc = python3 scripts/handoff_sdc.py --config $(HANDOFF_CONFIG_$(1)) --mode $(2) $(3) --out $(4)
