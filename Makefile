@@ -53,6 +53,8 @@ rdc_top_RESETS        := sclk_rst_n dclk_rst_n rclk_rst_n
 # the partition as the top sees it: its abstract and timing view from the
 # placed database, until the routed ones
 rdc_top_MACRO_VIEWS   := $(BUILD)/rdc_channel/rdc_channel.lef $(BUILD)/rdc_channel/rdc_channel_slow_1p08V_125C.lib
+# the pins' places, generated from release 1.0's floorplan (scripts/pin_places.py)
+rdc_top_PIN_PLACES    := flow/rdc_top.pins.tcl
 
 LEVELS := rdc_channel rdc_top
 MODES  := func shift
@@ -123,7 +125,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
 endef
 
 define layout_rules
-$(call stage_rule,$(1),2_1_floorplan,floorplan,$(BUILD)/$(1)/synth.v $($(1)_MACRO_VIEWS))
+$(call stage_rule,$(1),2_1_floorplan,floorplan,$(BUILD)/$(1)/synth.v $($(1)_MACRO_VIEWS) $($(1)_PIN_PLACES))
 $(call stage_rule,$(1),2_2_scan,scan_swap,$(BUILD)/$(1)/2_1_floorplan.odb)
 $(call stage_rule,$(1),2_3_pdn,pdn,$(BUILD)/$(1)/2_2_scan.odb)
 $(call stage_rule,$(1),3_1_gpl,global_place,$(BUILD)/$(1)/2_3_pdn.odb)
@@ -158,6 +160,22 @@ test-checks:
 	    done < $$case/expect; \
 	    echo "ok: $$case fails as it should ($$(grep -c '^FAIL' $(BUILD)/check_$$(basename $$case).out) findings)"; \
 	done
+
+# ---------------------------------------------------------------- released floorplan
+# The top keeps release 1.0's die, pins and macro places. RELEASED_FLOORPLAN
+# is the top's 2_1_floorplan.def built from a release commit in a worktree of
+# its own; the comparison is made once a release and recorded under runs/.
+# The comparison must be seen to fail on its case in tests/cases/.
+FLOORPLAN_MACROS := u_channel_* u_sram_*
+.PHONY: compare-floorplan test-compare-floorplan-bad
+compare-floorplan: $(BUILD)/rdc_top/final.odb
+	@test -n "$(RELEASED_FLOORPLAN)" || { echo "compare-floorplan: give RELEASED_FLOORPLAN=PATH/2_1_floorplan.def"; exit 1; }
+	python3 scripts/compare_floorplan.py --released $(RELEASED_FLOORPLAN) --def $(BUILD)/rdc_top/final.def \
+	    $(foreach m,$(FLOORPLAN_MACROS),--macro '$(m)') | tee $(BUILD)/rdc_top/reports/compare_floorplan.txt
+COMPARE_BAD := tests/cases/compare_floorplan_bad
+test-compare-floorplan-bad:
+	@$(call expect_failure,$(COMPARE_BAD),$(BUILD)/compare_floorplan_bad.out,python3 scripts/compare_floorplan.py \
+	    --released $(COMPARE_BAD)/released.def --def $(COMPARE_BAD)/moved.def $(foreach m,$(FLOORPLAN_MACROS),--macro '$(m)'))
 
 # ---------------------------------------------------------------- scan shift and four-state reset
 # Two gate-level checks that signoff does not make: a flush of every scan
@@ -290,7 +308,7 @@ ci-model:
 	@mkdir -p $(CI_DIR)
 	python3 scripts/model_compare.py --jobs 4 2>&1 | tee $(CI_DIR)/model_compare.log
 
-ci-test-checks: test-checks test-abstract-bad
+ci-test-checks: test-checks test-abstract-bad test-compare-floorplan-bad
 
 # ---------------------------------------------------------------- rdc_channel: placed to routed
 # The partition from placed.odb to its routed layout, GDS and views, one

@@ -106,8 +106,9 @@ set free_area [free_area]
 
 # The top's derivation estimates the free core that the macros and halos
 # leave. The die is laid out again once with its logic channels corrected by
-# the measured shortfall, which every row of the core crosses twice.
-if {[info commands ::cfg_die_area] ne ""} {
+# the measured shortfall, which every row of the core crosses twice, unless
+# the level keeps the width of its channels.
+if {[info commands ::cfg_die_area] ne "" && ![info exists cfg(channel_width_kept)]} {
     set core_h [expr {$rows * $kit::row_height}]
     set shift [expr {($planned_area / $cfg(utilization) - $free_area) / (2.0 * $core_h)}]
     set shift [expr {round($shift / $kit::site_width) * $kit::site_width}]
@@ -263,7 +264,19 @@ foreach {edge patterns} $cfg(pin_edges) {
 foreach name $signal_ports {
     if {$name ni $taken} { rdc::fail "port $name has no edge in cfg(pin_edges)" }
 }
-place_pins -hor_layers $cfg(pin_hor_layer) -ver_layers $cfg(pin_ver_layer) \
-    -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+if {[info exists cfg(pin_places)]} {
+    # Every signal pin where a released floorplan put it (a generated list of
+    # place_pin commands), so that the block keeps its pins.
+    source $cfg(pin_places)
+    foreach name $signal_ports {
+        set bterm [[rdc::block] findBTerm $name]
+        if {[llength [$bterm getBPins]] != 1 || [[lindex [$bterm getBPins] 0] getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+            rdc::fail "port $name has no place in $cfg(pin_places)"
+        }
+    }
+} else {
+    place_pins -hor_layers $cfg(pin_hor_layer) -ver_layers $cfg(pin_ver_layer) \
+        -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+}
 
 rdc::save 2_1_floorplan

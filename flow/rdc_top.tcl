@@ -40,6 +40,10 @@ set cfg(write_def)  1
 # synthesized cells with their scan flip-flops need at the starting
 # utilization, and no less than room for the SRAMs' pins.
 set cfg(utilization)    0.52
+# Release 1.2 keeps release 1.0's outline (3,022.56 x 1,432.62 um), whose
+# channels the derivation above gave at 147.15 um: the channels keep that
+# width, and the starting utilization is what the larger read port comes to.
+set cfg(channel_width_kept) 147.15
 set cfg(core_margin_x)  4.8
 set cfg(core_margin_y)  3.78
 # channel between stacked partitions, and the margins from the die's edge.
@@ -105,6 +109,11 @@ set cfg(pin_edges) {
 }
 set cfg(pin_hor_layer) Metal3
 set cfg(pin_ver_layer) Metal2
+# Release 1.2 keeps every pin of release 1.0: the list that
+# scripts/pin_places.py wrote from release 1.0's floorplan. The placer above
+# put the read port's pins by the netlist, which moved 47 of them once the
+# read port grew. (The edges and spans above still say where the pins are.)
+set cfg(pin_places) flow/rdc_top.pins.tcl
 
 # ------------------------------------------------------------------ scan
 # The top's own registers, one chain a domain (specification, "Test"); the
@@ -190,6 +199,7 @@ proc cfg_die_area {cell_area scan_area} {
     set sram_box [expr {8 * ($sw + 2 * $hs) * ($sh + 2 * $hs)}]
     set width_need [expr {($need + $stack_box + $sram_box) / $core_h + 2 * $cfg(core_margin_x)}]
     set channel [expr {max($cfg(channel_least), ($width_need - $fixed) / 2.0)}]
+    if {[info exists cfg(channel_width_kept)]} { set channel $cfg(channel_width_kept) }
     set cfg(channel_width) $channel
     rdc::log [format "top: partitions %.2f x %.2f, channels %.1f um (%.0f um2 of cells at %.2f need %.0f um2 free)" \
         $pw $ph $channel [expr {$cell_area + $scan_area}] $cfg(utilization) $need]
