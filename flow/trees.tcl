@@ -30,10 +30,18 @@ set tap ""
 foreach iterm [loads_of $write_end] { if {[$iterm getInst] ne $write_gate} { set tap [$iterm getInst] } }
 set ungated_net [[output_of $tap] getNet]
 set roots [list $cfg(trunk_clock) [list $write_net $ungated_net]]
+# The tree builder builds trees only on the nets that it is given, so the
+# nets behind a clock's own gates (the read port's word gates on dclk) are
+# given too, after the mux's.
 foreach clock $cfg(tree_clocks) {
     set loads [loads_of [[$block findBTerm $clock] getNet]]
     if {[llength $loads] != 1} { rdc::fail "$clock drives [llength $loads] pins, not its mux alone"; continue }
-    lappend roots $clock [list [[output_of [[lindex $loads 0] getInst]] getNet]]
+    set root [[output_of [[lindex $loads 0] getInst]] getNet]
+    set nets [list $root]
+    foreach iterm [loads_of $root] {
+        if {[master_of [$iterm getInst]] eq $kit::clock_gate} { lappend nets [[output_of [$iterm getInst]] getNet] }
+    }
+    lappend roots $clock $nets
 }
 rdc::stop_on_failures
 

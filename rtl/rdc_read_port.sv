@@ -2,6 +2,7 @@
 module rdc_read_port (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [7:0]       available,
   input  logic [7:0]       take,
   input  logic [7:0][9:0]  desc_words,
@@ -214,11 +215,26 @@ module rdc_read_port (
   logic             c_last;
   logic [5:0]       c_bits;
 
+  // Each capture word has a clock gate of its own, open on the edge at which
+  // its buffer's read data are valid, so a word takes no clock while another
+  // buffer is read. Synthesis infers no gate here: the enables come from
+  // registers that the synchronized dclk reset clears. Shift opens every gate
+  // (scan_en), like the regional gates.
   for (genvar b = 0; b < 8; b++) begin : g_capture
-    always_ff @(posedge clk) begin
-      if (b_valid & (b_buffer == 3'(b))) begin
-        capture[b] <= sram_rd_data[b];
-      end
+    logic load;
+    logic gated_clk;
+
+    assign load = b_valid & (b_buffer == 3'(b));
+
+    rdc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      capture[b] <= sram_rd_data[b];
     end
   end
 
@@ -257,11 +273,23 @@ module rdc_read_port (
   assign buffer_empty = (buffer_count == 3'd0);
   assign port_load = (~rd_valid | pop) & (c_valid | ~buffer_empty);
 
+  // Each buffer word has a clock gate of its own, open on the edge at which
+  // it is written.
   for (genvar i = 0; i < 4; i++) begin : g_buffer
-    always_ff @(posedge clk) begin
-      if (c_valid & (write_pointer == 2'(i))) begin
-        buffer_word[i] <= word_in;
-      end
+    logic write;
+    logic gated_clk;
+
+    assign write = c_valid & (write_pointer == 2'(i));
+
+    rdc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      buffer_word[i] <= word_in;
     end
   end
 

@@ -771,6 +771,7 @@ module rdc_top (
   rdc_read_port u_read_port (
     .clk          (dclk_root),
     .rst_n        (dclk_reset_n),
+    .scan_en      (scan_en),
     .available    (available),
     .take         (take),
     .desc_words   (desc_words),
