@@ -515,6 +515,9 @@ set cfg(sram_clock_lead)   {A_CLK 0.3}
 # and no farther from the driver of the net they move to (um)
 set cfg(sram_clock_reach)  150.0
 set cfg(region_tolerance) 0.02
+# a synchronizer's later stage joins its first stage's clock leaf (or the
+# other way round) where the leaf's driver is within this reach (um)
+set cfg(sync_leaf_reach)   100.0
 # The long waits (a partition's enable register, alone on its leaf, and the
 # test clock into the dclk and rclk muxes) take delay cells first, to keep
 # the count of cells down.

@@ -103,6 +103,42 @@ foreach entry $srams {
 }
 estimate_parasitics -placement
 
+# A synchronizer's stages take no buffer between them (dont_touch), so hold
+# between them rests on their clock arrivals alone: a later stage on another
+# leaf of the tree saw up to 0.4 ns of skew and missed hold at the fast
+# corner. Each later stage joins the leaf net of the stage before it, or
+# that one joins the later stage's, where the fan-out limit leaves room and
+# the leaf's driver is near.
+proc leaf_room {net} { expr {[llength [loads_of $net]] < $::cfg(cts_cluster_size)} }
+proc leaf_near {net inst} {
+    lassign [centre [driver_of $net]] dx dy
+    lassign [centre $inst] x y
+    expr {abs($dx - $x) + abs($dy - $y) <= $::cfg(sync_leaf_reach)}
+}
+set joined 0
+set apart {}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set first [driver_of $net]
+    if {$first eq "" || ![string match $kit::scan_to* [master_of $first]]} continue
+    foreach iterm [loads_of $net] {
+        set next [$iterm getInst]
+        if {![string match $kit::scan_to* [master_of $next]] || [[$iterm getMTerm] getName] ne "D"} continue
+        set a [$first findITerm CLK]
+        set b [$next findITerm CLK]
+        if {[$a getNet] eq [$b getNet]} continue
+        if {[leaf_room [$a getNet]] && [leaf_near [$a getNet] $next]} {
+            set leaf [$a getNet]; $b disconnect; $b connect $leaf; incr joined
+        } elseif {[leaf_room [$b getNet]] && [leaf_near [$b getNet] $first]} {
+            set leaf [$b getNet]; $a disconnect; $a connect $leaf; incr joined
+        } else {
+            lappend apart "[$first getName] -> [$next getName]"
+        }
+    }
+}
+note "synchronizer stages moved onto one leaf: $joined; left apart: [llength $apart] [join $apart {, }]"
+estimate_parasitics -placement
+
 # The SRAMs hold their inputs 0.37 ns after the clock at the fast corner, so
 # on the leaf net every data and address pin of the write port took a delay
 # cell or two. Its clock pin moves up its leaf's branch instead, to the net
