@@ -494,10 +494,33 @@ GROWTH_STAGES := placed:3_3_place cts:4_1_cts grt:5_1_grt routed:6_final
 growth_core = $$(awk '/^free_core_um2/ {print $$2}' $(BUILD)/$(1)/reports/floorplan.txt)
 .PHONY: $(addprefix growth-report-,$(LEVELS))
 $(addprefix growth-report-,$(LEVELS)): growth-report-%: $(BUILD)/%/final.odb
-	python3 scripts/growth_report.py --start $(BUILD)/$*/2_1_floorplan.def \
+	python3 scripts/growth_report.py --start $(BUILD)/$*/2_1_floorplan.def --placement $(BUILD)/$*/3_1_gpl.def \
 	    $(foreach stage,$(GROWTH_STAGES),--stage $(word 1,$(subst :, ,$(stage))) $(BUILD)/$*/$(word 2,$(subst :, ,$(stage))).def) \
 	    $(addprefix --lef ,$(SRAM_LEF) $(filter %.lef,$($*_MACRO_VIEWS))) --core $(call growth_core,$*) \
 	    | tee $(BUILD)/$*/reports/growth.txt
+
+# ---------------------------------------------------------------- sizing of the repair classes
+# flow/sizing.tcl on the top's placement and global route: each timing and
+# electrical repair buffer taken out alone (SIZING_SHARDS runs side by side,
+# each on two threads), and the hold cells of the routed top by end class and
+# by the stage that added them; scripts/sizing_summary.py sums them up in
+# reports/sizing.txt. It reads the layout that the build holds and rebuilds
+# nothing.
+SIZING_SHARDS ?= 4
+sizing_run = RDC_DESIGN=rdc_top RDC_BUILD=$(TOP) RDC_THREADS=2 RDC_PNR_HOOK=$(PNR_HOOK) RDC_SIZING_STAGE=$(1) \
+    RDC_SIZING_SHARD=$(2) $(PNR) -exit -no_splash -threads 2 flow/sizing.tcl > $(TOP)/logs/sizing_$(1).$(subst /,_,$(2)).log 2>&1
+.PHONY: sizing-rdc_top
+sizing-rdc_top:
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	rm -f $(TOP)/reports/sizing_*
+	pids=""; for stage in 3_3_place 5_1_grt; do for k in $$(seq 0 $$(($(SIZING_SHARDS) - 1))); do \
+	    ($(call sizing_run,$$stage,$$k/$(SIZING_SHARDS))) & pids="$$pids $$!"; done; done; \
+	($(call sizing_run,6_final,0/1)) & pids="$$pids $$!"; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; [ $$failed -eq 0 ]
+	{ for stage in 3_3_place 5_1_grt; do python3 scripts/sizing_summary.py --stage $$stage $(TOP)/reports/sizing_$$stage.[0-9]*.tsv \
+	      --placement $(TOP)/3_1_gpl.def --start $(TOP)/2_1_floorplan.def; echo; done; \
+	  python3 scripts/sizing_summary.py --stage 6_final $(TOP)/reports/sizing_6_final.0.tsv --hold $(TOP)/reports/sizing_6_final.hold.tsv; } \
+	    | tee $(TOP)/reports/sizing.txt
 
 # ---------------------------------------------------------------- idle power and flat timing
 # Two checks that signoff does not make, on each level's final netlist where

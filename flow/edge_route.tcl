@@ -19,7 +19,19 @@ set congestion $rdc::build/reports/5_2_route.congestion.rpt
 global_route -end_incremental -congestion_report_file $congestion
 
 # Detailed routing starts from the same floors as after the global route.
+# The legalization around the new cells moves others, and their hold is
+# repaired again as at global route where it falls under the floor.
 estimate_parasitics -global_routing
+set least_hold [tcl::mathfunc::min {*}[lmap scene [get_scenes] { worst_slack -min -scene [$scene name] }]]
+if {$least_hold < $cfg(grt_hold_floor)} {
+    rdc::log [format "hold %.3f ns after the antenna cells: repaired to %.2f ns" $least_hold $cfg(grt_hold_margin)]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $cfg(grt_hold_margin)
+    rdc::connect_supplies
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+    estimate_parasitics -global_routing
+}
 foreach line [rdc::scene_slacks] { rdc::log "antennas placed: $line" }
 rdc::check_legal
 rdc::check_supplies

@@ -61,9 +61,16 @@ def components(def_path):
     return cells
 
 
-def classify(name, master, synthesized):
+def classify(name, master, synthesized, placement_buffers=frozenset()):
     for label, test in CLASSES:
         if test(name, master):
+            # The timing-driven placement's buffers carry timing repair's
+            # names, but the placer puts them in by its electrical repair on
+            # long and loaded nets (the sizing at placement and global route
+            # found most held by neither a path nor a limit): they count as
+            # electrical repair.
+            if label == "timing repair" and name in placement_buffers:
+                return "electrical repair"
             return label
     if name in synthesized:
         return "synthesized"
@@ -76,6 +83,8 @@ def main():
     parser.add_argument("--stage", action="append", nargs=2, metavar=("NAME", "DEF"), required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--core", type=float, help="free core in um2, for the utilization line")
+    parser.add_argument("--placement", help="DEF of the global placement, whose new buffers are the placer's "
+                        "electrical repair")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -85,6 +94,12 @@ def main():
             print(f"FAIL: {path} is missing")
             return 1
     synthesized = set(components(args.start))
+    placement_buffers = frozenset()
+    if args.placement:
+        if not os.path.exists(args.placement):
+            print(f"FAIL: {args.placement} is missing")
+            return 1
+        placement_buffers = frozenset(name for name in components(args.placement) if name not in synthesized)
 
     table = []
     labels = []
@@ -98,7 +113,7 @@ def main():
             width, height, block = sizes[master]
             if block:
                 continue
-            label = classify(name, master, synthesized)
+            label = classify(name, master, synthesized, placement_buffers)
             counts[label] += 1
             areas[label] += width * height
             if label not in labels:
