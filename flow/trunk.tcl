@@ -187,7 +187,21 @@ foreach clock $cfg(tree_clocks) {
     }
     if {$clock_input eq ""} { rdc::fail "no input of [$clock_mux getName] comes from $cfg(test_clock)"; continue }
     $clock_input disconnect
+    # The mux stands at the centre of what it clocks. Left where the placer
+    # put it, the dclk and rclk muxes of release 1.2's first builds stood
+    # beside the test clock's pin at the west margin, and tck then reached
+    # their registers up to 1.1 ns after the ungated sclk registers, later
+    # than the pads below can make up for.
+    set xs {}; set ys {}
+    foreach iterm [loads_of [[output_of $clock_mux] getNet]] {
+        lassign [centre [$iterm getInst]] lx ly
+        lappend xs $lx; lappend ys $ly
+    }
+    move_to $clock_mux [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    # fixed in place, but not held against the tree stage's pads on its tck input
+    $clock_mux setPlacementStatus FIRM
     lassign [centre $clock_mux] cx cy
+    note [format "%s mux %s at %.1f %.1f, the centre of its %d loads" $clock [$clock_mux getName] $cx $cy [llength $xs]]
     note "test clock $cfg(test_clock) to the $clock mux:"
     set path [list [list $test_x $test_y] [list $west_x $middle_y] [list $cx $middle_y] [list $cx $cy]]
     $clock_input connect [lindex [chain ${clock}_$cfg(test_clock)_repeater $cfg(test_clock_buffer) $path \
