@@ -518,6 +518,8 @@ set cfg(region_tolerance) 0.02
 # a synchronizer's later stage joins its first stage's clock leaf (or the
 # other way round) where the leaf's driver is within this reach (um)
 set cfg(sync_leaf_reach)   100.0
+# the buffer of a scan hop that leaves a synchronizer's held net
+set cfg(scan_hop_buffer)   sg13g2_buf_1
 # The long waits (a partition's enable register, alone on its leaf, and the
 # test clock into the dclk and rclk muxes) take delay cells first, to keep
 # the count of cells down.

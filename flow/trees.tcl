@@ -137,6 +137,25 @@ foreach net [$block getNets] {
     }
 }
 note "synchronizer stages moved onto one leaf: $joined; left apart: [llength $apart] [join $apart {, }]"
+# A scan hop from a synchronizer's stage to a flip-flop of another unit
+# shares the held net, so no repair could pad its hold: one to a capture
+# word of the read port, behind its gate and 0.3 ns later on the tree,
+# missed hold by 0.11 ns. Such a hop gets a buffer of its own, whose net
+# the repairs may pad.
+set hops {}
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set data_loads [lmap iterm [loads_of $net] { if {[[$iterm getMTerm] getName] ne "D"} continue; $iterm getInst }]
+    foreach iterm [loads_of $net] {
+        if {[[$iterm getMTerm] getName] ne "SCD" || [$iterm getInst] in $data_loads} continue
+        $net setDoNotTouch 0
+        insert_buffer -buffer_cell $cfg(scan_hop_buffer) -load_pins [list [sta_pin $iterm]] \
+            -buffer_name scan_hop -net_name scan_hop_net
+        $net setDoNotTouch 1
+        lappend hops [[$iterm getInst] getName]
+    }
+}
+note "scan hops from a synchronizer's stage given a buffer: [llength $hops] [join $hops {, }]"
 estimate_parasitics -placement
 
 # The SRAMs hold their inputs 0.37 ns after the clock at the fast corner, so
