@@ -266,6 +266,102 @@ detailed_placement
 foreach inst $clock_cells { $inst setPlacementStatus FIRM }
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------ gated branches
+# The tree builder does not balance the trees behind a clock's own gates (the
+# read port's word gates on dclk) with the clock's other registers: with the
+# gates on leaves, the gated registers came 0.4 to 1.0 ns after the others and
+# dclk skew reached 0.8 ns. Each gate's clock pin may move up its leaf's
+# branch, to a net of the leaf's polarity with room under the fan-out limit.
+# The gated registers' mean, with every gate as early as it can be, sets the
+# target: the clock's other registers get pads in front of the tree's first
+# buffer up to it, and each gate then takes the net that brings its
+# registers' mean nearest the target.
+proc branch_nets {leaf root} {
+    set found [list $leaf]
+    set net $leaf
+    set parity 0
+    while {$net ne $root} {
+        set driver [driver_of $net]
+        if {$driver eq "" || [llength [inputs_of $driver]] != 1} break
+        if {[inverts $driver]} { set parity [expr {1 - $parity}] }
+        set net [[input_of $driver] getNet]
+        if {!$parity} { lappend found $net }
+    }
+    return $found
+}
+# the nets between the root and the tree's first buffer, once padded
+proc pad_nets {root} {
+    set found {}
+    foreach iterm [loads_of $root] {
+        set inst [$iterm getInst]
+        while {[string match *_tree_pad_* [$inst getName]]} {
+            set net [[output_of $inst] getNet]
+            lappend found $net
+            set next ""
+            foreach load [loads_of $net] { if {[string match *_tree_pad_* [[$load getInst] getName]]} { set next [$load getInst] } }
+            if {$next eq ""} break
+            set inst $next
+        }
+    }
+    return $found
+}
+# the net of the list that brings the sinks' mean nearest the target
+proc best_net {pin candidates sinks target} {
+    set home [$pin getNet]
+    set best $home
+    set error [expr {abs([mean_arrival $sinks] - $target)}]
+    foreach net $candidates {
+        if {$net eq $home || [llength [loads_of $net]] >= $::cfg(cts_cluster_size)} continue
+        $pin disconnect
+        $pin connect $net
+        estimate_parasitics -placement
+        set gap [expr {abs([mean_arrival $sinks] - $target)}]
+        if {$gap < $error} { set best $net; set error $gap }
+        $pin disconnect
+        $pin connect $home
+    }
+    if {$best ne $home} { $pin disconnect; $pin connect $best }
+    estimate_parasitics -placement
+    return $best
+}
+foreach {clock nets} $roots {
+    if {$clock eq $cfg(trunk_clock) || [llength $nets] < 2} continue
+    set root [lindex $nets 0]
+    set ungated [sinks_of $root]
+    set gates {}
+    foreach gated_net [lrange $nets 1 end] {
+        set gate [driver_of $gated_net]
+        set pin [$gate findITerm CLK]
+        lappend gates [list $gate $pin [$pin getNet] [sinks_of $gated_net]]
+    }
+    # every gate as early as its branch allows
+    set all_gated {}
+    foreach entry $gates {
+        lassign $entry gate pin leaf sinks
+        best_net $pin [branch_nets $leaf $root] $sinks -1e9
+        lappend all_gated {*}$sinks
+    }
+    set before [mean_arrival $ungated]
+    set target [mean_arrival $all_gated]
+    note [format "%s: ungated registers %.3f ns, gated registers %.3f ns with every gate as early as it can be" $clock $before $target]
+    if {$target > $before + $cfg(region_tolerance)} {
+        set first [lmap iterm [loads_of $root] { if {[master_of [$iterm getInst]] eq $kit::clock_gate} continue; set iterm }]
+        set pads [pad ${clock}_tree_pad $root $first [list mean_arrival $ungated] $target $cfg(region_tolerance) $cfg(long_pads)]
+        note [format "%s: %d pads in front of the tree: ungated registers %.3f ns" $clock [llength $pads] [mean_arrival $ungated]]
+    }
+    set target [mean_arrival $ungated]
+    foreach entry $gates {
+        lassign $entry gate pin leaf sinks
+        # from the gate's own leaf up, through the pads now in front of the tree
+        set net [best_net $pin [concat [branch_nets $leaf $root] [pad_nets $root]] $sinks $target]
+        note [format "%s gate %s on %s: registers %.3f ns (target %.3f ns)" $clock [$gate getName] [$net getName] [mean_arrival $sinks] $target]
+    }
+}
+rdc::connect_supplies
+detailed_placement
+foreach inst $clock_cells { $inst setPlacementStatus FIRM }
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------ test clock
 # In shift tck reaches every register through the three muxes, and sclk's
 # trunk and regions make it late at the sclk registers. The test inputs of
