@@ -233,3 +233,47 @@ These findings concern the read-port change of release 1.1 and the ECO that buil
 Seen while the release 1.1 checks were added: run ahead of the exact-window cases of the bursts run, the new checks drew the random generator further, and one exact window of head 2 (132 decisions, no preamble) then came back with 2 decision errors in 124, which the scoreboard rejects. The channel was not changed. The new checks now run after the exact windows, whose noise is then that of release 1.0. The exact-window cases therefore hold for the released noise only, and a weakness of those cases under other noise stays open.
 
 The sign-off mutants of the ECO configuration kill 27 of 30 (control 20 of 20). The survivors are mutants 11, 19 and 24 of release 1.0's top, argued in "Mutants that no test kills". Two of the 30 and one of the 20 control mutants fall in the read port (a capture bit, the release of a segment, and the port register's load in the patched logic), and all three are caught. Mutants drawn by hand on the patched read port (the finishing mask removed or narrowed, selection in the cycle of the last issue, a pick of the finishing buffer when both are ready, a stuck read pointer, six words in flight, a word sent twice after a stall) were run against the new sections of the bench, each alone, and every one fails it. A first version of the queued-segment case let the wrong pick pass, because both short segments were issued whole while ``rd_ready`` was low and head 0 never had two segments queued. The head 1 segment ahead of them closes that gap. These hand-drawn mutants are not part of the sign-off's mutant check.
+
+Release 1.2 review
+------------------
+
+These findings concern release 1.2, the top's respin with release 1.1's read port rolled in and its area and power recovered at their causes. Each fix is carried into the specification ("Release 1.2"). The covering runs are named here; their results are recorded with the release run (``runs/``, r18 and r19) and in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - G1
+     - The first area target was not supported by the listed causes. Release 1.0's classes other than synthesis add 65,739 um2, so the respin lands near 273,700 um2, and a target of 258,000 um2 needed a third of timing repair, which no released figure supports.
+     - high
+     - The targets are release 1.0's top area and power (262,353 um2, 95.33 mW) with release 1.1's read port. The baseline respin was measured first, each repair class was sized at placement and global route (``flow/sizing.tcl``) before it was cut, and the growth report counts the timing-driven placement's buffers as the electrical repair that the sizing shows them to be.
+     - The baseline run (r18) with its growth by class at each stage and the sign-off command's timing and power; the sizing at placement and global route; the growth by class of releases 1.0, 1.1, the baseline and release 1.2 in the release record. The area target is missed by 1.05% and stands in ``signoff/pending``.
+   * - G2
+     - A larger SRAM write-clock lead saves nothing that the skew budget allows: the SRAM pins set the earliest sclk arrival, so more lead adds to the skew almost one for one, and the SRAM inputs are not two thirds of the hold cells.
+     - medium
+     - The lead stays at release 1.0's 0.3 ns, and the SRAM inputs keep their own hold cells. The tck arrival at the dclk and rclk muxes and at the partitions' rclk ports is padded, as released, until those registers see tck with the ungated sclk registers; the cut of hold cells on crossings was to come from there.
+     - The trunk report's nominal and derated sclk skew with the SRAM clock pins as sinks; hold cells by end class and by the stage that added them (``flow/sizing.tcl`` on the routed top) against the baseline. Crossings timed under tck in ``shift`` carry 44 hold cells (540 um2) in the baseline and 53 (840 um2) in release 1.2, against 292 at the SRAM write inputs; the pads were not changed, and that class was not cut.
+   * - G3
+     - Cutting the route stage's hold margin contradicted the kept margins: it saves nothing where the route stage pads an end to 0.1 ns, and moves sign-off hold toward zero at the fast corner.
+     - medium
+     - The flow's hold margins stay as released (0.08 ns at the trees and global route, 0.1 ns after routing).
+     - Sign-off hold at the fast corner in ``func`` and ``shift`` (release 1.2: +0.022 ns in both, at an SRAM write data input), and hold cells per stage in the sizing report (release 1.2 added none after routing).
+   * - G4
+     - The power target sat below release 1.0's own figure (95.3 against 95.33 mW).
+     - low
+     - The target is 95.33 mW.
+     - The ``power_mw`` goal of the top's sign-off configuration (release 1.2: 94.20 mW).
+
+Found while the respin was built:
+
+* The rolled-in RTL through the released flow moved 47 pins of the east edge (the pin placer places by the netlist) and one SRAM column by a site (the channel width grew with the read port), and its first global route overflowed in the partition stack. The outline, the macro places and every pin are now held to release 1.0's floorplan, and ``scripts/compare_floorplan.py`` finds no difference against the floorplan built at 744d3a3 in a worktree of its own.
+* Synthesis inferred no clock gate in the read port because the enables come from registers that the synchronized dclk reset clears (``tools/README.rst``). The capture and buffer words now instantiate ``rdc_clock_gate``. The same reason holds for the 1,044 enabled flip-flops of the other top units (``scripts/enable_report.py``); they were not gated, so their multiplexers (about 19,000 um2 at 18 um2 each) stay, and gating them would change units for a reason that this release's report names but did not measure.
+* With the gates in, global route missed hold by 0.097 ns between the two stages of a synchronizer that the ungated sclk tree had put on leaves 0.4 ns apart; the net between the stages takes no buffer. The tree stage now puts a synchronizer's stages on one leaf where the fan-out and the leaf's reach allow (two pairs stayed apart in release 1.2).
+* Attempts at the timing and electrical repair that were measured and not kept, each judged at global route or after routing: the timing-driven placement keeping none of its buffers (``-keep_resize_below_overflow 0``): global route overflowed in the channel between the first two partitions; its buffers taken out once it had placed the cells, with the placement's repair buffering again on the legal places: timing and electrical repair fell by 9,100 um2 but hold cells rose by 8,100 um2 (the SRAM write inputs and output ports lost the delay that those buffers gave them) and the routed top came to 265,791 um2; setup repair that spends slack on area: hold missed at the tree stage; repair that gives spare slack to power and area at the tree stage: no cell changed; the placement's repair planning all nets anew: 7,500 um2 more at global route. None of these is in the flow.
+* Sizing one buffer at a time overstates what a class can lose together: 2,709 buffers of the baseline's electrical class (22,397 um2) can each go alone at global route with 0.5 ns or more through them, but taken out together they take the delay on which other ends' hold rests, as the attempt above showed.
+

@@ -352,6 +352,7 @@ Top:
 * Width. The west margin (30 um), the strips, the gap to the first SRAM column (40 um, both halos), the four SRAM columns (219.77 um each), the gap between the two middle columns (40 um) and the east margin (30 um) take 2,727.9 um. The two logic channels, each between two facing SRAM pin edges, take the rest.
 * The top's synthesized cells take 170,958 um2 and its scan flip-flops add 31,992 um2, so 202,950 um2 at 52% need 390,288 um2 of free core. The channels come out at 147.2 um (107.2 um between the halos), with a free core of 390,850 um2 (a start of 51.93%).
 * Die 3,022.56 by 1,432.62 um (4,330,199 um2, 1.6% under the limit of 4,400,000 um2), core 3,012.96 by 1,425.06 um, an aspect of 2.11:1.
+* Release 1.2 keeps this outline, the pins in their places and order, and the macros' places (see `Release 1.2`_). Its synthesized cells take 173,536 um2 with the clock-gated read port, and the scan flip-flops 33,908 um2, so it starts at 53.1% of the same free core (207,444 um2); the floorplan check, which counts the cells after the scan swap, reads 52.4%.
 
 The rows between and around the partitions count as free core but carry only the sclk trunk, the regional gates with their enable registers, and buffers of the wires that pass there. A soft placement blockage keeps the top's logic out of them. About a third of the top's free core lies there, so the logic channels themselves are fuller than 52%.
 
@@ -445,3 +446,17 @@ Release 1.1 raises the read rate that release 1.0 kept (*Kinoite-RDC design revi
 The released RTL, testbench and flow scripts stay as they are, so the build still rebuilds release 1.0. The RTL and testbench changes are patches in ``eco/``, which the Makefile applies to a copy under ``build/eco/src``. The layout ECO starts from the released top's routed database before fill and puts in what the patched RTL synthesizes to. The unit of the patch is a register together with its clock gate. The gate-enable cones are therefore copied with the data cones, and the read port's clock gates are replaced by the patched ones with their test enables on ``scan_en``. The steps of the ECO and its own sign-off are given in *Kinoite-RDC integration notes*, "Release 1.1".
 
 The four-word buffer of 42-bit words takes 168 flip-flops, and its pointers and count 7 more, in place of the 43 of the one-word skid. Synthesis of the patched top gives 9,898 cells and 2,336 registers, against 9,397 and 2,204 in release 1.0. It infers no clock gate in the read port in either release, so the buffer's enables are multiplexers. The cones that the patch copies hold 1,078 cells, more than the 400 that were planned, because each buffer bit and each bit of the port register takes a multiplexer.
+
+Release 1.2
+-----------
+
+Release 1.2 is the top's next full-layer spin: release 1.1's read port and testbench are rolled into the RTL and the bench, and the top is built again from synthesis, with its area and power brought back toward release 1.0's at their causes (*Kinoite-RDC design review*, "Release 1.2 review"). The partition's RTL and layout, the wrappers, the outline, the pins and their order, the partition and SRAM places, the clocks, the modes, the constraints and the limits stay as released, so chip integration sees the same block.
+
+* Roll-in. The patches of release 1.1 are applied to ``rtl/rdc_read_port.sv`` and to the top's testbench as release 1.1 applied them, and ``eco/`` is empty. The ECO's method stays in the flow for a next late change.
+* Outline and pins. The channels keep release 1.0's width (147.15 um as its derivation gave it) instead of growing with the read port, and every signal pin takes its place from a list generated from release 1.0's floorplan. Left to the pin placer, 47 pins of the east edge moved with the larger read port.
+* Read-port clock gating. Each of the eight capture words and the four buffer words has an ``rdc_clock_gate`` of its own, opened by its load condition, with its test enable on ``scan_en``; ``rdc_top`` passes ``scan_en`` to the port. Synthesis had inferred no gate there in either earlier release, because the enables come from registers that the synchronized dclk reset clears (``tools/README.rst``). The 424 capture and buffer flip-flops now load without a multiplexer and take no clock while they hold. The other units' enabled registers (ring node 474, burst controller 264, the read port's control 154, segment controllers 152) keep their multiplexers; they are reported by ``scripts/enable_report.py`` and were not gated in this release.
+* Clock trees. The tree builder is also given the nets behind dclk's own gates, and a synchronizer's later stage joins the clock leaf of the stage before it (the nets between the stages take no buffer, so their hold rests on the clock alone).
+* Repair classes. The growth by class counts the timing-driven placement's buffers as electrical repair, which is what the sizing of each repair buffer at placement and global route showed them to be. The flow's hold margins (0.08 ns at the trees and global route, 0.1 ns after routing) and the SRAM write clock's lead of 0.3 ns stay as released.
+
+Targets of release 1.2, in the top's own sign-off configuration beside the locked limits: top cell area at most 262,353 um2 and top power on the workload at most 95.33 mW (release 1.0's figures), and a read rate of at least 0.99 words per dclk cycle. The setup slack of the top may fall, but not below zero in any scene. The measured figures, the growth by class against releases 1.0 and 1.1 and what limits each class are recorded with the release run (``runs/``) and summarized in the README.
+
