@@ -2,6 +2,7 @@ name,figure,value
 rdc_channel,bench_buffer_bits_per_cycle,4
 rdc_channel,bench_workload_end_ns,321195
 rdc_channel,bench_workload_start_ns,18991.8
+rdc_channel,bench_read_words_per_cycle,0.9966
 rdc_channel,cell_area_um2,348341
 rdc_channel,core_area_um2,545953
 rdc_channel,die_area_um2,563904
