@@ -184,7 +184,7 @@ HANDOFF_POWER  := $(HANDOFF_WORK)/power
 HANDOFF_LEVELS := $(HANDOFF_WORK)/levels
 POWER_BENCH    := $(shell python3 -c "import json; bench = json.load(open('$(HANDOFF_DESIGN)'))['bench']; \
                       print(' '.join(bench['files'] + bench.get('data', [])))")
-$(HANDOFF_POWER).sha256: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/$(level).v) $(ECO_SRC)/applied FORCE
+$(HANDOFF_POWER).sha256: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/$(level).v) FORCE
 	@scripts/stamp.sh $@ $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/6_final.odb $(HANDOFF_WORK)/$(level)/$(level).v \
 	    $(HANDOFF_WORK)/$(level)/$(level).def $(HANDOFF_WORK)/$(level)/handoff.nominal.spef) \
 	    $(wildcard scripts/idle_power*) scripts/flat_timing_levels.py $(HANDOFF_DESIGN) $(POWER_BENCH) \
