@@ -252,22 +252,22 @@ These findings concern release 1.2, the top's respin with release 1.1's read por
      - The first area target was not supported by the listed causes. Release 1.0's classes other than synthesis add 65,739 um2, so the respin lands near 273,700 um2, and a target of 258,000 um2 needed a third of timing repair, which no released figure supports.
      - high
      - The targets are release 1.0's top area and power (262,353 um2, 95.33 mW) with release 1.1's read port. The baseline respin was measured first, each repair class was sized at placement and global route (``flow/sizing.tcl``) before it was cut, and the growth report counts the timing-driven placement's buffers as the electrical repair that the sizing shows them to be.
-     - The baseline run (r18) with its growth by class at each stage and the sign-off command's timing and power; the sizing at placement and global route; the growth by class of releases 1.0, 1.1, the baseline and release 1.2 in the release record. The area target is missed by 1.05% and stands in ``signoff/pending``.
+     - The baseline run (r18) with its growth by class at each stage and the sign-off command's timing and power; the sizing at placement and global route; the growth by class of releases 1.0, 1.1, the baseline and release 1.2 in the release record. The area target is missed by 0.33% (263,215 um2) and stands in ``signoff/pending``.
    * - G2
      - A larger SRAM write-clock lead saves nothing that the skew budget allows: the SRAM pins set the earliest sclk arrival, so more lead adds to the skew almost one for one, and the SRAM inputs are not two thirds of the hold cells.
      - medium
      - The lead stays at release 1.0's 0.3 ns, and the SRAM inputs keep their own hold cells. The tck arrival at the dclk and rclk muxes and at the partitions' rclk ports is padded, as released, until those registers see tck with the ungated sclk registers; the cut of hold cells on crossings was to come from there.
-     - The trunk report's nominal and derated sclk skew with the SRAM clock pins as sinks; hold cells by end class and by the stage that added them (``flow/sizing.tcl`` on the routed top) against the baseline. Crossings timed under tck in ``shift`` carry 44 hold cells (540 um2) in the baseline and 53 (840 um2) in release 1.2, against 292 at the SRAM write inputs; the pads were not changed, and that class was not cut.
+     - The trunk report's nominal and derated sclk skew with the SRAM clock pins as sinks; hold cells by end class and by the stage that added them (``flow/sizing.tcl`` on the routed top) against the baseline. Crossings timed under tck in ``shift`` carry 41 hold cells (539 um2) in the baseline and 29 (362 um2) in release 1.2, against 294 at the SRAM write inputs. The pads stayed as released; what moved tck was the dclk and rclk muxes, which the placer had left at the west margin in release 1.2's first builds and which now stand at the centre of their registers (tck at the ungated sclk, dclk and rclk registers 2.851, 2.805 and 2.824 ns).
    * - G3
      - Cutting the route stage's hold margin contradicted the kept margins: it saves nothing where the route stage pads an end to 0.1 ns, and moves sign-off hold toward zero at the fast corner.
      - medium
      - The flow's hold margins stay as released (0.08 ns at the trees and global route, 0.1 ns after routing).
-     - Sign-off hold at the fast corner in ``func`` and ``shift`` (release 1.2: +0.022 ns in both, at an SRAM write data input), and hold cells per stage in the sizing report (release 1.2 added none after routing).
+     - Sign-off hold at the fast corner in ``func`` and ``shift`` (release 1.2: +0.008 ns in both, at an SRAM write data input, against +0.106 ns in release 1.0; a thin margin, listed as open in the README), and hold cells per stage in the sizing report (release 1.2 added none after routing).
    * - G4
      - The power target sat below release 1.0's own figure (95.3 against 95.33 mW).
      - low
      - The target is 95.33 mW.
-     - The ``power_mw`` goal of the top's sign-off configuration (release 1.2: 94.20 mW).
+     - The ``power_mw`` goal of the top's sign-off configuration (release 1.2: 94.79 mW, met).
 
 Found while the respin was built:
 

@@ -194,7 +194,7 @@ Shares are fractions of the edge, counted from its south end on the west edge. A
      - ``ring_in_*``, ``rclk``, ``rclk_rst_n``, ``ring_out_*``, in that order
      - above the first logic channel
 
-Pins on the west and east edges are on Metal3, and those on the north and south edges on Metal2. They keep at least 10 um from the corners. The exact places are chosen by the pin placer and come with the abstract.
+Pins on the west and east edges are on Metal3, and those on the north and south edges on Metal2. They keep at least 10 um from the corners. The exact places were chosen by the pin placer in release 1.0 and come with the abstract; from release 1.2 on, every signal pin keeps that place, shape and layer (``flow/rdc_top.pins.tcl``, generated from release 1.0's floorplan).
 
 Supply
 ------
@@ -483,6 +483,19 @@ The release run r16 (commit 744d3a3, from a clean checkout) measured release 1.1
 
 The new dclk leaves hang on the tree's last level but one, beside the released leaves, so the skew stays well under its 0.5 ns limit. The new cells are placed where the released layout had room, in the east logic channel beside the read port (x 2,645 to 2,739 um for nine in ten of them) but spread along its height (y 374 to 1,108 um). That lengthens the paths from ``rd_ready`` through the new multiplexers to the port register.
 
+Release 1.2
+-----------
+
+Release 1.2 is the top's next full-layer spin with release 1.1's read port rolled into the RTL (specification, "Release 1.2"). Chip integration sees the same block as in releases 1.0 and 1.1: the ports, the pins with their places, layers and order, the outline, the partition and SRAM places, the supply pins, the clocks, the modes, the constraints and the port budgets are unchanged, and the routed top's die, 172 signal pins and 12 macros were compared with release 1.0's floorplan, built at commit 744d3a3, and found equal. The partition's layout and views are those of releases 1.0 and 1.1.
+
+What changed inside the top:
+
+* The read port's eight capture words and four buffer words each have a clock gate with its test enable on ``scan_en``, in the dclk scan chain as before (chain 9 at 766 registers). The gated branches of dclk are balanced with the rest of the tree by pads in front of its first buffer, so dclk's insertion is later than in release 1.1 and its registers' mean arrival moved with it; the port budgets of ``rd_*`` count from that mean, as before.
+* The dclk and rclk clock muxes stand at the centre of the registers they clock, and tck reaches the dclk, rclk and ungated sclk registers within 0.05 ns of each other at the tree stage.
+* A synchronizer's stages share a clock leaf where the tree allows, and a scan hop from a synchronizer's stage to another unit's flip-flop has a buffer of its own.
+
+The layout figures of release 1.2, with those of release 1.1 where they differ, are in the README with the run that gave each.
+
 Known limitations
 -----------------
 
@@ -498,14 +511,18 @@ Known limitations
 
 **Parasitics.** The slow and fast SPEF differ from the nominal one only in their ``*C_UNIT`` line (1.12 and 0.88), as the flow scales its extraction. A reader that ignores the unit reads nominal capacitance.
 
-**Not run.** The kit's density rules were not run, since the block has no fill. The stricter antenna deck found no marker on the top's GDS with the partitions and SRAMs merged (r14).
+**Hold margins.** Release 1.2's top meets hold at sign-off by +0.009 ns at the fast corner, at an SRAM write data input (``u_sram_2_1`` ``A_DIN[0]``), against +0.106 ns in release 1.0; flat timing across the hierarchy meets hold by +0.005 ns (sclk and tck at the fast corner). The flow repairs hold to 0.1 ns on its own extraction after routing, and sign-off's extraction at the SRAM inputs reads up to 0.09 ns less. The margins are positive and were not raised for this release.
+
+**Area goal.** Release 1.2's top has 263,215 um2 of cells in the routed top (run r18), 0.33% over release 1.0's 262,353 um2, its goal; it stands in ``signoff/pending``. Power on the workload is under release 1.0's.
+
+**Not run.** The kit's density rules were not run, since the block has no fill. The stricter antenna deck found no marker on the top's GDS with the partitions and SRAMs merged (r14); its run on release 1.2's GDS is recorded in r18.
 
 Hand-off files
 --------------
 
 ``make handoff`` builds the views of both levels into ``build/handoff/`` after ``make signoff``, from the final databases and committed files alone, with a ``SHA256SUMS`` of every file. Each abstract is held to its netlist and DEF by ``scripts/check_abstract.py``, and the target fails if any report holds a failure.
 
-Release 1.1 hands off the partition's views as in release 1.0 and the top's views from the ECO layout.
+Release 1.1 handed off the partition's views as in release 1.0 and the top's views from the ECO layout. Release 1.2 hands off the partition's views as before and the top's from its own layout, with the top's views of ``func`` and ``shift`` at the three corners.
 
 .. list-table::
    :header-rows: 1

@@ -189,4 +189,26 @@ Every run that decided something has a record here. Figures are placed slow-corn
      - 0
      - 276,342
 
-Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ `r09, sign-off <r09_signoff.rst>`_, `r10 to r13, the outline at the starting utilization <r10_r13_outline.rst>`_ `r14, sign-off at the new outline <r14_signoff.rst>`_ `r15, release 1.0 <r15_release.rst>`_ and `r16 and r17, release 1.1 <r16_release_1_1.rst>`_.
+   * - r18
+     - rdc_top
+     - c85363a to 396aa8f
+     - release 1.2 in the working build: the baseline (rolled-in RTL, released flow), the sizing, the read port's gates and the tree fixes, to sign-off; trials that did not land
+     - +1.159 (baseline), +0.933 (gated build)
+     - 0.000
+     - +0.110, +0.022
+     - 0
+     - 0
+     - 277,530 (baseline), 265,120 (gated build)
+
+   * - r19
+     - both
+     - b417210 (b99187c for the hand-off)
+     - release 1.2 from a clean checkout: make signoff, the record, the project's checks, make handoff, --release
+     - +1.027, +1.249
+     - 0.000
+     - +0.094, +0.008
+     - 0
+     - 0
+     - 348,340, 263,215
+
+Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ `r09, sign-off <r09_signoff.rst>`_, `r10 to r13, the outline at the starting utilization <r10_r13_outline.rst>`_ `r14, sign-off at the new outline <r14_signoff.rst>`_ `r15, release 1.0 <r15_release.rst>`_ `r16 and r17, release 1.1 <r16_release_1_1.rst>`_ and `r18 and r19, release 1.2 <r18_r19_release_1_2.rst>`_.

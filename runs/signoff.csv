@@ -1,8 +1,8 @@
 name,figure,value
 rdc_channel,bench_buffer_bits_per_cycle,4
+rdc_channel,bench_read_words_per_cycle,0.9966
 rdc_channel,bench_workload_end_ns,321195
 rdc_channel,bench_workload_start_ns,18991.8
-rdc_channel,bench_read_words_per_cycle,0.9966
 rdc_channel,cell_area_um2,348341
 rdc_channel,core_area_um2,545953
 rdc_channel,die_area_um2,563904
@@ -17,21 +17,22 @@ rdc_channel,synth_cells,16300
 rdc_channel,timed_endpoints,16980
 rdc_channel,wire_length_um,759684
 rdc_top,bench_buffer_bits_per_cycle,4
+rdc_top,bench_read_words_per_cycle,0.9966
 rdc_top,bench_workload_end_ns,321195
 rdc_top,bench_workload_start_ns,18991.8
-rdc_top,cell_area_um2,262353
+rdc_top,cell_area_um2,263215
 rdc_top,core_area_um2,4.29365e+06
 rdc_top,die_area_um2,4.33018e+06
 rdc_top,excepted_endpoints,792
 rdc_top,exceptions,12
-rdc_top,hold_slack_ns,0.105709
+rdc_top,hold_slack_ns,0.007745
 rdc_top,max_delays_ns,58.68
 rdc_top,period_ns,8.68
-rdc_top,power_mw,95.3332
-rdc_top,setup_slack_ns,1.54853
-rdc_top,synth_cells,9385
-rdc_top,timed_endpoints,12746
-rdc_top,wire_length_um,1.5309e+06
+rdc_top,power_mw,94.79
+rdc_top,setup_slack_ns,1.24915
+rdc_top,synth_cells,9009
+rdc_top,timed_endpoints,13310
+rdc_top,wire_length_um,1.5805e+06
 rdc_top_eco,bench_buffer_bits_per_cycle,4
 rdc_top_eco,bench_read_words_per_cycle,0.9966
 rdc_top_eco,bench_workload_end_ns,321195
