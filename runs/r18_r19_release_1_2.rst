@@ -245,6 +245,17 @@ The project's checks on r19's layout:
 1.2's layout, with Liberty views of ``func`` and ``shift`` at the three
 corners; both abstract checks passed.
 
+``signoff run ... --release`` on each level, each with its own output
+folder (pending rows do not count there):
+
+.. code-block:: text
+
+   SIGNOFF PASS rdc_channel: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF FAIL rdc_top (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The top's release run fails on the area goal alone (263,215 um2 against
+262,353); the record check passed against the figures that ``--record`` wrote.
+
 The stricter antenna deck (``signoff help closing``, "ihp-sg13g2") on r18's
 merged GDS of the top: no marker, in about 12 minutes.
 
