@@ -28,6 +28,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# capture: tck in place of every clock, scan_en at 0
+[[timing.clock]]
+name = "tck"
+modes = ["capture"]
+optional = true
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # Outline at 58% starting utilization: 316,607 um2 of synthesized cells with
 # scan flip-flops need a core of 545,900 um2, about 1,709 by 330 um as a die.
 [[goal]]

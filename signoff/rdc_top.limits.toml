@@ -34,6 +34,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# capture: tck in place of every clock, scan_en at 0
+[[timing.clock]]
+name = "tck"
+modes = ["capture"]
+optional = true
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 [[timing.port]]
 name = "sample*"
 modes = ["func"]
