@@ -6,6 +6,10 @@ sdc = ["constraints/rdc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rdc_top.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/rdc_top.capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -53,12 +57,12 @@ modes = ["func"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
-# In shift tck reaches every register through the clock muxes, and the tester
-# holds the functional ports, which keep 20% of the tck period like the scan
-# ports.
+# In shift and capture tck reaches every register through the clock muxes,
+# and the tester holds the functional ports, which keep 20% of the tck period
+# like the scan ports and scan_en.
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
@@ -74,21 +78,43 @@ scheme = "reset"
 from = ["sclk_rst_n"]
 to = ["u_sclk_rst_sync.stage1", "u_sclk_rst_sync.stage2"]
 modes = ["func"]
-reason = "asserted at once and released through the sclk reset synchronizer, which test_mode bypasses in shift"
+reason = "asserted at once and released through the sclk reset synchronizer, which test_mode bypasses in shift and capture"
 
 [[crossing]]
 scheme = "reset"
 from = ["dclk_rst_n"]
 to = ["u_dclk_rst_sync.stage1", "u_dclk_rst_sync.stage2"]
 modes = ["func"]
-reason = "asserted at once and released through the dclk reset synchronizer, which test_mode bypasses in shift"
+reason = "asserted at once and released through the dclk reset synchronizer, which test_mode bypasses in shift and capture"
 
 [[crossing]]
 scheme = "reset"
 from = ["rclk_rst_n"]
 to = ["u_rclk_rst_sync.stage1", "u_rclk_rst_sync.stage2"]
 modes = ["func"]
-reason = "asserted at once and released through the rclk reset synchronizer, which test_mode bypasses in shift"
+reason = "asserted at once and released through the rclk reset synchronizer, which test_mode bypasses in shift and capture"
+
+# In capture test_mode bypasses the reset synchronizers, so each raw reset
+# reaches its domain's clear pins straight. The tester releases it on tck with
+# the 8 ns budget of the other held inputs, which sign-off times as recovery
+# and removal.
+[[crossing]]
+scheme = "other"
+from = ["sclk_rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the sclk reset synchronizer in capture, and the release on tck is timed at the clears as recovery and removal"
+
+[[crossing]]
+scheme = "other"
+from = ["dclk_rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the dclk reset synchronizer in capture, and the release on tck is timed at the clears as recovery and removal"
+
+[[crossing]]
+scheme = "other"
+from = ["rclk_rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the rclk reset synchronizer in capture, and the release on tck is timed at the clears as recovery and removal"
 
 [[crossing]]
 scheme = "qualified"
