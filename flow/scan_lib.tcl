@@ -1,7 +1,11 @@
 set tie_cells [list [lindex $kit::tie_low 0] [lindex $kit::tie_high 0]]
 
 # ------------------------------------------------------------------ queries
-proc is_scan_flop {inst} { string match $kit::scan_to* [[$inst getMaster] getName] }
+# Spare flip-flops stand on no chain and in no clock domain: the scan steps
+# pass them by.
+proc is_scan_flop {inst} {
+    expr {[string match $kit::scan_to* [[$inst getMaster] getName]] && ![string match $::cfg(spare_prefix)* [$inst getName]]}
+}
 proc driver_of {net} {
     if {$net eq "NULL"} { return "" }
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }

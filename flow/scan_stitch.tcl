@@ -1,6 +1,6 @@
 source flow/common.tcl
 rdc::begin 3_2_stitch
-rdc::load $rdc::build/3_1_gpl.odb
+rdc::load $rdc::build/3_1_spares.odb
 rdc::read_constraints func
 # arrivals, for the clocks that launch each register's data
 sta::worst_slack_cmd max

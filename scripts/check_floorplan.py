@@ -430,7 +430,10 @@ def check_scan(chk, design, lef, cfg):
             else:
                 return None
         return None
-    scan_flops = {n for n, c in comps.items() if c["master"].startswith(scan_prefix)}
+    # Spare flip-flops are on no chain and no clock, by design.
+    spare_prefix = cfg.get("spare_prefix")
+    scan_flops = {n for n, c in comps.items() if c["master"].startswith(scan_prefix)
+                  and not (spare_prefix and n.startswith(spare_prefix))}
     domain = {n: clock_root(n) for n in scan_flops}
     on_chain = set()
     for number, clock, port_in, port_out in chains:

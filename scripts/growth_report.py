@@ -13,6 +13,7 @@ KIT_LEF = "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
 CLASSES = [
     ("fill", lambda name, master: master.startswith(("sg13g2_fill", "sg13g2_decap"))),
     ("antenna cells", lambda name, master: master == "sg13g2_antennanp"),
+    ("spares", lambda name, master: name.startswith("spare_")),
     ("scan", lambda name, master: re.match(r"(scan_|lockup)", name)),
     ("tie cells", lambda name, master: master.startswith("sg13g2_tie")),
     ("trunk and test clock", lambda name, master: re.match(r"(sclk_trunk|sclk_end|sclk_ungated|sclk_pad|sclk_enable|\w*tck_repeater)", name)),
@@ -120,16 +121,20 @@ def main():
                 labels.append(label)
         table.append((stage, counts, areas))
 
-    order = ["synthesized", "scan", "tie cells", "port buffers", "electrical repair", "timing repair",
+    order = ["synthesized", "scan", "tie cells", "spares", "port buffers", "electrical repair", "timing repair",
              "trunk and test clock", "clock trees", "hold cells", "antenna cells"]
     labels = [l for l in order if l in labels] + sorted(l for l in labels if l not in order and l != "fill")
-    width = max(len(l) for l in labels + ["total (no fill)"])
+    width = max(len(l) for l in labels + ["total (no fill)"] + (["total less spares"] if "spares" in labels else []))
     print(f"{'class':<{width}}" + "".join(f" {stage:>22}" for stage, _, _ in table))
     print(f"{'':<{width}}" + "".join(f" {'cells':>9} {'um2':>12}" for _ in table))
     for label in labels:
         print(f"{label:<{width}}" + "".join(f" {c[label]:>9} {a[label]:>12.0f}" for _, c, a in table))
     totals = [(sum(c[l] for l in labels), sum(a[l] for l in labels)) for _, c, a in table]
     print(f"{'total (no fill)':<{width}}" + "".join(f" {n:>9} {a:>12.0f}" for n, a in totals))
+    if "spares" in labels:
+        print(f"{'total less spares':<{width}}"
+              + "".join(f" {n - counts['spares']:>9} {a - areas['spares']:>12.0f}"
+                        for (n, a), (_, counts, areas) in zip(totals, table)))
     if args.core:
         print(f"{'utilization':<{width}}" + "".join(f" {'':>9} {a / args.core:>11.1%} " for _, a in totals))
     return 0
