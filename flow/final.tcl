@@ -1,6 +1,6 @@
 source flow/common.tcl
 rdc::begin 6_final
-rdc::load_corners $rdc::build/5_2_route.odb $cfg(corners)
+rdc::load_corners $rdc::build/5_3_hold.odb $cfg(corners)
 set ::clock_tree_built 1
 rdc::read_modes $cfg(modes)
 

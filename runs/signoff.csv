@@ -33,20 +33,3 @@ rdc_top,setup_slack_ns,1.24915
 rdc_top,synth_cells,9009
 rdc_top,timed_endpoints,13310
 rdc_top,wire_length_um,1.5805e+06
-rdc_top_eco,bench_buffer_bits_per_cycle,4
-rdc_top_eco,bench_read_words_per_cycle,0.9966
-rdc_top_eco,bench_workload_end_ns,321195
-rdc_top_eco,bench_workload_start_ns,18991.8
-rdc_top_eco,cell_area_um2,276342
-rdc_top_eco,core_area_um2,4.29365e+06
-rdc_top_eco,die_area_um2,4.33018e+06
-rdc_top_eco,excepted_endpoints,792
-rdc_top_eco,exceptions,12
-rdc_top_eco,hold_slack_ns,0.105833
-rdc_top_eco,max_delays_ns,58.68
-rdc_top_eco,period_ns,8.68
-rdc_top_eco,power_mw,96.1381
-rdc_top_eco,setup_slack_ns,0.815636
-rdc_top_eco,synth_cells,9886
-rdc_top_eco,timed_endpoints,13286
-rdc_top_eco,wire_length_um,1.6517e+06

@@ -1,9 +1,13 @@
 include = "signoff/rdc_channel.limits.toml"
 design = "designs/rdc_channel.json"
 
+# the routed layout before the hold stage is read with -D layout=5_2_route
+[vars]
+layout = "final"
+
 [files]
 synth = "build/rdc_channel/synth.v"
-def = "build/rdc_channel/final.def"
+def = "build/rdc_channel/$layout.def"
 gds = "build/rdc_channel/final.gds"
 
 [[mode]]
@@ -13,6 +17,15 @@ sdc = ["constraints/rdc_channel.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rdc_channel.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rdc_channel.capture.sdc"]
+
+# Release 1.3's hold target (specification, "Release 1.3").
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
 
 # The partition's bench is the top's (design.json bench.instance), which
 # holds the SRAMs; the partition itself has none.
@@ -92,11 +105,12 @@ modes = ["func"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
-# In shift tck reaches every register, and the tester holds the functional
-# ports, which keep 20% of the tck period like the scan ports.
+# In shift and capture tck reaches every register, and the tester holds the
+# functional ports, which keep 20% of the tck period like the scan ports and
+# scan_en.
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 

@@ -1,18 +1,19 @@
 include = ["signoff/rdc_top.limits.toml", "signoff/rdc_top.common.toml"]
 design = "designs/rdc_top.json"
 
+# the routed layout before the hold stage is read with -D layout=5_2_route
+[vars]
+layout = "final"
+
 [files]
 synth = "build/rdc_top/synth.v"
-def = "build/rdc_top/final.def"
+def = "build/rdc_top/$layout.def"
 gds = "build/rdc_top/final.gds"
 
-# Release 1.2's targets (specification, "Release 1.2"): release 1.0's top
-# cell area and power on the workload, now with release 1.1's read port, and
-# the read port's rate, which the overflow run prints.
-[[goal]]
-figure = "cell_area_um2"
-max = 262353
-
+# Release 1.3's targets (specification, "Release 1.3"): power on the
+# workload and the read port's rate as in release 1.2, and hold at sign-off
+# with the margin that flat timing reads less. Release 1.2's area goal
+# belonged to the respin without spares and is withdrawn.
 [[goal]]
 figure = "power_mw"
 max = 95.33
@@ -20,3 +21,7 @@ max = 95.33
 [[goal]]
 figure = "bench_read_words_per_cycle"
 min = 0.99
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
