@@ -57,13 +57,14 @@ rdc_top_MACRO_VIEWS   := $(BUILD)/rdc_channel/rdc_channel.lef $(BUILD)/rdc_chann
 rdc_top_PIN_PLACES    := flow/rdc_top.pins.tcl
 
 LEVELS := rdc_channel rdc_top
-MODES  := func shift
-sdc_files = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/drivers.sdc /opt/signoff/sdc.tcl
+MODES  := func shift capture
+sdc_files = $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) constraints/drivers.sdc /opt/signoff/sdc.tcl
 
 # ---------------------------------------------------------------- layout stages
 # Each stage is one script in flow/ and saves build/LEVEL/STAGE.odb and .def:
 #   2_1_floorplan floorplan.tcl    2_2_scan  scan_swap.tcl    2_3_pdn    pdn.tcl
-#   3_1_gpl       global_place.tcl 3_2_stitch scan_stitch.tcl 3_3_place  place.tcl
+#   3_1_gpl       global_place.tcl 3_1_spares spares.tcl      3_2_stitch scan_stitch.tcl
+#   3_3_place     place.tcl
 FLOW_COMMON := flow/common.tcl flow/kit.tcl flow/scan_lib.tcl $(PNR_HOOK) $(WIRE_RC)
 
 pnr_env = RDC_DESIGN=$(1) RDC_BUILD=$(BUILD)/$(1) RDC_THREADS=$(THREADS) RDC_PNR_HOOK=$(PNR_HOOK)
@@ -129,7 +130,8 @@ $(call stage_rule,$(1),2_1_floorplan,floorplan,$(BUILD)/$(1)/synth.v $($(1)_MACR
 $(call stage_rule,$(1),2_2_scan,scan_swap,$(BUILD)/$(1)/2_1_floorplan.odb)
 $(call stage_rule,$(1),2_3_pdn,pdn,$(BUILD)/$(1)/2_2_scan.odb)
 $(call stage_rule,$(1),3_1_gpl,global_place,$(BUILD)/$(1)/2_3_pdn.odb)
-$(call stage_rule,$(1),3_2_stitch,scan_stitch,$(BUILD)/$(1)/3_1_gpl.odb)
+$(call stage_rule,$(1),3_1_spares,spares,$(BUILD)/$(1)/3_1_gpl.odb)
+$(call stage_rule,$(1),3_2_stitch,scan_stitch,$(BUILD)/$(1)/3_1_spares.odb)
 $(call stage_rule,$(1),3_3_place,place,$(BUILD)/$(1)/3_2_stitch.odb)
 endef
 
@@ -308,7 +310,32 @@ ci-model:
 	@mkdir -p $(CI_DIR)
 	python3 scripts/model_compare.py --jobs 4 2>&1 | tee $(CI_DIR)/model_compare.log
 
-ci-test-checks: test-checks test-abstract-bad test-compare-floorplan-bad
+ci-test-checks: test-checks test-abstract-bad test-compare-floorplan-bad test-spare-report-bad
+
+# ---------------------------------------------------------------- hold on sign-off's parasitics
+# After the route, sign-off's own extraction of the routed layout (its
+# parasitics check, on 5_2_route.def) and a hold stage on it, hold.tcl: every
+# mode at both corners, cells only at the ends under cfg(hold_stage_margin),
+# and sign-off's extraction again after each round of repair.
+SIGNOFF_VERSION := $(shell $(SIGNOFF) --version 2>/dev/null)
+
+# $(call hold_rules,LEVEL,MORE INPUTS)
+define hold_rules
+$(BUILD)/$(1)/route_parasitics.sha256: $(BUILD)/$(1)/5_2_route.odb FORCE
+	@scripts/stamp.sh $$@ $(BUILD)/$(1)/5_2_route.def signoff/$(1).toml $(RCX_RULES) -- $(SIGNOFF_VERSION)
+$(BUILD)/$(1)/route_parasitics.ok: $(BUILD)/$(1)/route_parasitics.sha256
+	$(SIGNOFF) run signoff/$(1).toml --only parasitics -D layout=5_2_route --out $(BUILD)/$(1)/route_parasitics \
+	    -j $(THREADS) 2>&1 | tee $(BUILD)/$(1)/logs/route_parasitics.log
+	grep -q '^PASS  parasitics' $(BUILD)/$(1)/logs/route_parasitics.log
+	touch $$@
+$(BUILD)/$(1)/5_3_hold.sha256: $(BUILD)/$(1)/route_parasitics.ok FORCE
+	@scripts/stamp.sh $$@ $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/route_parasitics/parasitics/*.spef \
+	    flow/hold.tcl flow/$(1).tcl $(FLOW_COMMON) $(call sdc_files,$(1)) $($(1)_LIBS) $($(1)_LEFS) $(2) \
+	    signoff/$(1).toml -- $(PNR_VERSION) $(PNR_OPTS) $(SIGNOFF_VERSION)
+$(BUILD)/$(1)/5_3_hold.odb: $(BUILD)/$(1)/5_3_hold.sha256
+	RDC_SIGNOFF_PARASITICS=$(BUILD)/$(1)/route_parasitics/parasitics RDC_SIGNOFF='$(SIGNOFF)' \
+	    $$(call run_pnr,$(1),5_3_hold,hold)
+endef
 
 # ---------------------------------------------------------------- rdc_channel: placed to routed
 # The partition from placed.odb to its routed layout, GDS and views, one
@@ -317,6 +344,7 @@ ci-test-checks: test-checks test-abstract-bad test-compare-floorplan-bad
 #   4_1_cts        cts.tcl         clock trees, budgets against them, repair
 #   5_1_grt        global_route.tcl
 #   5_2_route      detail_route.tcl
+#   5_3_hold       hold.tcl        hold on sign-off's parasitics of the route
 #   6_final        final.tcl       fill, final checks, DEF and netlist
 # final.def, .odb and .v are copies of 6_final. The views for the top are
 # written one corner a session; they replace the placed abstract.
@@ -329,7 +357,8 @@ $(eval $(call stage_rule,rdc_channel,3_4_scan_order,scan_order,$(CHANNEL)/placed
 $(eval $(call stage_rule,rdc_channel,4_1_cts,cts,$(CHANNEL)/3_4_scan_order.odb $(CORNER_LIBS)))
 $(eval $(call stage_rule,rdc_channel,5_1_grt,global_route,$(CHANNEL)/4_1_cts.odb $(CORNER_LIBS)))
 $(eval $(call stage_rule,rdc_channel,5_2_route,detail_route,$(CHANNEL)/5_1_grt.odb $(CORNER_LIBS) $(RCX_RULES)))
-$(eval $(call stage_rule,rdc_channel,6_final,final,$(CHANNEL)/5_2_route.odb $(CORNER_LIBS) $(RCX_RULES)))
+$(eval $(call hold_rules,rdc_channel,$(CORNER_LIBS)))
+$(eval $(call stage_rule,rdc_channel,6_final,final,$(CHANNEL)/5_3_hold.odb $(CORNER_LIBS) $(RCX_RULES)))
 
 $(CHANNEL)/final.odb: $(CHANNEL)/6_final.odb
 	cp $(CHANNEL)/6_final.def $(CHANNEL)/final.def
@@ -353,6 +382,10 @@ $(CHANNEL)/final.png: $(CHANNEL)/final.odb scripts/layout_picture.tcl
 	    PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
 	    2>&1 | tee $(CHANNEL)/logs/picture.log
 
+# the placement with the spare cells marked
+$(CHANNEL)/final_spares.png: $(CHANNEL)/final.odb scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(CHANNEL)/final.def --lef $(TECH_LEF) --lef $(CELL_LEF) --out $@
+
 # $(call view_rule,CORNER,LIBERTY CORNER): one corner's timing view
 define view_rule
 $(CHANNEL)/views_$(1).sha256: $(CHANNEL)/6_final.odb FORCE
@@ -373,7 +406,8 @@ $(CHANNEL)/rdc_channel.lef $(CHANNEL)/rdc_channel_slow_1p08V_125C.lib &: $(CHANN
 .PHONY: route-rdc_channel views-rdc_channel
 views-rdc_channel: $(CHANNEL)/rdc_channel.lef $(CHANNEL)/rdc_channel_slow_1p08V_125C.lib \
     $(CHANNEL)/rdc_channel_typ_1p20V_25C.lib $(CHANNEL)/rdc_channel_fast_1p32V_m40C.lib
-route-rdc_channel: place-rdc_channel $(CHANNEL)/final.odb $(CHANNEL)/final.gds $(CHANNEL)/final.png views-rdc_channel
+route-rdc_channel: place-rdc_channel $(CHANNEL)/final.odb $(CHANNEL)/final.gds $(CHANNEL)/final.png \
+    $(CHANNEL)/final_spares.png views-rdc_channel
 
 # ---------------------------------------------------------------- rdc_top: clock trunk and trees
 # The top from placed.odb through its clocks to a global route, one script a
@@ -437,6 +471,7 @@ test-trunk-report-bad: $(TOP)/4_1_cts.odb
 #                                detailed route
 #              eco.tcl           the last repairs on the extracted layout (setup, hold,
 #                                electrical limits), changed nets routed again
+#   5_3_hold   hold.tcl          hold on sign-off's parasitics of the route
 #   6_final    final.tcl         fill, final checks, DEF and netlist
 # final.def, .odb and .v are copies of 6_final. The GDS takes the layouts of
 # the cells, the routed partition and the SRAM (merge_gds.py keeps each
@@ -454,7 +489,8 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(call run_pnr,rdc_top,5_2_route,edge_route)
 	$(call run_pnr,rdc_top,5_2_eco,eco)
-$(eval $(call top_clock_stage,6_final,final,$(TOP)/5_2_route.odb $(RCX_RULES)))
+$(eval $(call hold_rules,rdc_top,$(TOP_VIEWS) $(TOP_FAST_LIBS) flow/trunk_lib.tcl flow/edge_antennas.tcl))
+$(eval $(call top_clock_stage,6_final,final,$(TOP)/5_3_hold.odb $(RCX_RULES)))
 
 $(TOP)/final.odb: $(TOP)/6_final.odb
 	cp $(TOP)/6_final.def $(TOP)/final.def
@@ -480,8 +516,11 @@ $(TOP)/final.png: $(TOP)/final.odb scripts/layout_picture.tcl
 	    PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
 	    2>&1 | tee $(TOP)/logs/picture.log
 
+$(TOP)/final_spares.png: $(TOP)/final.odb scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(TOP)/final.def $(addprefix --lef ,$(TOP_GDS_LEFS)) --out $@
+
 .PHONY: route-rdc_top
-route-rdc_top: global-route-rdc_top $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
+route-rdc_top: global-route-rdc_top $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png $(TOP)/final_spares.png
 
 # The trunk report on the routed top takes TRUNK_LAYOUT=$(TOP)/final.odb and
 # sign-off's slow parasitics as TRUNK_SPEF. Sign-off's own layout/final.odb
@@ -527,8 +566,9 @@ sizing-rdc_top:
 # it is current and on its placed one until then (the output says which):
 #   idle-power   standard-cell power of the workload and idle runs at the
 #                typical corner; idle must stay within 15% of full load
-#   flat-timing  the top with its four partitions, both modes, at the slow
-#                and fast corners; no slack may be negative
+#   flat-timing  the top with its four partitions in func, shift and capture,
+#                at the slow and fast corners; no setup slack may be negative,
+#                and hold must keep 0.05 ns
 # Neither rebuilds a layout: they read what place-LEVEL and the routing left.
 # Each must also be seen to fail on its case in tests/cases/.
 STA          ?= sta
@@ -571,14 +611,97 @@ test-idle-power-bad:
 # A chain of delay cells behind the register that drives each partition's
 # nbr_n_out_dec, in a copy of the partition's netlist, at the slow corner.
 FLAT_BAD := tests/cases/flat_timing_slow
+FLAT_HOLD_BAD := tests/cases/flat_timing_hold_margin
 test-flat-timing-bad:
 	@$(call expect_failure,$(FLAT_BAD),$(FLAT_DIR)/flat_timing_slow.out,$(call flat_timing,$(FLAT_DIR)/flat_timing_slow,slow,--mode func --slow $$(cat $(FLAT_BAD)/slow)))
+	@$(call expect_failure,$(FLAT_HOLD_BAD),$(FLAT_DIR)/flat_timing_hold_margin.out,$(call flat_timing,$(FLAT_DIR)/flat_timing_hold_margin,fast,--mode func --hold-margin $$(cat $(FLAT_HOLD_BAD)/margin)))
+
+# ---------------------------------------------------------------- spare cells
+# The spare groups of a level's final layout (the placed one until it is
+# routed): their cells, mix and ties, how far each row point lies from a
+# group, the spares near the units that a change most likely touches, and the
+# map that a metal-only change starts from. The report must also be seen to
+# fail on its case in tests/cases/.
+spare_report = python3 scripts/spare_report.py --def $(call final_def,$(1)) \
+    $(addprefix --lef ,$($(1)_LEFS) $(filter %.lef,$($(1)_MACRO_VIEWS)))
+
+.PHONY: $(addprefix spare-report-,$(LEVELS)) test-spare-report-bad
+$(addprefix spare-report-,$(LEVELS)): spare-report-%: $(BUILD)/%/placed.odb
+	@mkdir -p $(BUILD)/$*/reports
+	$(call spare_report,$*) --map $(BUILD)/$*/reports/spare_map.csv | tee $(BUILD)/$*/reports/spare_report.txt
+
+SPARE_BAD := tests/cases/spare_report_bad
+test-spare-report-bad:
+	@$(call expect_failure,$(SPARE_BAD),$(BUILD)/spare_report_bad.out,python3 scripts/spare_report.py \
+	    --def $(SPARE_BAD)/placed.def $(addprefix --lef ,$(rdc_channel_LEFS)))
+
+# ---------------------------------------------------------------- scan enable in capture
+# The worst setup and hold slack to a scan flop's scan enable and to a clock
+# gate's test enable, in capture at the slow and fast corners, on each level's
+# final database with sign-off's parasitics. It reads what the routing and
+# sign-off left and rebuilds nothing. It must also be seen to fail on its
+# case, whose pin list names a pin that the gate does not have.
+SCAN_ENABLE_CORNERS := slow fast
+# $(call scan_enable_slack,LEVEL,CORNER,MORE VARIABLES)
+scan_enable_slack = $(call pnr_env,$(1)) RDC_CORNER=$(2) RDC_SIGNOFF=$(SIGNOFF_DIR)/$(1) $(3) \
+    $(PNR) $(PNR_OPTS) scripts/scan_enable_slack.tcl
+
+.PHONY: scan-enable-slack test-scan-enable-slack-bad
+scan-enable-slack:
+	@for level in $(LEVELS); do \
+	    mkdir -p $(BUILD)/$$level/logs $(BUILD)/$$level/reports; \
+	    for corner in $(SCAN_ENABLE_CORNERS); do \
+	        log=$(BUILD)/$$level/logs/scan_enable_slack.$$corner.log; \
+	        $(call scan_enable_slack,$$level,$$corner) > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    done; \
+	    echo "$$level:"; \
+	    cat $(foreach corner,$(SCAN_ENABLE_CORNERS),$(BUILD)/$$level/reports/scan_enable_slack.$(corner).txt) \
+	        | tee $(BUILD)/$$level/reports/scan_enable_slack.txt; \
+	done
+
+SCAN_ENABLE_BAD := tests/cases/scan_enable_slack_bad
+test-scan-enable-slack-bad:
+	@$(call expect_failure,$(SCAN_ENABLE_BAD),$(BUILD)/scan_enable_slack_bad.out,$(call scan_enable_slack,rdc_channel,slow,RDC_ENABLE_PINS=$(SCAN_ENABLE_BAD)/pins.tcl))
+
+# ---------------------------------------------------------------- extraction against sign-off's
+# The flow's extraction of a routed level against sign-off's, path by path and
+# net by net, on sign-off's twenty worst hold checks at the fast corner in
+# func. RDC_COMPARE_MODE, RDC_COMPARE_CORNER and RDC_COMPARE_PATHS in the
+# environment choose others. It reads build/LEVEL and build/signoff/LEVEL and
+# rebuilds nothing.
+.PHONY: $(addprefix compare-extraction-,$(LEVELS))
+$(addprefix compare-extraction-,$(LEVELS)): compare-extraction-%:
+	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
+	RDC_SIGNOFF=$(BUILD)/signoff/$* $(call pnr_env,$*) $(PNR) $(PNR_OPTS) scripts/compare_extraction.tcl \
+	    2>&1 | tee $(BUILD)/$*/logs/compare_extraction.log
+
+# ---------------------------------------------------------------- HOLD CELLS BY CLOCK PAIR
+# Every hold cell of a level's final database: the stage that added it, its
+# area and its worst hold path in each mode on sign-off's parasitics
+# (RDC_SIGNOFF_PARASITICS in the environment names another folder), in
+# reports/hold_pairs.tsv, with the sums by stage and by mode and clock pair in
+# reports/hold_pairs.txt. It reads what the routing and sign-off left and
+# rebuilds nothing. It must also be seen to fail on its case, whose
+# parasitics folder does not exist.
+# $(call hold_pairs,LEVEL,MORE VARIABLES)
+hold_pairs = $(call pnr_env,$(1)) $(2) $(PNR) $(PNR_OPTS) scripts/hold_pairs.tcl
+
+.PHONY: $(addprefix hold-pairs-,$(LEVELS)) test-hold-pairs-bad
+$(addprefix hold-pairs-,$(LEVELS)): hold-pairs-%:
+	$(call hold_pairs,$*) 2>&1 | grep -v '^\[WARNING'
+
+HOLD_PAIRS_BAD := tests/cases/hold_pairs_bad
+test-hold-pairs-bad:
+	@$(call expect_failure,$(HOLD_PAIRS_BAD),$(BUILD)/hold_pairs_bad.out,$(call hold_pairs,rdc_channel,RDC_SIGNOFF_PARASITICS=$(HOLD_PAIRS_BAD)/parasitics))
 
 # ---------------------------------------------------------------- sign-off
 # Every level from the RTL to GDS, then the sign-off command on each, the
 # partition first since the top's levels check reads its verdict, then the
 # project's own checks of what the command does not measure.
 SIGNOFF_DIR := $(BUILD)/signoff
+# SIGNOFF_RECORD=--record writes the figures of a new layout into
+# runs/signoff.csv in place of comparing them
+SIGNOFF_RECORD ?=
 SIGNOFF_SPEF := $(SIGNOFF_DIR)/rdc_top/parasitics/slow_1p08V_125C.spef
 
 .PHONY: signoff signoff-rdc_channel signoff-rdc_top signoff-checks
@@ -586,18 +709,27 @@ signoff: signoff-rdc_channel signoff-rdc_top signoff-checks
 
 signoff-rdc_channel: route-rdc_channel
 	@mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF) run signoff/rdc_channel.toml --out $(SIGNOFF_DIR)/rdc_channel -j $(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/rdc_channel.log
+	$(SIGNOFF) run signoff/rdc_channel.toml --out $(SIGNOFF_DIR)/rdc_channel -j $(THREADS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_DIR)/rdc_channel.log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_DIR)/rdc_channel.log
 
 signoff-rdc_top: route-rdc_top signoff-rdc_channel
 	@mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF) run signoff/rdc_top.toml --out $(SIGNOFF_DIR)/rdc_top -j $(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/rdc_top.log
+	$(SIGNOFF) run signoff/rdc_top.toml --out $(SIGNOFF_DIR)/rdc_top -j $(THREADS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_DIR)/rdc_top.log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_DIR)/rdc_top.log
 
 signoff-checks: signoff-rdc_top
 	$(MAKE) --no-print-directory trunk-report-rdc_top TRUNK_LAYOUT=$(BUILD)/rdc_top/final.odb TRUNK_SPEF=$(SIGNOFF_SPEF)
 	$(MAKE) --no-print-directory scan-shift-rdc_channel scan-shift-rdc_top four-state-rdc_channel four-state-rdc_top
 	$(MAKE) --no-print-directory idle-power flat-timing floorplan-check-routed-rdc_top
+	$(MAKE) --no-print-directory spare-report-rdc_channel spare-report-rdc_top scan-enable-slack \
+	    hold-pairs-rdc_channel hold-pairs-rdc_top
+
+# The project's checks that read a layout must each be seen to fail on their
+# case in tests/cases/, once the layouts and sign-off's parasitics exist.
+.PHONY: test-layout-checks-bad
+test-layout-checks-bad: signoff-rdc_top
+	$(MAKE) --no-print-directory test-scan-bad test-reset-bad test-trunk-report-bad test-idle-power-bad \
+	    test-flat-timing-bad test-scan-enable-slack-bad test-hold-pairs-bad test-spare-report-bad
 
 # The floorplan check once more on the routed top: pins, pin order, outline,
 # macro places and the regional gates as the floorplan stage left them.

@@ -27,11 +27,11 @@ Clocks, modes and resets
      - the register ring node in the top and in every partition
    * - ``tck``
      - 40.0 ns
-     - every register in ``shift`` mode, through one clock mux per clock at the top
+     - every register in ``shift`` and ``capture``, through one clock mux per clock at the top
 
-The three functional clocks are asynchronous to each other. In the functional mode ``func`` the inputs ``test_mode`` and ``scan_en`` are 0. In the scan shift mode ``shift`` both are 1, ``tck`` drives every register, and every clock gate is held open by its test enable (``scan_en``). Setup uncertainty is 3% of each period and hold uncertainty 50 ps in both modes.
+The three functional clocks are asynchronous to each other. In the functional mode ``func`` the inputs ``test_mode`` and ``scan_en`` are 0. In the scan shift mode ``shift`` both are 1, ``tck`` drives every register, and every clock gate is held open by its test enable (``scan_en``). In the capture mode ``capture`` (from release 1.3) ``test_mode`` is 1 and ``tck`` drives every register as in ``shift``, while ``scan_en`` is left free: the tester switches it between shift and capture cycles, so its tree to every scan-enable and test-enable pin is timed on ``tck`` with the 8 ns input budget of the other test ports. Setup uncertainty is 3% of each period and hold uncertainty 50 ps in every mode.
 
-Each reset (``sclk_rst_n``, ``dclk_rst_n``, ``rclk_rst_n``) is active low, asserted asynchronously and released through a two-stage synchronizer in its own domain in the top. The partitions receive ``sclk_rst_n`` and ``rclk_rst_n`` already synchronized. In ``shift`` the synchronizers are bypassed by ``test_mode``.
+Each reset (``sclk_rst_n``, ``dclk_rst_n``, ``rclk_rst_n``) is active low, asserted asynchronously and released through a two-stage synchronizer in its own domain in the top. The partitions receive ``sclk_rst_n`` and ``rclk_rst_n`` already synchronized. In ``shift`` and ``capture`` the synchronizers are bypassed by ``test_mode``.
 
 * A reset must be held low for at least 4 cycles of its own clock. The bench applies every reset at exactly this length.
 * The logic leaves reset on the second rising edge of its clock after the pin rises. Inputs sampled up to and including that edge are ignored. The first transfer that is taken is the one sampled on the third rising edge.
@@ -460,3 +460,95 @@ Release 1.2 is the top's next full-layer spin: release 1.1's read port and testb
 
 Targets of release 1.2, in the top's own sign-off configuration beside the locked limits: top cell area at most 262,353 um2 and top power on the workload at most 95.33 mW (release 1.0's figures), and a read rate of at least 0.99 words per dclk cycle. The setup slack of the top may fall, but not below zero in any scene. The measured figures, the growth by class against releases 1.0 and 1.1 and what limits each class are recorded with the release run (``runs/``) and summarized in the README.
 
+
+Release 1.3
+-----------
+
+Release 1.3 is a full-layer spin of both levels that prepares the base layers for metal-only changes, times the capture cycle and holds a hold margin at sign-off (*Kinoite-RDC design review*, "Release 1.3 review"). The RTL, the testbench, the outline, the pins and their order, and the partition and SRAM places are release 1.2's, so chip integration sees the same block.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries groups of spare cells on a grid over its standard-cell rows, so that a later change of about twenty gates and four flip-flops anywhere in the block costs the metal masks only. A group holds the cells that a small fix needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - In a group
+     - Partition netlist
+     - Top netlist
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - 2,009 (12.3%)
+     - 1,437 (16.0%)
+   * - two-input NAND
+     - ``sg13g2_nand2_1``
+     - 2
+     - 1,477 (9.1%)
+     - 581 (6.4%)
+   * - two-input NOR
+     - ``sg13g2_nor2_1``
+     - 2
+     - 1,171 (7.2%)
+     - 468 (5.2%)
+   * - AND-OR-invert
+     - ``sg13g2_a22oi_1``
+     - 1
+     - 2,240 a22oi, 1,010 a21oi, 408 a221oi
+     - 1,411 a22oi, 336 a21oi, 53 a221oi
+   * - OR-AND-invert
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 1,649 (10.1%)
+     - 802 (8.9%)
+   * - XOR
+     - ``sg13g2_xor2_1``
+     - 1
+     - 2,093 XOR and XNOR (12.8%)
+     - 223 (2.5%)
+   * - 2:1 multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - 155 (1.0%)
+     - 6 (0.1%)
+   * - buffer, drive 4
+     - ``sg13g2_buf_4``
+     - 1
+     - 296 buffers (1.8%)
+     - 572 (6.3%)
+   * - reset scan flip-flop
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 2,877 flip-flops (17.7%), scan flip-flops after the swap
+     - 2,336 (25.9%)
+   * - delay cell
+     - ``sg13g2_dlygate4sd3_1``
+     - 2, in the top's logic channels only
+     - none
+     - none
+
+The netlist figures are the synthesized netlists' cells by function (``scripts/cell_census.py``). The mix follows them with two differences. The AND-OR-invert is the two-by-two ``a22oi``, the most used one at both levels, and with one input tied high it also stands in for the ``a21oi``. The multiplexer is rare in the netlists but is kept, because the usual late change selects between two values and a multiplexer does that in one cell. The delay cells serve hold at the SRAM inputs, which need up to about 1 ns at the slow corner with the write clock's 0.3 ns lead; a group's buffer and inverters give about 0.4 ns.
+
+Each group's inputs go to tie cells of its own, at most eight pins on a tie cell: every input low, but the flip-flops' ``RESET_B``, which is tied high so that a flip-flop taken into a change without a reset keeps that pin as it is. Outputs are left open, and the flip-flops' clock pins are tied low. The spares sit on no clock tree and in no scan chain, and every spare cell's name begins with ``spare_``.
+
+The grid is set by the distance that a change's wire may run: every point of a level's standard-cell rows lies within 100 um (Manhattan) of a group's centre, and most of it within 100 um of two groups. The flow lays the grid over each span of free rows (rows less the macros and the placement blockages) of width w and height h with n_c = round(w / 113.28 um) columns and n_r = ceil(h / (2 (97 um - w / 2 n_c))) rows of groups at the centres of that division, which keeps 3 um of the 100 um for the group's own extent and legal places.
+
+* Partition: one span, the core of 1,699.2 by 321.3 um. The grid is 15 by 4 groups at 113.28 by 80.33 um, whose farthest point is 56.6 + 40.2 = 96.8 um from a centre.
+* Top: the rows outside the partition stack's soft blockage are the west margin (15.4 um wide), the two logic channels between the SRAM columns (107 um each) and the east edge (5.5 um), each over the core's height of 1,425 um. That gives 1 by 8 groups in each edge strip and 1 by 17 in each channel. The edge strips are narrower than the spare flip-flop (16.8 um), so their groups hold the mix without the flip-flops. The gaps between the partitions carry the sclk trunk and take no grid, but each partition's regional gate gets a group beside it, in the gap, west of its region buffers. The write region's gate moves to the trunk's end in the middle of logic channel 1, where a grid group stands.
+
+The groups go in after global placement and before the repairs, on legal sites at their planned centres, fixed. The global placement then spreads the logic around them once more from its own places. The flow's own checks that look for scan flip-flops, unclocked register pins or chain members pass the spares by, each with the reason beside it, and the growth report counts them as a class of their own. The spare report (``scripts/spare_report.py``) gives, for each level's layout, the spares by type with their area, each group's mix and ties, the farthest distance from a row point to a group, the share within reach of two, and the spare capacity within 100 um of the units that a change most likely touches. It fails above 100 um.
+
+Capture mode
+~~~~~~~~~~~~
+
+``capture`` is constrained at both levels as ``shift`` is (``tck`` at the top's ``tck`` port and at the partition's ``sclk`` and ``rclk`` ports, ``test_mode`` at 1, 8 ns on ``tck`` for the scan ports and the held functional ports), with ``scan_en`` left free and its 8 ns input budget on ``tck``. The scan-enable tree to every scan flip-flop's ``SCE`` and every clock gate's test enable is then timed for setup and hold, and so is each gate's functional enable with the gate no longer held open. In test mode each reset reaches its domain's clear pins past its bypassed synchronizer, so each of ``sclk_rst_n``, ``dclk_rst_n`` and ``rclk_rst_n`` has a crossing entry for ``capture``, and the release is timed at the clears as recovery and removal against ``tck``.
+
+Hold at sign-off
+~~~~~~~~~~~~~~~~
+
+Hold slack is at least 0.05 ns in every mode at both corners at both levels in sign-off, and in flat timing across the hierarchy. It is reached at the ends that need it only: after the route, a hold stage reads sign-off's own extraction of the routed layout at every corner and repairs the ends under 0.055 ns (the goal and the 5 ps by which flat timing reads less), and sign-off extracts each round's layout again. The flow's own extraction takes the technology LEF's via resistance, as sign-off's does.
+
+Targets of release 1.3, in each level's own sign-off configuration beside the locked limits: hold slack of at least 0.05 ns at both levels, and at the top power on the workload of at most 95.33 mW and a read rate of at least 0.99 words per dclk cycle. Release 1.2's area goal belonged to the respin without spares and is withdrawn. The area of the cells other than spares is reported by class against release 1.2's 263,215 um2 with the release run (``runs/``).

@@ -135,10 +135,16 @@ proc rdc::check_constraints {mode} {
         check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
             -loops -generated_clocks
     }
+    set text [rdc::drop_spare_pins $text]
     with_output_to_variable inputs { check_setup -verbose -no_input_delay }
     set allowed {}
-    if {[info exists ::cfg(unclocked_inputs)] && [dict exists $::cfg(unclocked_inputs) $mode]} {
-        set allowed [dict get $::cfg(unclocked_inputs) $mode]
+    # capture is clocked as shift is, so it takes shift's list unless it has one
+    set entry $mode
+    if {$mode eq "capture" && [info exists ::cfg(unclocked_inputs)] && ![dict exists $::cfg(unclocked_inputs) capture]} {
+        set entry shift
+    }
+    if {[info exists ::cfg(unclocked_inputs)] && [dict exists $::cfg(unclocked_inputs) $entry]} {
+        set allowed [dict get $::cfg(unclocked_inputs) $entry]
     }
     set missing {}
     foreach line [split $inputs \n] {
@@ -155,6 +161,30 @@ proc rdc::check_constraints {mode} {
     if {[llength $missing]} {
         rdc::fail "mode $mode: inputs without a delay that the settings do not name: $missing"
     }
+}
+
+# The spare flip-flops' clock pins are tied, so check_setup lists them as
+# unclocked; a finding that names spare pins alone is dropped, and spare pins
+# are taken out of the others.
+proc rdc::drop_spare_pins {text} {
+    if {![info exists ::cfg(spare_prefix)]} { return $text }
+    set out {}
+    set section {}
+    foreach line [concat [split $text \n] [list "Warning: end"]] {
+        if {[string match "Warning: *" $line]} {
+            if {[llength $section]} {
+                set items [lsearch -all -inline -not -glob [lrange $section 1 end] "$::cfg(spare_prefix)*"]
+                set items [lsearch -all -inline -not -glob $items "*/$::cfg(spare_prefix)*"]
+                if {[llength $items]} { lappend out [lindex $section 0] {*}$items }
+            }
+            set section [list $line]
+        } elseif {[llength $section]} {
+            if {[string trim $line] ne ""} { lappend section [string trim $line] }
+        } else {
+            lappend out $line
+        }
+    }
+    return [join $out \n]
 }
 
 # Reads each mode's SDC in turn and holds it to check_setup and to matching;
@@ -510,7 +540,22 @@ proc rdc::check_fanout {{limit 8} {with_clocks 1}} {
 # Extracted parasitics for every scene, the capacitance scaled for its
 # corner. Call it only once the database and the DEF are written: extraction
 # drops the router's patches.
+# The cut layers get the technology LEF's resistance before the extraction,
+# as in sign-off's. The platform's wire values (kit::set_rc) leave a tenth of
+# it in the database, and the extracted nets then lost about two thirds of
+# their resistance.
 proc rdc::read_extracted {} {
+    set tech [ord::get_db_tech]
+    set layer NULL
+    set in [open $kit::tech_lef]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} { set layer [$tech findLayer $name] }
+        if {[regexp {^END\s} $line]} { set layer NULL }
+        if {$layer ne "NULL" && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            $layer setResistance $ohms
+        }
+    }
+    close $in
     extract_parasitics -ext_model_file $kit::rcx_rules
     set nominal $rdc::build/$rdc::stage.nominal.spef
     write_spef $nominal

@@ -18,6 +18,22 @@ proc edge_antennas {} {
                 lappend wanted [list $net [rdc::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
                                     [rdc::um [expr {([$box yMin] + [$box yMax]) / 2}]]]
             } elseif {[$iterm isOutputSignal]} {
+                # With a cell beside each load, a net of more than half the
+                # fan-out limit in loads broke the limit: a buffer at the pin
+                # takes the loads, and the cell stands beside it.
+                set gates [lmap load [loads_of $net] {
+                    set inst [$load getInst]
+                    if {[[$inst getMaster] isBlock] || [$inst getMaster] eq $diode} continue
+                    set load
+                }]
+                if {2 * [llength $gates] > $cfg(edge_fanout_limit)} {
+                    set box [$iterm getBBox]
+                    insert_buffer -buffer_cell $kit::port_buffer -load_pins [lmap load $gates { sta_pin $load }] \
+                        -buffer_name edge_buffer -net_name edge_buffer_net
+                    set buffer [driver_of [[lindex $gates 0] getNet]]
+                    move_to $buffer [rdc::um [expr {([$box xMin] + [$box xMax]) / 2}]] [rdc::um [expr {([$box yMin] + [$box yMax]) / 2}]]
+                    rdc::log "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: [llength $gates] loads behind [$buffer getName]"
+                }
                 foreach load [loads_of $net] {
                     set inst [$load getInst]
                     if {[[$inst getMaster] isBlock] || [$inst getMaster] eq $diode} continue

@@ -97,7 +97,7 @@ endef
 # flow does for the top.
 HANDOFF_VIEWS_rdc_channel := views
 HANDOFF_VIEWS_rdc_top     := mode_views
-HANDOFF_MODES_rdc_top     := shift
+HANDOFF_MODES_rdc_top     := shift capture
 define handoff_view
 $(HANDOFF_WORK)/$(1)/views_$(2).sha256: $(HANDOFF_WORK)/$(1)/6_final.odb $(if $(filter rdc_top,$(1)),handoff-partition-views) FORCE
 	@scripts/stamp.sh $$@ $$< flow/$(HANDOFF_VIEWS_$(1)).tcl flow/$(1).tcl $(FLOW_COMMON) $(call sdc_files,$(1)) \
@@ -207,9 +207,26 @@ $(HANDOFF)/reports/idle_power.txt $(HANDOFF)/reports/power_workload.txt $(HANDOF
 	cp $(HANDOFF_POWER)/idle.power.txt $(HANDOFF)/reports/power_idle.txt
 	mv $(HANDOFF)/reports/idle_power.txt.tmp $(HANDOFF)/reports/idle_power.txt
 
+# ---------------------------------------------------------------- hand-off: spare maps
+# Every spare cell of each level with its cell, place and group, from the
+# hand-off's DEF, and the spare report on the same layout.
+define handoff_spares
+$(HANDOFF)/spares/$(1).csv $(HANDOFF)/reports/$(1).spare_report.txt &: $(HANDOFF_WORK)/$(1)/$(1).def scripts/spare_report.py
+	@mkdir -p $(HANDOFF)/spares $(HANDOFF)/reports
+	python3 scripts/spare_report.py --def $(HANDOFF_WORK)/$(1)/$(1).def \
+	    $(addprefix --lef ,$($(1)_LEFS) $(if $(filter rdc_top,$(1)),$(abspath $(HANDOFF_CHANNEL)/rdc_channel.lef))) \
+	    --map $(HANDOFF)/spares/$(1).csv | tee $(HANDOFF)/reports/$(1).spare_report.txt.tmp || true
+	@grep -q '^\(PASS\|FAIL\): spare report' $(HANDOFF)/reports/$(1).spare_report.txt.tmp || \
+	    { echo "FAIL: the spare report of $(1) stopped before its verdict"; exit 1; }
+	mv $(HANDOFF)/reports/$(1).spare_report.txt.tmp $(HANDOFF)/reports/$(1).spare_report.txt
+
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_spares,$(level))))
+
 # ---------------------------------------------------------------- hand-off: all
 HANDOFF_FILES := $(foreach level,$(LEVELS),$($(level)_HANDOFF)) $(HANDOFF)/reports/trunk_report.txt \
-    $(HANDOFF)/reports/idle_power.txt $(HANDOFF)/reports/power_workload.txt $(HANDOFF)/reports/power_idle.txt
+    $(HANDOFF)/reports/idle_power.txt $(HANDOFF)/reports/power_workload.txt $(HANDOFF)/reports/power_idle.txt \
+    $(foreach level,$(LEVELS),$(HANDOFF)/spares/$(level).csv $(HANDOFF)/reports/$(level).spare_report.txt)
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > SHA256SUMS.tmp
 	mv $@.tmp $@

@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------ every stage
 set cfg(sdc_func)   constraints/rdc_channel.func.sdc
 set cfg(sdc_shift)  constraints/rdc_channel.shift.sdc
-set cfg(modes)      {func shift}
+set cfg(sdc_capture) constraints/rdc_channel.capture.sdc
+set cfg(modes)      {func shift capture}
 set cfg(macro_lefs) {}
 set cfg(macro_libs) {}
 # Signal routing Metal1 to Metal4: Metal1 holds the rails and the cells' pins,
@@ -86,6 +87,33 @@ set cfg(place_routability_driven) 1
 set cfg(scan_band) 20.0
 set cfg(sync_stages) 2
 
+# ------------------------------------------------------------------ spares
+# Groups of spare cells after global placement (spares.tcl), for later
+# metal-only changes; the specification's "Spare cells" derives the mix and grid.
+set cfg(spare_prefix) spare_
+set cfg(spare_mix) {
+    inv0 sg13g2_inv_1      inv1 sg13g2_inv_1
+    nand0 sg13g2_nand2_1   nand1 sg13g2_nand2_1
+    nor0 sg13g2_nor2_1     nor1 sg13g2_nor2_1
+    aoi sg13g2_a22oi_1     oai sg13g2_o21ai_1
+    xor sg13g2_xor2_1      mux sg13g2_mux2_1
+    buf sg13g2_buf_4
+    flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1
+}
+set cfg(spare_delay_mix) {dly0 sg13g2_dlygate4sd3_1 dly1 sg13g2_dlygate4sd3_1}
+set cfg(spare_high_pins)  {RESET_B}
+set cfg(spare_tie_fanout) 8
+# every row point within this of a group's planned centre (um), 3 um under
+# the 100 um rule for the group's own extent and legal places
+set cfg(spare_reach)      97.0
+set cfg(spare_pitch)      113.28
+# free spans shorter than this are left to the spans around them (um)
+set cfg(spare_span_least) 50.0
+# a gate's group stays within this of its centre (um)
+set cfg(spare_gate_reach) 60.0
+set cfg(spare_delay_groups) {}
+set cfg(spare_gates) {}
+
 # ------------------------------------------------------------------ clock tree
 # Corners of the stages from the tree on: setup at slow, hold at both.
 set cfg(corners) {slow fast}
@@ -124,6 +152,14 @@ set cfg(grt_hold_margin)      0.08
 # detailed route starts only from a layout this close to timing
 set cfg(grt_setup_floor)      -0.05
 set cfg(grt_hold_floor)       0.0
+
+# ------------------------------------------------------------------ hold on sign-off's parasitics
+# The ends under this take hold cells after the route (hold.tcl): the
+# specification's 0.05 ns at sign-off, and the 5 ps by which flat timing
+# reads less.
+set cfg(hold_stage_margin) 0.055
+# rounds of repair, each checked on sign-off's extraction of its layout
+set cfg(hold_stage_rounds) 3
 
 # ------------------------------------------------------------------ finish
 # Filler cells alone: the kit's decap cells break rule M1.b.

@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------ every stage
 set cfg(sdc_func)   constraints/rdc_top.func.sdc
 set cfg(sdc_shift)  constraints/rdc_top.shift.sdc
-set cfg(modes)      {func shift}
+set cfg(sdc_capture) constraints/rdc_top.capture.sdc
+set cfg(modes)      {func shift capture}
 set cfg(sram)       RM_IHPSG13_2P_512x32_c2_bm_bist
 set cfg(partition)  rdc_channel
 # the partition as the top sees it: its abstract, until the routed one
@@ -163,6 +164,43 @@ set cfg(place_density) 0.80
 set cfg(place_seed)    1
 set cfg(place_timing_driven) 1
 set cfg(place_routability_driven) 1
+
+# ------------------------------------------------------------------ spares
+# Groups of spare cells after global placement (spares.tcl), for later
+# metal-only changes; the specification's "Spare cells" derives the mix and grid.
+set cfg(spare_prefix) spare_
+set cfg(spare_mix) {
+    inv0 sg13g2_inv_1      inv1 sg13g2_inv_1
+    nand0 sg13g2_nand2_1   nand1 sg13g2_nand2_1
+    nor0 sg13g2_nor2_1     nor1 sg13g2_nor2_1
+    aoi sg13g2_a22oi_1     oai sg13g2_o21ai_1
+    xor sg13g2_xor2_1      mux sg13g2_mux2_1
+    buf sg13g2_buf_4
+    flop0 sg13g2_sdfrbpq_1 flop1 sg13g2_sdfrbpq_1
+}
+set cfg(spare_delay_mix) {dly0 sg13g2_dlygate4sd3_1 dly1 sg13g2_dlygate4sd3_1}
+set cfg(spare_high_pins)  {RESET_B}
+set cfg(spare_tie_fanout) 8
+# every row point within this of a group's planned centre (um), 3 um under
+# the 100 um rule for the group's own extent and legal places
+set cfg(spare_reach)      97.0
+set cfg(spare_pitch)      113.28
+# free spans shorter than this are left to the spans around them (um)
+set cfg(spare_span_least) 50.0
+# a gate's group stays within this of its centre (um)
+set cfg(spare_gate_reach) 60.0
+# delay cells in the logic channels' groups, for hold at the SRAM inputs
+set cfg(spare_delay_groups) {c*}
+# A group beside each partition's regional gate, in the gap: group, gate,
+# offset of its centre from the gate's west edge (um), west of the region
+# buffers. The write region's gate moves to the trunk's end in the middle of
+# logic channel 1 at the trunk stage, where grid group c01r08 stands.
+set cfg(spare_gates) {
+    gate0  u_sclk_gate_0.u_cell  -70.0
+    gate1  u_sclk_gate_1.u_cell  -70.0
+    gate2  u_sclk_gate_2.u_cell  -70.0
+    gate3  u_sclk_gate_3.u_cell  -70.0
+}
 
 # ------------------------------------------------------------------ procedures of the floorplan
 # Geometry of the top in um, from the partition's and the SRAM's sizes.
@@ -514,6 +552,8 @@ set cfg(partition_clock_pins) {rclk}
 set cfg(sram_clock_lead)   {A_CLK 0.3}
 # and no farther from the driver of the net they move to (um)
 set cfg(sram_clock_reach)  150.0
+# the leaf driver of an SRAM clock pin beyond that reach
+set cfg(sram_far_leaf)     sg13g2_buf_8
 set cfg(region_tolerance) 0.02
 # a synchronizer's later stage joins its first stage's clock leaf (or the
 # other way round) where the leaf's driver is within this reach (um)
@@ -547,6 +587,8 @@ set cfg(grt_hold_floor)       0.0
 # only the abstract's figures for the metal inside, while the GDS holds gates
 # that the top's long wires charge.
 set cfg(edge_antenna_cell) $cfg(antenna_diode)
+# the fan-out limit that the cells beside a partition output's loads keep to
+set cfg(edge_fanout_limit) 8
 # Repair after routing, on the extracted layout: setup under its floor stops
 # the run, and hold under its floor is repaired to the margin. The margin is
 # above the global route's because the flow picks one reference pin for both
@@ -555,6 +597,14 @@ set cfg(edge_antenna_cell) $cfg(antenna_diode)
 set cfg(route_setup_floor) 0.0
 set cfg(route_hold_floor)  0.0
 set cfg(route_hold_margin) 0.1
+
+# ------------------------------------------------------------------ hold on sign-off's parasitics
+# The ends under this take hold cells after the route (hold.tcl): the
+# specification's 0.05 ns at sign-off, and the 5 ps by which flat timing
+# reads less.
+set cfg(hold_stage_margin) 0.055
+# rounds of repair, each checked on sign-off's extraction of its layout
+set cfg(hold_stage_rounds) 3
 
 # ------------------------------------------------------------------ finish
 # Filler cells alone: the kit's decap cells break rule M1.b.

@@ -59,9 +59,13 @@ foreach {clock nets} $roots {
         }
     }
 }
+# The trees are balanced here with no skew on purpose, so the builder does not
+# look at the data paths: looking, it split the write region's leaves to three
+# or four sinks (191 leaf buffers for 704 sinks, against 103 in release 1.2),
+# for 0.9 mW more clock power.
 set tree_nets [concat {*}[dict values $roots]]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -sink_clustering_size $cfg(cts_cluster_size) \
-    -max_skew $cfg(cts_max_skew) -max_sink_slew $cfg(cts_max_sink_slew)
+    -max_skew $cfg(cts_max_skew) -max_sink_slew $cfg(cts_max_sink_slew) -no_timing
 rdc::connect_supplies
 report_cts -out_file $rdc::build/reports/4_1_cts.tree.txt
 estimate_parasitics -placement
@@ -100,6 +104,15 @@ foreach entry $srams {
     }
     $iterm connect $best
     note [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $least]
+    # A pin beyond the reach has no leaf near it (dclk's leaves gather at the
+    # read port): the leaf's driver takes the strong size, or the long wire
+    # broke the SRAM's 0.6 ns clock slew limit.
+    set driver [driver_of $best]
+    if {$least > $cfg(sram_clock_reach) && [string match sg13g2_buf_* [master_of $driver]] \
+            && [master_of $driver] ne $cfg(sram_far_leaf)} {
+        $driver swapMaster [[ord::get_db] findMaster $cfg(sram_far_leaf)]
+        note "[$driver getName] now $cfg(sram_far_leaf), for the wire to [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
 }
 estimate_parasitics -placement
 
@@ -145,6 +158,8 @@ note "synchronizer stages moved onto one leaf: $joined; left apart: [llength $ap
 set hops {}
 foreach net [$block getNets] {
     if {![$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    # the spares' tie nets are held too, and a spare flop is on no chain
+    if {[string match $cfg(spare_prefix)* [$net getName]]} continue
     set data_loads [lmap iterm [loads_of $net] { if {[[$iterm getMTerm] getName] ne "D"} continue; $iterm getInst }]
     foreach iterm [loads_of $net] {
         if {[[$iterm getMTerm] getName] ne "SCD" || [$iterm getInst] in $data_loads} continue
