@@ -277,3 +277,43 @@ Found while the respin was built:
 * Attempts at the timing and electrical repair that were measured and not kept, each judged at global route or after routing: the timing-driven placement keeping none of its buffers (``-keep_resize_below_overflow 0``): global route overflowed in the channel between the first two partitions; its buffers taken out once it had placed the cells, with the placement's repair buffering again on the legal places: timing and electrical repair fell by 9,100 um2 but hold cells rose by 8,100 um2 (the SRAM write inputs and output ports lost the delay that those buffers gave them) and the routed top came to 265,791 um2; setup repair that spends slack on area: hold missed at the tree stage; repair that gives spare slack to power and area at the tree stage: no cell changed; the placement's repair planning all nets anew: 7,500 um2 more at global route. None of these is in the flow.
 * Sizing one buffer at a time overstates what a class can lose together: 2,709 buffers of the baseline's electrical class (22,397 um2) can each go alone at global route with 0.5 ns or more through them, but taken out together they take the delay on which other ends' hold rests, as the attempt above showed.
 
+
+Release 1.3 review
+------------------
+
+These findings concern release 1.3, the full-layer spin of both levels that adds spare cells, times the capture cycle and holds a hold margin at sign-off. Each fix is carried into the specification ("Release 1.3"). The covering runs are named here; their results are recorded with the release run (``runs/r20_release_1_3.rst``) and in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+   * - H1
+     - Spare groups as first planned stop the flow's own checks: the spare flip-flops with tied clock pins belong to no chain's domain, so the scan ordering, the floorplan check and the scan shift script report them as unchained, ``check_setup -no_clock`` lists their clock pins as unclocked, and one tie cell a group would drive about 32 pins against the fan-out limit of 8.
+     - high
+     - Every spare cell carries the prefix ``spare_``, which the scan stitch and order, the constraint check, the floorplan check, the scan shift script and the trunk report pass by, each with the reason beside it. Each group has its own tie cells, low and high, at most eight pins each.
+     - The flow through placement in CI (``ci-flow``), the floorplan check on the placed and the routed top, scan shift through every chain on both routed levels, the trunk report, and the spare report's structure checks (ties in their group, at most 8 pins, outputs open, clocks tied), which fail on ``tests/cases/spare_report_bad``.
+   * - H2
+     - The first grid missed its own 100 um rule and its capacity, and the regional gates in the partition gaps had no group near them.
+     - high
+     - The grid is derived per span of free rows with a 97 um reach: 15 by 4 groups in the partition, 1 by 17 in each logic channel and 1 by 8 in each edge strip at the top, and a group beside each partition's regional gate. The write region's gate stands beside a channel group.
+     - The spare report on both routed levels: the farthest distance from a row point to a group, the share within reach of two and the capacity by type near the read port, the burst controller, the ring node, each regional gate and, in the partition, the equalizer, the Viterbi detector and the canceller. It fails above 100 um.
+   * - H3
+     - Correcting the extraction alone would leave hold where it was, because the route stage repairs hold only below zero on its own extraction, so the last repair of release 1.2 was at global route on estimated wires.
+     - high
+     - The flow's extraction takes the technology LEF's via resistance (it had a tenth of it), and a hold stage after the route reads sign-off's own parasitics at every corner in every mode and repairs only the ends under 0.055 ns, with sign-off extracting each round's layout again.
+     - The ``hold_slack_ns`` goal of 0.05 ns in both levels' sign-off configurations, flat timing's hold margin of 0.05 ns (which fails on ``tests/cases/flat_timing_hold_margin``), the extraction comparison on sign-off's twenty worst hold checks, and the hold stage's report before and after.
+   * - H4
+     - Capture as first planned would repeat shift, since the scan flip-flops' data pins and the gates' enables are already timed under tck in ``shift``, and with ``test_mode`` at 1 the resets pass their synchronizers, which had crossing entries for ``func`` only.
+     - medium
+     - ``scan_en`` is free in ``capture`` with its 8 ns budget on tck, each reset has a crossing entry for ``capture``, and the Known limitation on capture is reworded to what each mode times.
+     - Sign-off in ``capture`` at both levels (slack, constrained, crossings), the scan-enable tree's worst slack to a scan-enable and a test-enable pin (``scripts/scan_enable_slack.tcl``, which fails on its case), flat timing in ``capture``, and the hold cells that capture alone needs (``scripts/hold_pairs.tcl``).
+   * - H5
+     - A group's buffer and inverters give about 0.4 ns, where a register that a change puts at an SRAM write input needs up to about 1 ns of hold delay at the slow corner.
+     - medium
+     - Each group in the top's logic channels holds two delay cells.
+     - The spare report's capacity by type near the read port.

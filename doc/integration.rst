@@ -243,7 +243,7 @@ Every register is on one of eleven scan chains, and each chain stays within one 
      - the top's own registers
      - ``rclk``
 
-Each ``scan_out`` bit ends the chain of the same number. In ``shift``, ``test_mode`` and ``scan_en`` are 1 and ``tck`` drives every register through one clock mux per clock. Every clock gate is held open by its test enable (``scan_en``), and the reset synchronizers are bypassed. ``test_mode`` is held static in both modes. The chain lengths known from the runs are under `Layout figures`_.
+Each ``scan_out`` bit ends the chain of the same number. In ``shift``, ``test_mode`` and ``scan_en`` are 1 and ``tck`` drives every register through one clock mux per clock. Every clock gate is held open by its test enable (``scan_en``), and the reset synchronizers are bypassed. In ``capture`` (from release 1.3) ``test_mode`` is 1 and ``tck`` drives every register as in ``shift``, and ``scan_en`` switches between shift and capture cycles with its 8 ns budget on ``tck``. ``test_mode`` is held static in every mode. The chain lengths known from the runs are under `Layout figures`_.
 
 The SRAMs are on no chain, and their BIST ports are tied off inside the block. The arrays can therefore be tested only through the datapath.
 
@@ -505,15 +505,15 @@ Known limitations
 
 **Equivalence.** The equivalence check proves the placed partition against its RTL in ``func`` only. Both clocks run, ``scan_en`` and ``test_mode`` are held at 0, and the scan outputs are left out because the RTL ties them to 0. The check does not judge glitches or crossings. The routed partition and the top are compared with the RTL only by the sign-off command's own check, which also holds ``scan_en`` and ``test_mode`` at 0 and leaves some compare points to random simulation. The scan paths are covered by a gate-level flush of every chain on the layout's netlist, not by a comparison.
 
-**Capture.** Only ``func`` and ``shift`` are constrained. A capture cycle (``test_mode`` at 1 and ``scan_en`` at 0) is timed in neither mode.
+**Capture.** Up to release 1.2 ``scan_en`` was held by case analysis in both modes, so its tree was timed nowhere. ``shift`` times every scan flip-flop's data pin and every gate's enable under ``tck`` whatever ``scan_en`` is, since those checks do not depend on it, so a capture cycle's functional paths, crossings and gate enables were timed there. From release 1.3 the mode ``capture`` leaves ``scan_en`` free on its 8 ns budget, which times its tree to every scan-enable and test-enable pin for setup and hold, and each gate's functional enable with the gate no longer held open. The resets reach the clear pins past the bypassed synchronizers in test mode and are timed there as recovery and removal against ``tck``.
 
-**Timing views.** In release 1.0 the Liberty views of both levels are written in ``func``, from the constraints without ``set_driving_cell``, one corner a session. They hold no arcs of ``scan_en``, ``test_mode`` or ``tck``, so a parent cannot time ``shift`` from them. In release 1.1 this still holds for the partition, while the top has a view of each mode at each corner, written from the same session by the mode's scene. The model writer drops exceptions with ``-to`` or ``-through`` (the crossing and reset bounds), so the views may be tighter than the layout, and it writes the resets' recovery and removal checks as setup and hold.
+**Timing views.** In release 1.0 the Liberty views of both levels are written in ``func``, from the constraints without ``set_driving_cell``, one corner a session. They hold no arcs of ``scan_en``, ``test_mode`` or ``tck``, so a parent cannot time ``shift`` from them. In release 1.1 this still holds for the partition, while the top has a view of each mode at each corner, written from the same session by the mode's scene; from release 1.3 the top's views cover ``func``, ``shift`` and ``capture``. The model writer drops exceptions with ``-to`` or ``-through`` (the crossing and reset bounds), so the views may be tighter than the layout, and it writes the resets' recovery and removal checks as setup and hold.
 
 **Parasitics.** The slow and fast SPEF differ from the nominal one only in their ``*C_UNIT`` line (1.12 and 0.88), as the flow scales its extraction. A reader that ignores the unit reads nominal capacitance.
 
-**Hold margins.** Release 1.2's top meets hold at sign-off by +0.009 ns at the fast corner, at an SRAM write data input (``u_sram_2_1`` ``A_DIN[0]``), against +0.106 ns in release 1.0; flat timing across the hierarchy meets hold by +0.005 ns (sclk and tck at the fast corner). The flow repairs hold to 0.1 ns on its own extraction after routing, and sign-off's extraction at the SRAM inputs reads up to 0.09 ns less. The margins are positive and were not raised for this release.
+**Hold margins.** Release 1.2's top met hold at sign-off by +0.008 ns at the fast corner, at an SRAM write data input, against +0.106 ns in release 1.0, and flat timing across the hierarchy by +0.005 ns. Release 1.3 holds at least 0.05 ns in every mode at both corners at both levels in sign-off and in flat timing (see "Release 1.3").
 
-**Area goal.** Release 1.2's top has 263,215 um2 of cells in the routed top (run r18), 0.33% over release 1.0's 262,353 um2, its goal; it stands in ``signoff/pending``. Power on the workload is under release 1.0's.
+**Area goal.** Release 1.2's top had 263,215 um2 of cells (run r19), 0.33% over release 1.0's 262,353 um2, its goal. Release 1.3 withdraws that goal, since it belonged to the respin without spares.
 
 **Not run.** The kit's density rules were not run, since the block has no fill. The stricter antenna deck found no marker on the top's GDS with the partitions and SRAMs merged (r14); its run on release 1.2's GDS is recorded in r18.
 
@@ -548,13 +548,22 @@ Release 1.1 handed off the partition's views as in release 1.0 and the top's vie
    * - ``lib/rdc_top_shift_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``, ``_fast_1p32V_m40C``
      - release 1.1: the top's timing views in ``shift``, the arcs of ``tck``, ``scan_en`` and the scan ports (the top's ``func`` views come from the same sessions)
      - ``flow/mode_views.tcl``, one session a corner
+   * - ``lib/rdc_top_capture_slow_1p08V_125C.lib``, ``_typ_1p20V_25C``, ``_fast_1p32V_m40C``
+     - release 1.3: the top's timing views in ``capture``, with ``scan_en``'s setup and hold checks against ``tck``
+     - ``flow/mode_views.tcl``, one session a corner
+   * - ``spares/rdc_channel.csv``, ``spares/rdc_top.csv``
+     - release 1.3: the spare map of each level, every spare instance with its cell, place (lower left, um), orientation and group
+     - ``scripts/spare_report.py``
+   * - ``reports/LEVEL.spare_report.txt``
+     - release 1.3: the spares by type, each group's mix and ties, the distance from every row point to a group, the capacity near the units
+     - ``scripts/spare_report.py``
    * - ``verilog/LEVEL.v``, ``verilog/LEVEL.pg.v``
      - netlists without and with supply pins (fill cells included)
      - ``flow/handoff.tcl``
    * - ``spef/LEVEL.nominal.spef``, ``.slow.spef``, ``.fast.spef``
      - parasitics of both levels at each extraction corner
      - ``flow/handoff.tcl``
-   * - ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``
+   * - ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``, ``sdc/LEVEL.capture.sdc``
      - each mode's constraints as sign-off reads them, ``drivers.sdc`` written in
      - ``scripts/handoff_sdc.py``
    * - ``sdc/LEVEL.MODE.no_driving_cell.sdc``

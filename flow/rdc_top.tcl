@@ -552,8 +552,8 @@ set cfg(partition_clock_pins) {rclk}
 set cfg(sram_clock_lead)   {A_CLK 0.3}
 # and no farther from the driver of the net they move to (um)
 set cfg(sram_clock_reach)  150.0
-# the leaf driver of an SRAM clock pin beyond that reach
-set cfg(sram_far_leaf)     sg13g2_buf_8
+# the leaf driver of an SRAM clock pin, by kind
+set cfg(sram_leaf_drivers) {sg13g2_buf_* sg13g2_buf_8 sg13g2_inv_* sg13g2_inv_8}
 set cfg(region_tolerance) 0.02
 # a synchronizer's later stage joins its first stage's clock leaf (or the
 # other way round) where the leaf's driver is within this reach (um)

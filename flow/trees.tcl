@@ -104,14 +104,18 @@ foreach entry $srams {
     }
     $iterm connect $best
     note [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $least]
-    # A pin beyond the reach has no leaf near it (dclk's leaves gather at the
-    # read port): the leaf's driver takes the strong size, or the long wire
-    # broke the SRAM's 0.6 ns clock slew limit.
+    # The leaf's driver takes the strong size of its kind: dclk's leaves
+    # gather at the read port, and with an SRAM pin up to 800 um away the wire
+    # broke the SRAM's 0.6 ns clock slew limit, or the registers' 150 ps on a
+    # leaf with two SRAM pins.
     set driver [driver_of $best]
-    if {$least > $cfg(sram_clock_reach) && [string match sg13g2_buf_* [master_of $driver]] \
-            && [master_of $driver] ne $cfg(sram_far_leaf)} {
-        $driver swapMaster [[ord::get_db] findMaster $cfg(sram_far_leaf)]
-        note "[$driver getName] now $cfg(sram_far_leaf), for the wire to [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    foreach {kind strong} $cfg(sram_leaf_drivers) {
+        if {![string match $kind [master_of $driver]]} continue
+        regexp {_(\d+)$} [master_of $driver] -> size
+        regexp {_(\d+)$} $strong -> strong_size
+        if {$size >= $strong_size} continue
+        $driver swapMaster [[ord::get_db] findMaster $strong]
+        note "[$driver getName] now $strong, for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
 }
 estimate_parasitics -placement
