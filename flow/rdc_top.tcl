@@ -85,8 +85,9 @@ set cfg(macro_orient) {
 # each partition's regional sclk gate (the cell that drives its sclk pin) at
 # that pin, with the register that holds its enable beside it
 set cfg(gate_pin) sclk
-# tied macro inputs a tie cell, within the fan-out limit
-set cfg(macro_tie_group) 8
+# tied macro inputs a tie cell: with eight, one tie net's Metal2 along an
+# SRAM's pin edge reached an antenna ratio of 216 against 200 after routing
+set cfg(macro_tie_group) 4
 # the burst controller's request registers, which feed the enable registers:
 # shares of the first logic channel's width and of the die's height
 set cfg(request_place) {0.5 0.4}
