@@ -39,8 +39,10 @@ proc arrival {iterm} {
 }
 proc slew {iterm} { get_property [sta_pin $iterm] slew_max_rise }
 # driving port, through buffers
+# The port behind a net, through single-input cells: the placement's repair
+# strung 21 buffers between tck and the dclk mux in one build.
 proc port_behind {net} {
-    for {set hop 0} {$hop < 20 && $net ne "NULL"} {incr hop} {
+    for {set hop 0} {$hop < 64 && $net ne "NULL"} {incr hop} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
         set driver [driver_of $net]
         if {$driver eq ""} break
