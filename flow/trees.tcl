@@ -89,18 +89,37 @@ proc leaf_nets {net} {
     }
     return $found
 }
-# each SRAM clock pin on the nearest leaf net with room under the fan-out limit
+# Each SRAM clock pin on the nearest leaf net with room under the fan-out
+# limit. Where none lies within the reach (full leaves gather at the read
+# port), the pin gets a leaf cell of its own beside it, like the nearest
+# leaf's driver and on the same net, so at the same level of the tree.
+set own_leaves 0
 foreach entry $srams {
     lassign $entry iterm root
     set box [$iterm getBBox]
     set px [rdc::um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set py [rdc::um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set best ""
+    set nearest ""
     foreach leaf [leaf_nets $root] {
         lassign $leaf net lx ly
-        if {[llength [loads_of $net]] >= $cfg(cts_cluster_size)} continue
         set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+        if {$nearest eq "" || $distance < $nearest_distance} { set nearest $net; set nearest_distance $distance }
+        if {[llength [loads_of $net]] >= $cfg(cts_cluster_size)} continue
         if {$best eq "" || $distance < $least} { set best $net; set least $distance }
+    }
+    if {$best eq "" || $least > $cfg(sram_clock_reach)} {
+        set model [driver_of $nearest]
+        set parent [[input_of $model] getNet]
+        while {[llength [loads_of $parent]] >= $cfg(cts_cluster_size) && [driver_of $parent] ne ""
+               && [llength [inputs_of [driver_of $parent]]] == 1} {
+            set parent [[input_of [driver_of $parent]] getNet]
+        }
+        set cell [new_cell sram_leaf_[incr own_leaves] [master_of $model] $px $py]
+        [input_of $cell] connect $parent
+        set best [new_net sram_leaf_net_$own_leaves]
+        [output_of $cell] connect $best
+        set least 0.0
     }
     $iterm connect $best
     note [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $least]
