@@ -91,8 +91,10 @@ proc leaf_nets {net} {
 }
 # Each SRAM clock pin on the nearest leaf net with room under the fan-out
 # limit. Where none lies within the reach (full leaves gather at the read
-# port), the pin gets a leaf cell of its own beside it, like the nearest
-# leaf's driver and on the same net, so at the same level of the tree.
+# port), the pin gets a leaf cell of its own, the strong kind of the nearest
+# leaf's driver, beside it and on the same net, so at the same level of the
+# tree. Beside the SRAM instead, it put a 1,100 um wire on the net above and
+# slowed every dclk leaf under it (setup -2.3 ns).
 set own_leaves 0
 foreach entry $srams {
     lassign $entry iterm root
@@ -115,11 +117,14 @@ foreach entry $srams {
                && [llength [inputs_of [driver_of $parent]]] == 1} {
             set parent [[input_of [driver_of $parent]] getNet]
         }
-        set cell [new_cell sram_leaf_[incr own_leaves] [master_of $model] $px $py]
+        set master [master_of $model]
+        foreach {kind strong} $cfg(sram_leaf_drivers) { if {[string match $kind $master]} { set master $strong } }
+        lassign [centre $model] mx my
+        set cell [new_cell sram_leaf_[incr own_leaves] $master $mx $my]
         [input_of $cell] connect $parent
         set best [new_net sram_leaf_net_$own_leaves]
         [output_of $cell] connect $best
-        set least 0.0
+        set least [expr {abs($mx - $px) + abs($my - $py)}]
     }
     $iterm connect $best
     note [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $least]
