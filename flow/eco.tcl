@@ -26,25 +26,25 @@ foreach scene [get_scenes] {
 rdc::read_modes $cfg(modes)
 foreach line [rdc::scene_slacks] { rdc::log "extracted: $line" }
 
-# Setup stops the run; hold is repaired where a scene misses its floor.
 # ------------------------------------------------------------------ what is left
 # Setup under its floor and every electrical limit that a wire broke are
-# repaired on the routed layout; hold where a scene misses its floor.
+# repaired on the routed layout. Hold is left to the next stage, which reads
+# sign-off's own parasitics and pads only the ends under its margin: repaired
+# here to 0.1 ns on the flow's extraction once one end read -0.010 ns, hold
+# took 810 cells at 194 ends.
 set setup_misses {}
-set hold_misses {}
 foreach scene [get_scenes] {
     set name [$scene name]
     if {[worst_slack -max -scene $name] < $cfg(route_setup_floor)} { lappend setup_misses $name }
-    if {[worst_slack -min -scene $name] < $cfg(route_hold_floor)} { lappend hold_misses $name }
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                       + [sta::max_fanout_violation_count]}]
-if {![llength $setup_misses] && ![llength $hold_misses] && !$electrical} {
+if {![llength $setup_misses] && !$electrical} {
     rdc::log "no repair needed"
     exit 0
 }
 rdc::log "repair: setup in [expr {[llength $setup_misses] ? [join $setup_misses {, }] : "none"}],\
- hold in [expr {[llength $hold_misses] ? [join $hold_misses {, }] : "none"}], $electrical electrical limits broken"
+ $electrical electrical limits broken"
 
 # ------------------------------------------------------------------ repair
 # The cells that were there stay put while the new and resized ones are
@@ -69,9 +69,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {[llength $setup_misses]} { repair_timing -setup -setup_margin 0.0 -few_cells }
-if {[llength $hold_misses]} { repair_timing -hold -hold_margin $cfg(route_hold_margin) }
-# last, for the loads that the new hold cells drive (a delay cell before a
-# wide net broke the capacitance limit)
+# last, for the loads that new cells drive
 repair_design
 # A net held between synchronizer stages takes no buffer: a driver over its
 # limits there takes the next size up.

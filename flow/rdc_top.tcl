@@ -590,11 +590,9 @@ set cfg(grt_hold_floor)       0.0
 set cfg(edge_antenna_cell) $cfg(antenna_diode)
 # the fan-out limit that the cells beside a partition output's loads keep to
 set cfg(edge_fanout_limit) 8
-# Repair after routing, on the extracted layout: setup under its floor stops
-# the run, and hold under its floor is repaired to the margin. The margin is
-# above the global route's because the flow picks one reference pin for both
-# corners and sign-off one for each, and sign-off then read up to 0.05 ns
-# less hold slack.
+# Repair after routing, on the extracted layout: setup under its floor. Hold
+# is the hold stage's, below. The functional ECO's repair (eco_repair.tcl)
+# still repairs hold under its floor to the margin on the flow's extraction.
 set cfg(route_setup_floor) 0.0
 set cfg(route_hold_floor)  0.0
 set cfg(route_hold_margin) 0.1
