@@ -91,6 +91,9 @@ while {[llength [set under [under_margin]]] && $rounds < $cfg(hold_stage_rounds)
 
     global_route -start_incremental
     repair_timing -hold -hold_margin $cfg(hold_stage_margin)
+    # for the loads that the new cells drive: a delay cell at an SRAM data
+    # input broke the SRAM's 0.6 ns slew limit
+    repair_design
     set new [expr {[llength [$block getInsts]] - $cells_before}]
     incr added $new
     rdc::log "round $rounds: hold cells added: $new"
