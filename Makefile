@@ -469,7 +469,7 @@ test-trunk-report-bad: $(TOP)/4_1_cts.odb
 # with scripts in flow/, stamped like the clock stages:
 #   5_2_route  edge_route.tcl    antenna cells at the partitions' edges (edge_antennas.tcl),
 #                                detailed route
-#              eco.tcl           the last repairs on the extracted layout (setup, hold,
+#              eco.tcl           the last repairs on the extracted layout (setup,
 #                                electrical limits), changed nets routed again
 #   5_3_hold   hold.tcl          hold on sign-off's parasitics of the route
 #   6_final    final.tcl         fill, final checks, DEF and netlist

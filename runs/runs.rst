@@ -211,4 +211,26 @@ Every run that decided something has a record here. Figures are placed slow-corn
      - 0
      - 348,340, 263,215
 
-Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ `r09, sign-off <r09_signoff.rst>`_, `r10 to r13, the outline at the starting utilization <r10_r13_outline.rst>`_ `r14, sign-off at the new outline <r14_signoff.rst>`_ `r15, release 1.0 <r15_release.rst>`_ `r16 and r17, release 1.1 <r16_release_1_1.rst>`_ and `r18 and r19, release 1.2 <r18_r19_release_1_2.rst>`_.
+   * - r20
+     - both
+     - d45787e to 00c6fad
+     - release 1.3 in the working build: spares, capture, the hold stage; the overflow with spares legalized at once, the SRAM clock slew, the top's power over its goal from the tree builder's clustering
+     - +0.821, +1.855
+     - 0.000
+     - +0.101, +0.075
+     - 0
+     - 0
+     - 367,314, 281,248
+
+   * - r21
+     - both
+     - 00c6fad to 5bce660 (one checkout)
+     - release 1.3 from a clean checkout: five top faults fixed on the way, make signoff with the record, the project's checks, make handoff, --release
+     - +0.811, +1.048
+     - 0.000
+     - +0.095, +0.064
+     - 0
+     - 0
+     - 366,413, 288,194
+
+Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ `r09, sign-off <r09_signoff.rst>`_, `r10 to r13, the outline at the starting utilization <r10_r13_outline.rst>`_ `r14, sign-off at the new outline <r14_signoff.rst>`_ `r15, release 1.0 <r15_release.rst>`_ `r16 and r17, release 1.1 <r16_release_1_1.rst>`_ `r18 and r19, release 1.2 <r18_r19_release_1_2.rst>`_ and `r20 and r21, release 1.3 <r20_r21_release_1_3.rst>`_.

@@ -3,33 +3,33 @@ rdc_channel,bench_buffer_bits_per_cycle,4
 rdc_channel,bench_read_words_per_cycle,0.9966
 rdc_channel,bench_workload_end_ns,321195
 rdc_channel,bench_workload_start_ns,18991.8
-rdc_channel,cell_area_um2,348341
+rdc_channel,cell_area_um2,366413
 rdc_channel,core_area_um2,545953
 rdc_channel,die_area_um2,563904
 rdc_channel,excepted_endpoints,480
-rdc_channel,exceptions,8
-rdc_channel,hold_slack_ns,0.094019
+rdc_channel,exceptions,9
+rdc_channel,hold_slack_ns,0.094535
 rdc_channel,max_delays_ns,8.68
 rdc_channel,period_ns,8.68
-rdc_channel,power_mw,20.2569
-rdc_channel,setup_slack_ns,1.02697
+rdc_channel,power_mw,20.3552
+rdc_channel,setup_slack_ns,0.810956
 rdc_channel,synth_cells,16300
-rdc_channel,timed_endpoints,16980
-rdc_channel,wire_length_um,759684
+rdc_channel,timed_endpoints,28476
+rdc_channel,wire_length_um,780211
 rdc_top,bench_buffer_bits_per_cycle,4
 rdc_top,bench_read_words_per_cycle,0.9966
 rdc_top,bench_workload_end_ns,321195
 rdc_top,bench_workload_start_ns,18991.8
-rdc_top,cell_area_um2,263215
+rdc_top,cell_area_um2,288194
 rdc_top,core_area_um2,4.29365e+06
 rdc_top,die_area_um2,4.33018e+06
-rdc_top,excepted_endpoints,792
-rdc_top,exceptions,12
-rdc_top,hold_slack_ns,0.007745
+rdc_top,excepted_endpoints,790
+rdc_top,exceptions,13
+rdc_top,hold_slack_ns,0.064259
 rdc_top,max_delays_ns,58.68
 rdc_top,period_ns,8.68
-rdc_top,power_mw,94.79
-rdc_top,setup_slack_ns,1.24915
+rdc_top,power_mw,94.8475
+rdc_top,setup_slack_ns,1.04784
 rdc_top,synth_cells,9009
-rdc_top,timed_endpoints,13310
-rdc_top,wire_length_um,1.5805e+06
+rdc_top,timed_endpoints,22315
+rdc_top,wire_length_um,1.66217e+06
