@@ -137,7 +137,7 @@ proc tie_of {net} {
     }
     return ""
 }
-proc share_macro_ties {group} {
+proc share_macro_ties {group span} {
     set block [rdc::block]
     set db [ord::get_db]
     set old {}
@@ -157,12 +157,25 @@ proc share_macro_ties {group} {
         dict for {master pins} $tied {
             set pins [lsort -integer -index 0 $pins]
             set pin [expr {$master eq [lindex $kit::tie_low 0] ? [lindex $kit::tie_low 1] : [lindex $kit::tie_high 1]}]
-            for {set i 0} {$i < [llength $pins]} {incr i $group} {
+            # runs of neighbouring pins along the edge, each at most group
+            # pins and span um from its first pin to its last
+            set runs {}
+            set run {}
+            foreach item $pins {
+                if {[llength $run] == $group
+                    || ([llength $run] && [rdc::um [expr {[lindex $item 0] - [lindex $run 0 0]}]] > $span)} {
+                    lappend runs $run
+                    set run {}
+                }
+                lappend run $item
+            }
+            if {[llength $run]} { lappend runs $run }
+            foreach run $runs {
                 set name tie_[incr count]
                 set cell [odb::dbInst_create $block [$db findMaster $master] $name]
                 set net [odb::dbNet_create $block ${name}_net]
                 [$cell findITerm $pin] connect $net
-                foreach item [lrange $pins $i [expr {$i + $group - 1}]] {
+                foreach item $run {
                     set iterm [lindex $item 1]
                     $iterm disconnect
                     $iterm connect $net
@@ -182,7 +195,7 @@ proc share_macro_ties {group} {
     return $count
 }
 if {[info exists cfg(macro_tie_group)]} {
-    rdc::log "macro ties: [share_macro_ties $cfg(macro_tie_group)] cells of up to $cfg(macro_tie_group) pins"
+    rdc::log "macro ties: [share_macro_ties $cfg(macro_tie_group) $cfg(macro_tie_span)] cells of up to $cfg(macro_tie_group) pins within $cfg(macro_tie_span) um"
 }
 
 set core_w [expr {$sites * $kit::site_width}]

@@ -85,9 +85,18 @@ set cfg(macro_orient) {
 # each partition's regional sclk gate (the cell that drives its sclk pin) at
 # that pin, with the register that holds its enable beside it
 set cfg(gate_pin) sclk
-# tied macro inputs a tie cell: with eight, one tie net's Metal2 along an
-# SRAM's pin edge reached an antenna ratio of 216 against 200 after routing
-set cfg(macro_tie_group) 4
+# Tied macro inputs a tie cell: up to eight neighbouring pins of one
+# polarity, and no more than 55 um of the pin edge from the first to the
+# last. With eight pins a cell and no bound on the span, one tie net's
+# Metal2 along an SRAM's pin edge reached an antenna ratio of 216 against
+# 200 after routing; four pins a cell routed clean but took 257 tie cells
+# more. The wire along the edge grows with the span and the gate area with
+# the pins: eight pins of a kind that stands once in each bit slice (17.68 um
+# apart) span 124 um, four of them 53 um, and eight of the kinds that stand
+# six to a slice about 20 um. The route stage's antenna check and
+# sign-off's judge the result.
+set cfg(macro_tie_group) 8
+set cfg(macro_tie_span)  55.0
 # the burst controller's request registers, which feed the enable registers:
 # shares of the first logic channel's width and of the die's height
 set cfg(request_place) {0.5 0.4}
