@@ -171,6 +171,8 @@ set cfg(test_inputs) {test_mode 0 scan_en 0}
 # controller spread into the empty channels between the partitions, and its
 # worst sclk path moved by several ns from one seed to the next.
 set cfg(place_density) 0.80
+# the SRAMs' read data, each into its capture register at the pin
+set cfg(pin_registers) B_DOUT*
 set cfg(place_seed)    1
 set cfg(place_timing_driven) 1
 set cfg(place_routability_driven) 1
