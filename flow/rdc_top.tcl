@@ -560,13 +560,18 @@ set cfg(tree_clocks)       {dclk rclk}
 # the partitions' other clock pins, brought to their sclk pin in shift
 set cfg(partition_clock_pins) {rclk}
 # SRAM clock pins ahead of their leaf (ns), for their inputs' hold: the
-# write port's alone
-set cfg(sram_clock_lead)   {A_CLK 0.3}
+# write port's alone, and at most 0.2 ns, which the sclk skew limit leaves
+# beside the partitions' own spread (0.17 ns) and the 5% derate on the
+# uncommon path (about 0.2 ns)
+set cfg(sram_clock_lead)   {A_CLK 0.2}
 # and no farther from the driver of the net they move to (um)
 set cfg(sram_clock_reach)  150.0
 # the leaf driver of an SRAM clock pin, by kind
 set cfg(sram_leaf_drivers) {sg13g2_buf_* sg13g2_buf_8 sg13g2_inv_* sg13g2_inv_8}
 set cfg(region_tolerance) 0.02
+# the feed buffer of the gates behind a tree's root (the read port's word
+# gates), up to eight gate clock pins over about 150 um
+set cfg(gate_feed_cell)   sg13g2_buf_8
 # a synchronizer's later stage joins its first stage's clock leaf (or the
 # other way round) where the leaf's driver is within this reach (um)
 set cfg(sync_leaf_reach)   100.0

@@ -205,8 +205,10 @@ estimate_parasitics -placement
 # on the leaf net every data and address pin of the write port took a delay
 # cell or two. Its clock pin moves up its leaf's branch instead, to the net
 # of the leaf's polarity whose arrival comes nearest the lead before the
-# leaf's. The read port stays: an early clock there moves the hold misses to
-# the registers that take its data.
+# leaf's, and never earlier: the lead counts into sclk's skew over all sinks
+# (one pin that went 0.37 ns ahead made the skew 0.685 ns with the derate,
+# against 0.6). The read port stays: an early clock there moves the hold
+# misses to the registers that take its data.
 proc inverts {inst} { string match *inv* [master_of $inst] }
 foreach entry $srams {
     lassign $entry iterm root
@@ -234,7 +236,7 @@ foreach entry $srams {
         $iterm connect $net
         estimate_parasitics -placement
         set gap [expr {abs([arrival $iterm] - $want)}]
-        if {$gap < $error} { set best $net; set error $gap }
+        if {[arrival $iterm] >= $want && $gap < $error} { set best $net; set error $gap }
         $iterm disconnect
         $iterm connect $leaf
     }
@@ -313,91 +315,95 @@ estimate_parasitics -placement
 # The tree builder does not balance the trees behind a clock's own gates (the
 # read port's word gates on dclk) with the clock's other registers: with the
 # gates on leaves, the gated registers came 0.4 to 1.0 ns after the others and
-# dclk skew reached 0.8 ns. Each gate's clock pin may move up its leaf's
-# branch, to a net of the leaf's polarity with room under the fan-out limit.
-# The gated registers' mean, with every gate as early as it can be, sets the
-# target: the clock's other registers get pads in front of the tree's first
-# buffer up to it, and each gate then takes the net that brings its
-# registers' mean nearest the target.
-proc branch_nets {leaf root} {
-    set found [list $leaf]
-    set net $leaf
-    set parity 0
-    while {$net ne $root} {
+# dclk skew reached 0.8 ns. Moving each gate up its leaf's branch to a net
+# with room under the fan-out limit left gates where the nets ahead were full
+# (dclk skew 0.58 ns in release 1.3's first build), and a gate's move changed
+# the arrival on the nets that the others chose from.
+#
+# The gates leave the tree instead, for feed buffers of their own on the
+# clock's root: gates with like latency inside (their registers' mean after
+# their clock pin) share a feed, as many as the fan-out limit lets, and the
+# feed stands at their centre. The latest feed's registers set the target:
+# the clock's other registers get pads in front of the tree's first buffer up
+# to it, and each feed then gets pads in front of it up to the other
+# registers' mean.
+proc inner_latency {gate sinks} { expr {[mean_arrival $sinks] - [arrival [$gate findITerm CLK]]} }
+# The tree's cells left with no load once the gates are gone, up to the root.
+proc drop_dead_cells {nets root} {
+    set dropped 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq $root || [llength [loads_of $net]] || [llength [$net getBTerms]]} continue
         set driver [driver_of $net]
-        if {$driver eq "" || [llength [inputs_of $driver]] != 1} break
-        if {[inverts $driver]} { set parity [expr {1 - $parity}] }
-        set net [[input_of $driver] getNet]
-        if {!$parity} { lappend found $net }
+        if {$driver eq "" || [llength [inputs_of $driver]] != 1} continue
+        set above [[input_of $driver] getNet]
+        drop_cell $driver
+        odb::dbNet_destroy $net
+        incr dropped
+        lappend nets $above
     }
-    return $found
+    return $dropped
 }
-# the nets between the root and the tree's first buffer, once padded
-proc pad_nets {root} {
-    set found {}
-    foreach iterm [loads_of $root] {
-        set inst [$iterm getInst]
-        while {[string match *_tree_pad_* [$inst getName]]} {
-            set net [[output_of $inst] getNet]
-            lappend found $net
-            set next ""
-            foreach load [loads_of $net] { if {[string match *_tree_pad_* [[$load getInst] getName]]} { set next [$load getInst] } }
-            if {$next eq ""} break
-            set inst $next
-        }
-    }
-    return $found
-}
-# the net of the list that brings the sinks' mean nearest the target
-proc best_net {pin candidates sinks target} {
-    set home [$pin getNet]
-    set best $home
-    set error [expr {abs([mean_arrival $sinks] - $target)}]
-    foreach net $candidates {
-        if {$net eq $home || [llength [loads_of $net]] >= $::cfg(cts_cluster_size)} continue
-        $pin disconnect
-        $pin connect $net
-        estimate_parasitics -placement
-        set gap [expr {abs([mean_arrival $sinks] - $target)}]
-        if {$gap < $error} { set best $net; set error $gap }
-        $pin disconnect
-        $pin connect $home
-    }
-    if {$best ne $home} { $pin disconnect; $pin connect $best }
-    estimate_parasitics -placement
-    return $best
-}
+set feed_count 0
 foreach {clock nets} $roots {
     if {$clock eq $cfg(trunk_clock) || [llength $nets] < 2} continue
     set root [lindex $nets 0]
     set ungated [sinks_of $root]
-    set gates {}
+    set first [lmap iterm [loads_of $root] { if {[master_of [$iterm getInst]] eq $kit::clock_gate} continue; set iterm }]
+    set ranked {}
     foreach gated_net [lrange $nets 1 end] {
         set gate [driver_of $gated_net]
-        set pin [$gate findITerm CLK]
-        lappend gates [list $gate $pin [$pin getNet] [sinks_of $gated_net]]
+        set sinks [sinks_of $gated_net]
+        lappend ranked [list [inner_latency $gate $sinks] $gate $sinks]
     }
-    # every gate as early as its branch allows
-    set all_gated {}
-    foreach entry $gates {
-        lassign $entry gate pin leaf sinks
-        best_net $pin [branch_nets $leaf $root] $sinks -1e9
-        lappend all_gated {*}$sinks
+    set ranked [lsort -real -index 0 $ranked]
+    set groups [expr {int(ceil([llength $ranked] / double($cfg(cts_cluster_size))))}]
+    set size [expr {int(ceil([llength $ranked] / double($groups)))}]
+    set feeds {}
+    set left {}
+    for {set i 0} {$i < [llength $ranked]} {incr i $size} {
+        set group [lrange $ranked $i [expr {$i + $size - 1}]]
+        set xs [lmap entry $group { lindex [centre [lindex $entry 1]] 0 }]
+        set ys [lmap entry $group { lindex [centre [lindex $entry 1]] 1 }]
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        set feed [new_cell ${clock}_gate_feed_[incr feed_count] $cfg(gate_feed_cell) $x $y]
+        [input_of $feed] connect $root
+        set feed_net [new_net [$feed getName]_net]
+        [output_of $feed] connect $feed_net
+        set sinks {}
+        foreach entry $group {
+            lassign $entry latency gate gate_sinks
+            set pin [$gate findITerm CLK]
+            lappend left [$pin getNet]
+            $pin disconnect
+            $pin connect $feed_net
+            lappend sinks {*}$gate_sinks
+        }
+        lappend feeds [list $feed $sinks [lmap entry $group { lindex $entry 1 }]]
     }
+    set dropped [drop_dead_cells [lsort -unique $left] $root]
+    estimate_parasitics -placement
+    set latest [tcl::mathfunc::max {*}[lmap entry $feeds { mean_arrival [lindex $entry 1] }]]
     set before [mean_arrival $ungated]
-    set target [mean_arrival $all_gated]
-    note [format "%s: ungated registers %.3f ns, gated registers %.3f ns with every gate as early as it can be" $clock $before $target]
-    if {$target > $before + $cfg(region_tolerance)} {
-        set first [lmap iterm [loads_of $root] { if {[master_of [$iterm getInst]] eq $kit::clock_gate} continue; set iterm }]
-        set pads [pad ${clock}_tree_pad $root $first [list mean_arrival $ungated] $target $cfg(region_tolerance) $cfg(long_pads)]
+    note [format "%s: %d gates on %d feeds (%d tree cells left without load dropped), ungated registers %.3f ns, latest feed's registers %.3f ns" \
+        $clock [llength $ranked] [llength $feeds] $dropped $before $latest]
+    if {$latest > $before + $cfg(region_tolerance)} {
+        set pads [pad ${clock}_tree_pad $root $first [list mean_arrival $ungated] $latest $cfg(region_tolerance) $cfg(long_pads)]
         note [format "%s: %d pads in front of the tree: ungated registers %.3f ns" $clock [llength $pads] [mean_arrival $ungated]]
     }
     set target [mean_arrival $ungated]
-    foreach entry $gates {
-        lassign $entry gate pin leaf sinks
-        # from the gate's own leaf up, through the pads now in front of the tree
-        set net [best_net $pin [concat [branch_nets $leaf $root] [pad_nets $root]] $sinks $target]
-        note [format "%s gate %s on %s: registers %.3f ns (target %.3f ns)" $clock [$gate getName] [$net getName] [mean_arrival $sinks] $target]
+    foreach entry $feeds {
+        lassign $entry feed sinks feed_gates
+        set before [mean_arrival $sinks]
+        set pads [pad [$feed getName]_pad $root [list [input_of $feed]] [list mean_arrival $sinks] $target \
+            $cfg(region_tolerance) $cfg(long_pads)]
+        note [format "%s %s (%s): registers %.3f ns, %d pads: %.3f ns (target %.3f ns)" $clock [$feed getName] \
+            [master_of $feed] $before [llength $pads] [mean_arrival $sinks] $target]
+        foreach gate $feed_gates {
+            set gated_net [[output_of $gate] getNet]
+            note [format "%s gate %s: registers %.3f ns" $clock [$gate getName] [mean_arrival [sinks_of $gated_net]]]
+        }
     }
 }
 rdc::connect_supplies
