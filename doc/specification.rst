@@ -530,7 +530,7 @@ Each level carries groups of spare cells on a grid over its standard-cell rows, 
      - none
      - none
 
-The netlist figures are the synthesized netlists' cells by function (``scripts/cell_census.py``). The mix follows them with two differences. The AND-OR-invert is the two-by-two ``a22oi``, the most used one at both levels, and with one input tied high it also stands in for the ``a21oi``. The multiplexer is rare in the netlists but is kept, because the usual late change selects between two values and a multiplexer does that in one cell. The delay cells serve hold at the SRAM inputs, which need up to about 1 ns at the slow corner with the write clock's 0.3 ns lead; a group's buffer and inverters give about 0.4 ns.
+The netlist figures are the synthesized netlists' cells by function (``scripts/cell_census.py``). The mix follows them with two differences. The AND-OR-invert is the two-by-two ``a22oi``, the most used one at both levels, and with one input tied high it also stands in for the ``a21oi``. The multiplexer is rare in the netlists but is kept, because the usual late change selects between two values and a multiplexer does that in one cell. The delay cells serve hold at the SRAM inputs, which need up to about 1 ns at the slow corner with the write clock's lead of 0.2 to 0.3 ns; a group's buffer and inverters give about 0.4 ns.
 
 Each group's inputs go to tie cells of its own, at most eight pins on a tie cell: every input low, but the flip-flops' ``RESET_B``, which is tied high so that a flip-flop taken into a change without a reset keeps that pin as it is. Outputs are left open, and the flip-flops' clock pins are tied low. The spares sit on no clock tree and in no scan chain, and every spare cell's name begins with ``spare_``.
 
@@ -550,5 +550,17 @@ Hold at sign-off
 ~~~~~~~~~~~~~~~~
 
 Hold slack is at least 0.05 ns in every mode at both corners at both levels in sign-off, and in flat timing across the hierarchy. It is reached at the ends that need it only: after the route, a hold stage reads sign-off's own extraction of the routed layout at every corner and repairs the ends under 0.055 ns (the goal and the 5 ps by which flat timing reads less), and sign-off extracts each round's layout again. The flow's own extraction takes the technology LEF's via resistance, as sign-off's does.
+
+Clock skew and placement at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first build of release 1.3 (run r21) left three of the project's layout checks at the top over their limits: dclk skew 0.581 ns against 0.5, sclk skew with the 5% derate 0.685 ns against 0.6, and the routed floorplan check's starting utilization 0.541 against the band of 0.52 within 0.02. Release 1.3 closes them in the top's flow, with no change to the RTL, the outline, the pins or the macro places:
+
+* dclk's gated branches. The read port's eight capture words and four buffer words each have a clock gate. The gates leave the tree that the tree builder made on dclk's root, for feed buffers of their own on that root: gates with a like latency inside (their registers' mean arrival after the gate's clock pin) share a feed, at most eight to one, and the feed stands at their centre. The latest feed's registers set the target: the tree's first buffer gets pads in front of it up to that, and each feed then gets pads in front of it up to the ungated registers' mean. Before, each gate moved up its own branch to a net with room under the fan-out limit, and in r21 three buffer-word gates found only full nets ahead and stayed 0.25 ns late.
+* Capture registers at the pins. Each SRAM read data bit goes straight into its capture register at the macro pin ("Clock trunk"). The flow now places each such register at its B_DOUT pin, on the row of the pin's height by the halo's edge, before global placement, and holds it there. Left to the placement, whose routability mode spreads the crowded logic channels, a build of release 1.3 put two capture words in the die's west margin, 2 mm from their SRAMs, and their gated trees 0.5 ns late.
+* The SRAM write clock's lead. Each ``A_CLK`` moves up its leaf's branch to the net that comes nearest 0.2 ns before its leaf, and never to one that would lead by more. The lead counts into sclk's skew over all sinks; in r21 one pin led by 0.37 ns, and the skew with the derate came to 0.685 ns. The partitions' own spread (about 0.17 ns), the lead and the derate on the uncommon path (about 0.2 ns) then stay within the 0.6 ns limit. The plan's range for the lead is 0.2 to 0.3 ns.
+* SRAM tie cells. A tie cell takes up to eight neighbouring pins of one polarity, no more than 55 um of the pin edge from the first to the last. Release 1.3's first build tied four pins a cell everywhere (529 cells), after one tie net of eight pins along an SRAM's pin edge broke the antenna ratio; the bound keeps each tie net's span along the edge near that of four pins of the kind that stands once in each bit slice (17.68 um apart, 53 um for four), which routed clean, while eight pins of the kinds that stand six to a slice span about 20 um.
+
+The trunk report also fails now on sclk skew with the derate, not only on the nominal figure, as the clock limits ask.
 
 Targets of release 1.3, in each level's own sign-off configuration beside the locked limits: hold slack of at least 0.05 ns at both levels, and at the top power on the workload of at most 95.33 mW and a read rate of at least 0.99 words per dclk cycle. Release 1.2's area goal belonged to the respin without spares and is withdrawn. The area of the cells other than spares is reported by class against release 1.2's 263,215 um2 with the release run (``runs/``).
