@@ -17,7 +17,7 @@ CLASSES = [
     ("scan", lambda name, master: re.match(r"(scan_|lockup)", name)),
     ("tie cells", lambda name, master: master.startswith("sg13g2_tie")),
     ("trunk and test clock", lambda name, master: re.match(r"(sclk_trunk|sclk_end|sclk_ungated|sclk_pad|sclk_enable|\w*tck_repeater)", name)),
-    ("clock trees", lambda name, master: re.match(r"(clkbuf|clkload|clone_clk|cts|sclk_region|sram_leaf|\w+_test_pad|\w+_tree_pad|u_channel_\d+_\w+_pad|delaybuf)", name)),
+    ("clock trees", lambda name, master: re.match(r"(clkbuf|clkload|clone_clk|cts|sclk_region|sram_leaf|\w+_test_pad|\w+_tree_pad|\w+_gate_feed_|u_channel_\d+_\w+_pad|delaybuf)", name)),
     ("port buffers", lambda name, master: re.match(r"(input|output)\d+$", name)),
     ("hold cells", lambda name, master: re.match(r"hold\d+", name)),
     ("electrical repair", lambda name, master: re.match(r"(max_length|load_slew|fanout|max_cap|wire|slew)\d+", name)),
