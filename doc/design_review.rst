@@ -281,7 +281,7 @@ Found while the respin was built:
 Release 1.3 review
 ------------------
 
-These findings concern release 1.3, the full-layer spin of both levels that adds spare cells, times the capture cycle and holds a hold margin at sign-off. Each fix is carried into the specification ("Release 1.3"). The covering runs are named here; their results are recorded with the release run (``runs/r20_r21_release_1_3.rst``) and in the README.
+These findings concern release 1.3, the full-layer spin of both levels that adds spare cells, times the capture cycle and holds a hold margin at sign-off. Each fix is carried into the specification ("Release 1.3"). The covering runs are named here; their results are recorded with the release runs (``runs/r20_r21_release_1_3.rst``, and ``runs/r22_release_1_3.rst`` for the second) and in the README.
 
 .. list-table::
    :header-rows: 1
@@ -318,12 +318,14 @@ These findings concern release 1.3, the full-layer spin of both levels that adds
      - Each group in the top's logic channels holds two delay cells.
      - The spare report's capacity by type near the read port.
 
-Found while release 1.3 was built (``runs/r20_r21_release_1_3.rst``):
+Found while release 1.3 was built (``runs/r20_r21_release_1_3.rst``, ``runs/r22_release_1_3.rst``):
 
 * Spares fixed over the global placement and legalized at once displaced the dense west margin's cells by tens of um; the placement's repair buffered 1,007 long wires with 4,488 buffers (741 and 3,147 in release 1.2) and global route overflowed along the gap between the first two partitions. The placement now spreads the logic once more around the fixed groups before the repairs.
 * A spare tie net named like its tie cell read as a net without wires in sign-off's parasitics check; the nets have names of their own. The spares' tie nets are held (dont_touch), like the nets between synchronizer stages, so the tree stage gave 38 spare flip-flops a scan-hop buffer; it now passes the spare prefix by.
 * dclk's leaves gather at the read port, so the SRAMs' read clock pins hung on leaves up to 1,100 um away: an SRAM clock pin broke its 0.6 ns slew limit, and two registers on a leaf inverter with two SRAM read clocks saw 156 ps against 150. Each SRAM pin's leaf driver now takes the strong size of its kind, and a pin with no leaf with room within reach gets a leaf cell of its own beside the nearest leaf's driver.
 * The tree builder, looking at the data paths, split the write region's leaves to three or four sinks in one placement (191 leaf buffers for 704 sinks, against 103 on release 1.2's placement with the same scripts), and the top's power came to 95.73 mW against its goal of 95.33. The trees are balanced by the flow with no skew on purpose, so they are now built without looking at the data paths.
 * With the corrected extraction, one end at -0.010 ns had the top's route stage pad 194 ends to its 0.1 ns margin with 810 cells. The route stage no longer repairs hold; the hold stage does, at the ends under 0.055 ns on sign-off's parasitics (507 cells), and an electrical repair after it mends a delay cell's slew at an SRAM data input.
-* A partition output with five loads and an antenna cell beside each broke the fan-out limit of 8; such a net now gets a buffer at the pin. One SRAM tie net of eight pins broke the antenna ratio after routing (216 against 200); the SRAMs' tied inputs are now four to a tie cell. The placement's repair put 21 buffers between ``tck`` and the dclk mux, past the trunk stage's trace limit of 20; the limit is 64.
+* A partition output with five loads and an antenna cell beside each broke the fan-out limit of 8; such a net now gets a buffer at the pin. One SRAM tie net of eight pins broke the antenna ratio after routing (216 against 200); the SRAMs' tied inputs went to four a tie cell, and then (for r22) to eight of one polarity within 55 um of the pin edge, which routed clean and passed sign-off's antenna check. The placement's repair put 21 buffers between ``tck`` and the dclk mux, past the trunk stage's trace limit of 20; the limit is 64.
+* The first release run (r21) left three of the project's checks of the top over their limits. dclk skew was 0.581 ns: three of the read port's buffer-word gates, each moved up its own branch of the tree, found only full nets ahead and stayed 0.25 ns late. sclk skew with the derate was 0.685 ns: one SRAM write clock led its leaf by 0.37 ns, more than the 0.3 ns wanted, and the trunk report failed only on the nominal skew. The routed floorplan check read a starting utilization of 0.541, since four pins a tie cell added 1,865 um2. The gates now hang on feed buffers of their own, grouped by latency, with pads; the write clock's lead is at most 0.2 ns and never more (the plan's range is 0.2 to 0.3 ns); the SRAM ties are bounded by span; the trunk report fails on the derated skew too. Covered by the trunk report and the routed floorplan check on r22's layout (dclk 0.217 ns, sclk 0.375 ns and 0.498 ns derated, utilization 0.537) and by the trunk report's case, which now expects the derated finding.
+* A build with those changes alone placed two capture words half in the die's west margin, 2 mm from their SRAMs, and their gated trees came 0.5 ns late (the global placement's routability mode spread the crowded channels). The capture registers now stand at their SRAM pins from before global placement, as the specification has them. Covered by the tree stage's report of each gate's registers (1.25 to 1.44 ns against a target of 1.34 ns in r22) and the trunk report.
 * The locked limits' comment on the ``capture`` entry of ``tck`` says ``scan_en`` is at 0. The plan leaves it free with its 8 ns budget, and the configurations follow the plan; the limit itself (period and uncertainty) is the same either way.

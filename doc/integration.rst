@@ -499,43 +499,44 @@ The layout figures of release 1.2, with those of release 1.1 where they differ, 
 Release 1.3
 -----------
 
-Release 1.3 is a full-layer spin of both levels (specification, "Release 1.3"). Chip integration sees the same block as in release 1.2: the ports, the pins with their places, layers and order, the outline, the partition and SRAM places, the supply pins, the clocks and the port budgets of ``func`` and ``shift`` are unchanged, and the routed top's die, 172 signal pins and 12 macros, and the partition's die and 101 pins, were compared with release 1.2's floorplans and found equal (run r21, ``scripts/compare_floorplan.py`` against the floorplans that release 1.2's run r19 built). The chains keep their lengths (partition 2,342 and 535 registers, top chains 8, 9 and 10 at 1,239, 766 and 331).
+Release 1.3 is a full-layer spin of both levels (specification, "Release 1.3"). Chip integration sees the same block as in release 1.2: the ports, the pins with their places, layers and order, the outline, the partition and SRAM places, the supply pins, the clocks and the port budgets of ``func`` and ``shift`` are unchanged, and the routed top's die, 172 signal pins and 12 macros, and the partition's die and 101 pins, were compared with release 1.2's floorplans and found equal (run r22, ``scripts/compare_floorplan.py`` against the floorplans that release 1.2's run r19 built). The chains keep their lengths (partition 2,342 and 535 registers, top chains 8, 9 and 10 at 1,239, 766 and 331).
 
 What changed:
 
 * Spare cells at both levels for metal-only changes: 60 groups (1,080 cells, 16,221 um2) in the partition and 54 groups (1,010 cells, 13,691 um2) at the top, each spare named ``spare_<group>_<role>``, with its inputs tied, its outputs open and, for the flip-flops, the clock tied low. The hand-off's spare maps give every spare's cell, place and group. A change that uses them keeps every base layer.
 * A third mode, ``capture``, in the constraints, the sign-off configurations and the top's timing views: ``test_mode`` at 1, ``tck`` on every register, and ``scan_en`` free with its 8 ns budget on ``tck``, so its tree to every scan-enable and test-enable pin is timed.
 * Hold of at least 0.05 ns in every mode at both corners at both levels in sign-off, reached by a hold stage after the route on sign-off's own parasitics.
+* At the top, the read port's capture registers stand at their SRAMs' read data pins, its twelve word gates take dclk from feed buffers of their own, and the SRAM write clocks lead their leaves by at most 0.2 ns. dclk's registers' mean arrival at the slow corner is 1.281 ns (1.639 ns in release 1.2); the port budgets of ``rd_*`` count from the tree as before.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.3 (r21)
+     - Release 1.3 (r22)
      - Release 1.2 (r19)
    * - partition cell area, routed (spares)
      - 366,413 um2 (16,221 um2), 67.1%
      - 348,341 um2, 63.8%
    * - top cell area, routed (spares)
-     - 288,194 um2 (13,691 um2), 73.7%
-     - 263,215 um2
+     - 274,600 um2 (13,691 um2), 70.3%
+     - 263,215 um2, 67.3%
    * - top power on the workload
-     - 94.85 mW
+     - 94.64 mW
      - 94.79 mW
    * - setup slack, slow corner
-     - partition +0.811 ns, top +1.048 ns
+     - partition +0.811 ns, top +1.484 ns
      - partition +1.027 ns, top +1.249 ns
    * - hold slack, fast corner (worst mode)
-     - partition +0.095 ns, top +0.064 ns
+     - partition +0.095 ns, top +0.080 ns
      - partition +0.094 ns, top +0.008 ns
    * - sclk insertion and skew (derated)
-     - 2.748 ns, 0.485 ns (0.685 ns)
+     - 2.773 ns, 0.375 ns (0.498 ns)
      - 2.857 ns, 0.340 ns (0.540 ns)
    * - dclk skew
-     - 0.581 ns (over its 0.5 ns limit, see Known limitations)
+     - 0.217 ns
      - 0.374 ns
    * - idle power
-     - 10.0%
+     - 9.9%
      - 9.6%
 
 Known limitations
@@ -557,9 +558,9 @@ Known limitations
 
 **Area goal.** Release 1.2's top had 263,215 um2 of cells (run r19), 0.33% over release 1.0's 262,353 um2, its goal. Release 1.3 withdraws that goal, since it belonged to the respin without spares.
 
-**Clock skew at the top in release 1.3.** The trunk report on release 1.3's routed top (run r21) gives a dclk skew of 0.581 ns against its 0.5 ns limit, and an sclk skew of 0.485 ns nominal (limit 0.6 ns) but 0.685 ns with the 5% derate on the uncommon path. The dclk figure comes from the read port's gated branches: the capture words' registers see dclk at 1.03 ns and three buffer words' at 1.62 ns, where the tree stage aimed every gated branch at 1.37 ns and placed three buffer-word gates on a net that reaches them late. The sclk figure comes from the SRAM write clocks, which lead their leaves by design and whose lead now counts from the data-blind tree's fuller leaves (first sink 2.263 ns, mean 2.647 ns). Both are open; sign-off's clock checks pass, and setup and hold meet their targets in every mode.
+**Clock skew at the top.** sclk's skew over all sinks is 0.375 ns nominal and 0.498 ns with the 5% derate on the uncommon path, against 0.6 ns (run r22). Up to 0.2 ns of it is the SRAM write clocks' lead on their leaves, which saves hold cells at the SRAM inputs. dclk's skew is 0.217 ns against 0.5 ns. Release 1.3's first build (r21) had 0.685 ns (derated) and 0.581 ns; ``runs/r22_release_1_3.rst`` gives the causes and the fixes.
 
-**Not run.** The kit's density rules were not run, since the block has no fill. The stricter antenna deck found no marker on the top's GDS with the partitions and SRAMs merged (r14); its run on release 1.2's GDS is recorded in r18.
+**Not run.** The kit's density rules were not run, since the block has no fill. The stricter antenna deck found no marker on the top's GDS with the partitions and SRAMs merged (r14); its runs on release 1.2's and 1.3's GDS are recorded in r18 and r22.
 
 Hand-off files
 --------------

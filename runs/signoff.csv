@@ -20,16 +20,16 @@ rdc_top,bench_buffer_bits_per_cycle,4
 rdc_top,bench_read_words_per_cycle,0.9966
 rdc_top,bench_workload_end_ns,321195
 rdc_top,bench_workload_start_ns,18991.8
-rdc_top,cell_area_um2,288194
+rdc_top,cell_area_um2,274600
 rdc_top,core_area_um2,4.29365e+06
 rdc_top,die_area_um2,4.33018e+06
-rdc_top,excepted_endpoints,790
+rdc_top,excepted_endpoints,792
 rdc_top,exceptions,13
-rdc_top,hold_slack_ns,0.064259
+rdc_top,hold_slack_ns,0.079603
 rdc_top,max_delays_ns,58.68
 rdc_top,period_ns,8.68
-rdc_top,power_mw,94.8475
-rdc_top,setup_slack_ns,1.04784
+rdc_top,power_mw,94.642
+rdc_top,setup_slack_ns,1.48386
 rdc_top,synth_cells,9009
-rdc_top,timed_endpoints,22315
-rdc_top,wire_length_um,1.66217e+06
+rdc_top,timed_endpoints,22316
+rdc_top,wire_length_um,1.48618e+06
