@@ -34,11 +34,11 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# capture: tck in place of every clock, scan_en at 0
+# capture: tck in place of every clock, test_mode at 1, scan_en free on its
+# tck budget
 [[timing.clock]]
 name = "tck"
 modes = ["capture"]
-optional = true
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
