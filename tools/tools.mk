@@ -17,6 +17,8 @@ PNR          := laypnr
 PNR_OPTS      = -exit -no_splash -threads $(THREADS)
 # Tcl of this tool's own, sourced by flow/common.tcl at each stage
 PNR_HOOK     := tools/laypnr_hooks.tcl
+# the metal-only ECO stage's own commands
+PNR_ECO_HOOK := tools/laypnr_eco.tcl
 
 # ---------------------------------------------------------------- simulation, equivalence, sign-off
 SIM          := poppy
