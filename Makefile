@@ -740,8 +740,13 @@ floorplan-check-routed-rdc_top: $(BUILD)/rdc_top/final.odb
 	    $(addprefix --lef ,$(rdc_top_MACRO_VIEWS)) | tee $(BUILD)/rdc_top/reports/floorplan_check_routed.txt
 
 # A functional ECO on the routed top (flow/README.rst, "Functional ECO") has
-# its targets only while eco/ holds a patch.
-ifneq ($(wildcard eco/*.patch),)
+# its targets only while its configuration exists; release 1.3.1's metal-only
+# change on release 1.3's routed top (flow/README.rst, "Metal-only ECO") while
+# eco/ holds its patches.
+ifneq ($(wildcard signoff/rdc_top_eco.toml),)
 include flow/functional_eco.mk
+endif
+ifneq ($(wildcard eco/*.patch),)
+include flow/metal_eco.mk
 endif
 include flow/handoff.mk
