@@ -3,6 +3,7 @@
 
     check_floorplan.py --design NAME --def PLACED.def --settings flow/NAME.tcl
                        [--start-def SCAN.def] [--lef FILE ..] [--limits signoff/NAME.limits.toml] [--report FILE]
+                       [--connections CONNECTIONS.csv]
 
 It reads the DEF, the LEF of the kit's cells (its platform in $FLOW_HOME) and of any
 other LEF named, and the level's settings (the Tcl file of flow/, read by
@@ -16,7 +17,9 @@ tclsh), and checks:
   macros       each macro in an orientation that the settings allow
   scan         each chain runs from its scan-in to its scan-out port through
                every scan flop of one clock domain, and no chain ends on a
-               synchronizer stage
+               synchronizer stage (with a metal-only change's connection
+               list, the spare flip-flops that it connects count as scan
+               flops, and a chain through another spare flip-flop fails)
   layers       pins within the signal layers, the supply pins on their layer,
                both as the locked limits say
 
@@ -31,6 +34,9 @@ import re
 import subprocess
 import sys
 import tomllib
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import connection_list  # noqa: E402
 
 # the kit's OpenROAD platform, as the flow and signoff read it
 KIT_LEF = "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
@@ -389,7 +395,7 @@ def check_macros(chk, design, lef, cfg, units):
     chk.note(f"macros: {len(macros)} checked")
 
 
-def check_scan(chk, design, lef, cfg):
+def check_scan(chk, design, lef, cfg, used=None):
     chains = tcl_list(cfg.get("scan_chains", ""))
     chains = [chains[i:i + 4] for i in range(0, len(chains), 4)]
     scan_prefix = cfg.get("scan_prefix", "sg13g2_sdfrbp")
@@ -430,10 +436,13 @@ def check_scan(chk, design, lef, cfg):
             else:
                 return None
         return None
-    # Spare flip-flops are on no chain and no clock, by design.
+    # Spare flip-flops are on no chain and no clock, by design, until a
+    # metal-only change wires them in.
     spare_prefix = cfg.get("spare_prefix")
-    scan_flops = {n for n, c in comps.items() if c["master"].startswith(scan_prefix)
-                  and not (spare_prefix and n.startswith(spare_prefix))}
+    spare_flops = {n for n, c in comps.items() if c["master"].startswith(scan_prefix)
+                   and spare_prefix and n.startswith(spare_prefix)
+                   and connection_list.plain(n) not in (used or ())}
+    scan_flops = {n for n, c in comps.items() if c["master"].startswith(scan_prefix) and n not in spare_flops}
     domain = {n: clock_root(n) for n in scan_flops}
     on_chain = set()
     for number, clock, port_in, port_out in chains:
@@ -449,6 +458,16 @@ def check_scan(chk, design, lef, cfg):
             loads = [(i, p) for n in reach for i, p in nets.get(n, []) if p == "SCD" and i in scan_flops]
             if out_net in reach and not loads:
                 break
+            strays = [i for n in reach for i, p in nets.get(n, []) if p == "SCD" and i in spare_flops]
+            if used is not None and not loads and len(strays) == 1 and strays[0] not in seen:
+                flop = strays[0]
+                chk.fail(f"scan: chain {number} runs through the spare flop {flop}, which the connection list does not name")
+                seen.add(flop)
+                net = pin_net.get((flop, "Q"))
+                if net is None:
+                    chk.fail(f"scan: chain {number} stops at {flop}, whose Q drives nothing")
+                    break
+                continue
             if len(loads) != 1:
                 chk.fail(f"scan: chain {number} breaks at net {net} ({len(loads)} scan inputs on it)")
                 break
@@ -555,6 +574,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--limits")
     parser.add_argument("--report")
+    parser.add_argument("--connections", help="connection list of a metal-only change")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -571,6 +591,13 @@ def main():
     if os.path.exists(limits_path):
         limits = tomllib.loads(pathlib.Path(limits_path).read_text())
 
+    used = None
+    if args.connections:
+        try:
+            rows = connection_list.read(args.connections)
+            used = set(connection_list.used_spares(rows, cfg.get("spare_prefix", connection_list.SPARE_PREFIX)))
+        except (OSError, ValueError) as error:
+            raise SystemExit(f"check_floorplan.py: cannot read the connection list: {error}")
     chk = Checker()
     if design["die"] is None:
         chk.fail("the DEF has no die area")
@@ -579,7 +606,7 @@ def main():
         check_utilization(chk, start, lef, cfg, start["units"])
         check_macros(chk, design, lef, cfg, units)
         check_pins(chk, design, cfg)
-        check_scan(chk, design, lef, cfg)
+        check_scan(chk, design, lef, cfg, used)
         check_layers(chk, design, cfg, layers, limits)
     lines = [f"note: {n}" for n in chk.notes] + [f"FAIL: {f}" for f in chk.findings]
     lines.append(f"floorplan check of {args.design}: {'FAIL' if chk.findings else 'PASS'} "

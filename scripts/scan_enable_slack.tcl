@@ -23,6 +23,8 @@ if {[info exists ::env(RDC_ENABLE_PINS)] && $::env(RDC_ENABLE_PINS) ne ""} {
     source $::env(RDC_ENABLE_PINS)
 }
 
+set used_spares [expr {[info exists ::env(RDC_USED_SPARES)] ? $::env(RDC_USED_SPARES) : {}}]
+
 set odb $rdc::build/final.odb
 if {![file readable $odb]} {
     finding "$odb is missing"
@@ -35,10 +37,12 @@ set pins_of {}
 foreach {class cells pin} $pin_classes {
     set instances [get_cells -quiet -filter "ref_name =~ $cells" *]
     # Spare flip-flops are left out: their scan enable is tied, so it has no
-    # path and its tie net no parasitics.
+    # path and its tie net no parasitics. Those that a metal-only change wires
+    # in (RDC_USED_SPARES, the names from its connection list) are timed.
     if {[info exists cfg(spare_prefix)]} {
         set instances [lmap instance $instances {
-            expr {[string match $cfg(spare_prefix)* [get_full_name $instance]] ? [continue] : $instance}
+            set name [get_full_name $instance]
+            expr {[string match $cfg(spare_prefix)* $name] && $name ni $used_spares ? [continue] : $instance}
         }]
     }
     set found [get_pins -quiet -of_objects $instances -filter "name == $pin"]
@@ -87,18 +91,28 @@ dict for {class pins} $pins_of {
 if {[llength $findings]} finish
 
 # ------------------------------------------------------------------ slack
+# The used spares' own pins get lines of their own as well.
 set lines {}
 dict for {class pins} $pins_of {
-    foreach {side check} {max setup min hold} {
-        set ends [find_timing_paths -to $pins -path_delay $side -group_path_count 1 -sort_by_slack]
-        if {![llength $ends]} {
-            finding "$class: no $check path ends at any of [llength $pins] pins"
-            continue
+    set groups [list $class $pins]
+    if {[llength $used_spares]} {
+        set spare_pins [lmap pin $pins {
+            expr {[regsub {/[^/]*$} [get_full_name $pin] {}] in $used_spares ? $pin : [continue]}
+        }]
+        if {[llength $spare_pins]} { lappend groups "$class (used spares)" $spare_pins }
+    }
+    foreach {label group} $groups {
+        foreach {side check} {max setup min hold} {
+            set ends [find_timing_paths -to $group -path_delay $side -group_path_count 1 -sort_by_slack]
+            if {![llength $ends]} {
+                finding "$label: no $check path ends at any of [llength $group] pins"
+                continue
+            }
+            set end [lindex $ends 0]
+            set start [get_full_name [[[$end path] start_path] pin]]
+            lappend lines [format "%-5s %-12s %-5s %9.3f ns  %s (from %s, %d pins)" $corner $label $check \
+                [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]] $start [llength $group]]
         }
-        set end [lindex $ends 0]
-        set start [get_full_name [[[$end path] start_path] pin]]
-        lappend lines [format "%-5s %-12s %-5s %9.3f ns  %s (from %s, %d pins)" $corner $class $check \
-            [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]] $start [llength $pins]]
     }
 }
 foreach line $lines { puts $line }

@@ -10,6 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import connection_list  # noqa: E402
 from check_floorplan import KIT_LEF, TECH_LEF, cell_box, read_def, read_lef  # noqa: E402
 
 # ------------------------------------------------------------------ MIX
@@ -216,12 +217,50 @@ class Report:
         self.lines.append(f"FAIL: {text}")
 
 
-def check_structure(report, spares, design, lef, pin_net, driver):
+def is_tie(role):
+    return role[:3] == "tie" and role[3:5] in TIES and role[5:].isdigit()
+
+
+def signs_of_use(name, spares, design, lef, pin_net, driver):
+    """How a spare shows that it is wired in: an output that drives a pin (for
+    a tie cell, a pin outside its group), an input that no tie cell drives, or
+    a clock pin left on no net."""
+    comps = design["components"]
+    group, role = spares[name]
+    pins = lef[comps[name]["master"]][3]
+    signs = []
+    for pin, direction in sorted(pins.items()):
+        net = pin_net.get((name, pin))
+        if direction == "OUTPUT" and net:
+            loads = [(i, p) for i, p in design["nets"].get(net, []) if i != name]
+            if is_tie(role):
+                loads = [(i, p) for i, p in loads if spares.get(i, (None,))[0] != group]
+            if loads:
+                signs.append(f"{pin} drives {loads[0][0]} {loads[0][1]} on net {net}")
+        elif direction == "INPUT" and net is None and pin == "CLK":
+            signs.append("CLK is on no net")
+        elif direction == "INPUT" and net is not None:
+            source = driver(net)
+            if source is None or comps[source[0]]["master"] not in TIES.values():
+                signs.append(f"{pin} is on net {net}, which no tie cell drives")
+    return signs
+
+
+def check_structure(report, spares, design, lef, pin_net, driver, used=None):
     comps = design["components"]
     tie_loads = {}
-    for name, (group, role) in sorted(spares.items()):
+    if used is not None:
+        free = {n for n in spares if n not in used}
+        for name in sorted(free):
+            signs = signs_of_use(name, spares, design, lef, pin_net, driver)
+            if signs:
+                report.fail(f"{name} is wired in ({signs[0]}), but the connection list does not name it")
+        spares_checked = {n: v for n, v in spares.items() if n in free}
+    else:
+        spares_checked = spares
+    for name, (group, role) in sorted(spares_checked.items()):
         master = comps[name]["master"]
-        if role[:3] == "tie" and role[3:5] in TIES and role[5:].isdigit():
+        if is_tie(role):
             net = pin_net.get((name, next((p for p, d in lef[master][3].items() if d == "OUTPUT"), "")))
             loads = [(i, p) for i, p in design["nets"].get(net, []) if i != name]
             tie_loads[name] = loads
@@ -263,6 +302,48 @@ def check_structure(report, spares, design, lef, pin_net, driver):
             + (f", {idle} driving nothing" if idle else ""))
 
 
+def check_connections(report, rows, design, units):
+    """Each instance of the list in the layout, at its place and of its cell,
+    with each pin on the net that the list gives it."""
+    report.out()
+    report.out(f"CONNECTION LIST: {len(rows)} rows on "
+               f"{len({connection_list.plain(row['instance']) for row in rows})} instances, each held to the layout")
+    comps = {connection_list.plain(n): c for n, c in design["components"].items()}
+    pin_net = {}
+    for net, conns in design["nets"].items():
+        for inst, pin in conns:
+            pin_net[(connection_list.plain(inst), pin)] = connection_list.plain(net)
+    seen = set()
+    last = {}
+    for row in rows:
+        name = connection_list.plain(row["instance"])
+        last[(name, row["pin"])] = row
+        comp = comps.get(name)
+        if name in seen:
+            continue
+        seen.add(name)
+        if comp is None:
+            report.fail(f"{name}: the connection list names it (line {row['line']}), but it is not in the layout")
+            continue
+        if comp["master"] != row["cell"]:
+            report.fail(f"{name} is {comp['master']}, not {row['cell']} as the connection list gives")
+        if comp["x"] is not None and (abs(comp["x"] / units - row["x_um"]) > 0.0005
+                                      or abs(comp["y"] / units - row["y_um"]) > 0.0005):
+            report.fail(f"{name} stands at ({comp['x'] / units:.3f}, {comp['y'] / units:.3f}) um, "
+                        f"not at ({row['x_um']:.3f}, {row['y_um']:.3f}) as the connection list gives")
+    # a pin's last row is the state that the layout must show
+    for (name, pin), row in last.items():
+        if name not in comps:
+            continue
+        net = connection_list.plain(row["net"])
+        actual = pin_net.get((name, pin))
+        if row["action"] == "connect" and actual != net:
+            report.fail(f"{name} {pin} is on {'net ' + actual if actual else 'no net'}, "
+                        f"not on {net} as the connection list connects it (line {row['line']})")
+        elif row["action"] == "disconnect" and actual == net:
+            report.fail(f"{name} {pin} is still on net {net}, which the connection list disconnects (line {row['line']})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF of a level")
@@ -274,12 +355,14 @@ def main():
     parser.add_argument("--sram", default="RM_IHPSG13_*", help="macros whose columns call for delay cells")
     parser.add_argument("--soft-held", action="store_true",
                         help="hold the rows under soft blockages to the limit too")
+    parser.add_argument("--connections", help="connection list of a metal-only change; the spares that it "
+                        "connects count as used, the others must still be free")
     args = parser.parse_args()
 
     report = Report()
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lefs = args.lef or [os.path.join(flow_home, TECH_LEF), os.path.join(flow_home, KIT_LEF)]
-    for path in [args.def_file] + lefs:
+    for path in [args.def_file] + lefs + ([args.connections] if args.connections else []):
         if not os.path.exists(path):
             print(f"FAIL: cannot read {path}")
             return 1
@@ -291,6 +374,13 @@ def main():
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL: cannot read the layout or its LEFs: {error}")
         return 1
+    rows = None
+    if args.connections:
+        try:
+            rows = connection_list.read(args.connections)
+        except ValueError as error:
+            print(f"FAIL: cannot read the connection list: {error}")
+            return 1
     units = design["units"]
     comps = design["components"]
     report.out(f"spare report of {design_name}: {args.def_file}")
@@ -326,25 +416,46 @@ def main():
         report.fail("no spare cells (prefix spare_) in the layout")
         return finish(report, design_name)
 
-    by_cell = collections.Counter(comps[n]["master"] for n in spares)
-    area = {m: lef[m][0] * lef[m][1] for m in by_cell}
+    # CONNECTION LIST
+    used = None
+    if rows is not None:
+        used = set(connection_list.used_spares(rows, PREFIX))
+        check_connections(report, rows, design, units)
+    free = {n for n in spares if used is None or n not in used}
+
+    by_cell = collections.Counter(comps[n]["master"] for n in free)
+    area = {m: lef[m][0] * lef[m][1] for m in set(by_cell) | {comps[n]["master"] for n in spares}}
     report.out()
-    report.out("CELLS")
+    report.out("CELLS" if used is None else "CELLS: free spares")
     report.out(f"  {'cell':<22} {'count':>6} {'um2':>10}")
     for master in sorted(by_cell, key=lambda m: (-by_cell[m], m)):
         report.out(f"  {master:<22} {by_cell[master]:>6} {by_cell[master] * area[master]:>10.1f}")
     total_area = sum(by_cell[m] * area[m] for m in by_cell)
     report.out(f"  {'total':<22} {sum(by_cell.values()):>6} {total_area:>10.1f}")
+    used_here = sorted(n for n in used or () if n in spares)
+    used_area = sum(area[comps[n]["master"]] for n in used_here)
+    if used is not None:
+        report.out()
+        report.out("CELLS/USED: spares that the connection list connects, ordinary cells from now on")
+        report.out(f"  {'instance':<24} {'cell':<22} {'group':<8} {'um2':>8}")
+        for name in used_here:
+            master = comps[name]["master"]
+            report.out(f"  {name:<24} {master:<22} {spares[name][0]:<8} {area[master]:>8.1f}")
+        report.out(f"  {'total':<24} {len(used_here):<22} {'':<8} {used_area:>8.1f}")
 
     # GROUPS
     members = collections.defaultdict(list)
     for name, (group, role) in spares.items():
         members[group].append(name)
-    centres = {}
-    for group, names in members.items():
+
+    def centre_of(names):
         boxes = [box(n) for n in names]
-        centres[group] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2 / units,
-                          (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2 / units)
+        return ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2 / units,
+                (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2 / units)
+    centres = {group: centre_of(names) for group, names in members.items()}
+    # the reach and the capacity count free spares alone
+    free_members = {g: [n for n in names if n in free] for g, names in members.items()}
+    free_centres = {g: centre_of(names) for g, names in free_members.items() if names}
     sram_spans = [(b[0] / units, b[2] / units) for b in srams]
 
     def between_srams(x):
@@ -371,6 +482,9 @@ def main():
         note = "complete" if not missing else "lacks " + " ".join(missing)
         if extra:
             note += " (also " + " ".join(sorted(extra)) + ")"
+        in_use = len(members[group]) - len(free_members[group])
+        if in_use:
+            note += f", {in_use} used"
         cells_area = sum(area[comps[n]["master"]] for n in members[group])
         x, y = centres[group]
         report.out(f"  {group:<8} {x:>8.1f} {y:>8.1f} {len(members[group]):>6} {cells_area:>8.1f}  {note}")
@@ -389,18 +503,21 @@ def main():
     report.out()
     report.out("STRUCTURE")
     pin_net, driver = net_maps(design, lef)
-    check_structure(report, spares, design, lef, pin_net, driver)
+    check_structure(report, spares, design, lef, pin_net, driver, used)
 
     # REACH
     held, apart = free_rows(design, macros, site, args.soft_held)
     points = samples(held, args.step)
     held_area = sum((x1 - x0) * (y1 - y0) for x0, x1, y0, y1 in held)
-    centre_list = [(g, x, y) for g, (x, y) in sorted(centres.items())]
+    centre_list = [(g, x, y) for g, (x, y) in sorted(free_centres.items())]
     report.out()
     report.out(f"REACH: standard-cell rows less macros and hard blockages, {held_area:,.0f} um2"
             + ("" if args.soft_held else " outside soft blockages")
             + f", sampled every {args.step:g} um ({len(points)} points); limit {args.limit:g} um")
     report.out(f"  spares {total_area:,.0f} um2, {total_area / held_area:.1%} of these rows" if held_area else "  no rows")
+    if used is not None:
+        report.out(f"  used spares left out here and below: {len(used_here)} cells, {used_area:,.0f} um2; "
+                   "a group counts from its free spares")
     if points:
         (far, where, nearest), two, none = reach(points, corners(held), centre_list, args.limit)
         report.out(f"  farthest point {far:.1f} um from a group, at ({where[0]:.1f}, {where[1]:.1f}) um, nearest {nearest}")
@@ -440,10 +557,10 @@ def main():
             b = box(n)
             points_of_unit.append(((b[0] + b[2]) / 2 / units, (b[1] + b[3]) / 2 / units))
         near = []
-        for group, (gx, gy) in sorted(centres.items()):
+        for group, (gx, gy) in sorted(free_centres.items()):
             if min(abs(gx - x) + abs(gy - y) for x, y in points_of_unit) <= args.limit:
                 near.append(group)
-        counts = collections.Counter(comps[n]["master"] for g in near for n in members[g])
+        counts = collections.Counter(comps[n]["master"] for g in near for n in free_members[g])
         report.out(f"  {unit:<16} {len(cells):>6} {len(near):>6}  "
                 + " ".join(f"{counts[m]:>{max(5, len(h))}}" for m, h in zip(spare_types, heads)))
         # A regional gate needs a group within reach: its own beside it, or,
@@ -453,7 +570,7 @@ def main():
             own = "gate" + gate.group(1)
             if not near:
                 report.fail(f"no spare group within {args.limit:g} um of {unit}")
-            elif own in members and own not in near:
+            elif own in free_centres and own not in near:
                 report.fail(f"group {own} stands beyond {args.limit:g} um of {unit}")
     for group in gates:
         if f"u_sclk_gate_{group[4:]}" not in unit_names:
@@ -462,11 +579,12 @@ def main():
     if args.map:
         with open(args.map, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(["instance", "cell", "x_um", "y_um", "orient", "group"])
+            writer.writerow(["instance", "cell", "x_um", "y_um", "orient", "group"] + (["state"] if used is not None else []))
             for name in sorted(spares, key=lambda n: (spares[n][0], n)):
                 comp = comps[name]
+                state = [] if used is None else ["used" if name in used else "free"]
                 writer.writerow([name, comp["master"], f"{comp['x'] / units:.3f}", f"{comp['y'] / units:.3f}",
-                                 comp["orient"], spares[name][0]])
+                                 comp["orient"], spares[name][0]] + state)
         report.out()
         report.out(f"map of {len(spares)} spare cells: {args.map}")
     return finish(report, design_name)
