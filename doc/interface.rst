@@ -127,6 +127,8 @@ A word is transferred on each rising dclk edge at which ``rd_valid`` and ``rd_re
 
 Release 1.1 keeps these rules and every port and budget of the read port. Within a segment it can offer a new word in every dclk cycle, where release 1.0 offers three in every five, and between segments it leaves two cycles without a new word. The rates and the words that a dclk reset can drop are given in the specification under "Throughput" and "Resets of one domain".
 
+From release 1.3.1 the port can also be stopped at a segment boundary with ``CTRL.read_hold`` (see `Top registers (node 4)`_), where ``rd_ready`` stops it inside a segment. While the bit's dclk-synchronized value is 1, the port selects no new segment. The segment being read and every word in flight leave as usual, ending with ``rd_last``. Writes go on meanwhile, and a head whose two buffers both wait drops its next segment and counts it in ``SNAP_OVERFLOW``, as specified. When the bit returns to 0, reading resumes in the specified order and no segment is read twice. With the bit at 0 the block behaves exactly as release 1.3.
+
 Register ring
 ~~~~~~~~~~~~~
 
@@ -334,7 +336,7 @@ Top registers (node 4)
      - ``CTRL``
      - rw
      - 0
-     - [3:0] head_enable
+     - [3:0] head_enable, [4] read_hold (from release 1.3.1)
    * - 0x05
      - ``SNAPSHOT``
      - rw
@@ -376,6 +378,8 @@ Top registers (node 4)
      - 0
      - [7:0] drum period, high bits
 
+``CTRL.read_hold`` resets to 0 on ``rclk_rst_n`` and reads back on the ring like the other ``CTRL`` bits. It has no copy on sclk. The read port synchronizes it to dclk itself (see `Read port`_).
+
 Where requests meet
 -------------------
 
@@ -402,6 +406,12 @@ Where requests meet
      - delivered whole after the reset or discarded if taken less than 3 sclk cycles before the reset, else discarded
    * - the first ring frame after an rclk reset
      - the frame sampled on the third rclk edge after ``rclk_rst_n`` rises is performed
+   * - a ring write of ``CTRL.read_hold``
+     - it takes effect at the port within 3 dclk cycles after it lands in the master register, and a segment selected in that window is read whole
+   * - a segment selection within 3 dclk cycles after ``dclk_rst_n`` rises, with ``CTRL.read_hold`` at 1
+     - the synchronizer starts at 0, and a segment selected is read whole
+   * - an rclk reset with ``CTRL.read_hold`` at 1
+     - the bit clears and reading resumes
    * - the first read after a dclk reset
      - ``rd_valid`` rises no earlier than the third dclk edge after ``dclk_rst_n`` rises, with word 0 of the oldest taken segment
    * - the first samples after an sclk reset

@@ -564,3 +564,64 @@ The first build of release 1.3 (run r21) left three of the project's layout chec
 The trunk report also fails now on sclk skew with the derate, not only on the nominal figure, as the clock limits ask.
 
 Targets of release 1.3, in each level's own sign-off configuration beside the locked limits: hold slack of at least 0.05 ns at both levels, and at the top power on the workload of at most 95.33 mW and a read rate of at least 0.99 words per dclk cycle. Release 1.2's area goal belonged to the respin without spares and is withdrawn. The area of the cells other than spares is reported by class against release 1.2's 263,215 um2 with the release run (``runs/``).
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds one register bit, ``CTRL.read_hold``, to the top as a metal-only change on release 1.3's spare cells. The partition is not touched and keeps its release 1.3 layout and views. The ports, the pins and the footprint stay as released.
+
+Read hold
+~~~~~~~~~
+
+The deformatter can stop the read port today only by holding ``rd_ready`` low, and that stops the port inside a segment. A deck that changes the deformatter's mode (shuttle, another format) needs the port to stop at a segment boundary and to resume there.
+
+``CTRL.read_hold`` acts at the segment selection of `Read port (rdc_read_port)`_. Its master register sits with the ring node's rclk registers and reaches the read port through a two-stage synchronizer in dclk. While the synchronized value is 1, the port selects no new segment:
+
+* The segment being read and every word already in flight leave as usual, and the last of them carries ``rd_last``.
+* The reader still takes every full buffer, and the packers keep writing. A head whose two buffers both wait drops its next segment and counts it, as under `Packers (rdc_packer)`_.
+* When the bit returns to 0, the round-robin goes on after the head served last, each head's segments leave in the order written, and no segment is read twice.
+
+A ring write takes effect at the selection within 3 dclk cycles after it lands in the master register. The exact cycle is left free, and a segment selected in that window is read whole. The synchronizer starts at 0 after a dclk reset, so a segment selected within 3 dclk cycles of the reset's release is also read whole. ``rclk_rst_n`` clears the bit, and reading resumes. With the bit at 0 the block behaves exactly as release 1.3, so the released tests, the workload, the read rate and the power figures stand. The register is listed in *Kinoite-RDC interface*, "Top registers (node 4)".
+
+Change in metal
+~~~~~~~~~~~~~~~
+
+We make the change on the top's routed release 1.3 layout by rewiring spare cells alone:
+
+* No cell is added, removed, moved or resized, and no tie, antenna or fill cell is added.
+* Every new net is named with the prefix ``eco_read_hold``.
+* The changed nets are routed on Metal1 to Metal4 with Via1 to Via3. Metal5, which carries the SRAM supply stripes, every layer above it and every base layer stay unchanged.
+* Antenna ratios are repaired by routing only, because a diode is a base-layer cell. Hold, where a new path needs it, is repaired only with the spare delay cells and buffers of the nearby groups.
+* A used spare keeps its instance name, and the ECO stage's connection list names it.
+
+The logic takes three flip-flops and five gates from the spare groups by the ring node and by the read port, besides any delay cells and buffers that hold repair takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare kind
+     - Count
+   * - master register, by the ring node's rclk registers
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - master register's load
+     - ``sg13g2_mux2_1``
+     - 1
+   * - ring read-back of address 0x00
+     - ``sg13g2_a22oi_1``, ``sg13g2_inv_1``
+     - 1, 1
+   * - synchronizer, at the read port
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+   * - read port's segment select
+     - ``sg13g2_inv_1``, ``sg13g2_nor2_1``
+     - 1, 1
+
+The table gives the cells by function as planned. The ECO stage takes the nearest free spare of each kind, and the exact spare instances are in the connection list that it writes, with every connection made and broken.
+
+Each used flip-flop is reset by its own domain's synchronized reset in place of its tied ``RESET_B``, and joins the nearest link of a top scan chain of its domain with ``scan_en`` on its scan-enable pin. The first synchronizer stage is stitched directly before the second.
+
+Each used flip-flop is clocked from an ungated leaf net of its domain, and never from a net below one of the read port's word gates. Those gates open only when their word is loaded. With the port held no word is loaded, so a synchronizer below such a gate would hold still and the port would never resume. Both synchronizer stages share one leaf, because stages on different leaves saw up to 0.4 ns of skew in release 1.3's trees and the net between the stages takes no hold cell (see `Release 1.2`_, clock trees).
+
+The reference model's read port (``RdcReadPort``) takes the bit, with the cycle at which a write takes effect given by the caller within the window. ``scripts/model_compare.py --read-hold`` plays the cases ``tests/cases/*.hold`` against it, and must fail on ``tests/cases/read_hold_bad``.

@@ -638,7 +638,8 @@ class RdcBuffering:
     """Packers of the four heads and the reader's order rules.
 
     The reader here releases a buffer as soon as its segment closes unless
-    hold_reader is set, in which case the caller releases buffers itself.
+    hold_reader is set, in which case the caller releases buffers itself
+    (RdcReadPort does).
     """
 
     HEADS = 4
@@ -673,3 +674,97 @@ class RdcBuffering:
             pending.remove(match)
             expected = (expected + 1) % 4
         return ordered
+
+
+# READ PORT
+
+class RdcReadPort:
+    """The read port's segment selection over buffering built with hold_reader.
+
+    One clock() is one dclk cycle. A segment is selected in one cycle, its
+    descriptor loaded in the next, and its words then issue one a cycle.
+    The hand-over crossings, rd_ready and the words in flight are left out,
+    so a segment is taken in the first cycle after it closes and its buffer
+    is freed with the issue of its last word.
+
+    CTRL.read_hold (from release 1.3.1) reaches the selection within
+    HOLD_WINDOW dclk cycles of its write, at a cycle that the specification
+    leaves free. The caller names that delay with each write, so a check of
+    the port accepts the outcome of any delay within the window.
+    """
+
+    HEADS = 4
+    HOLD_WINDOW = 3
+
+    def __init__(self, buffering):
+        if not buffering.hold_reader:
+            raise ValueError("the read port frees the buffers itself, so the buffering needs hold_reader")
+        self.buffering = buffering
+        self.read_hold = False  # master register, rclk
+        self.hold = False  # synchronized, as the selection sees it
+        self.hold_changes = []  # [cycles still on the old value, new value]
+        self.queues = [deque() for _ in range(self.HEADS)]
+        self.taken_count = [0] * self.HEADS
+        self.last_head = self.HEADS - 1
+        self.segment = None
+        self.loading = False
+        self.address = 0
+        self.read = []  # segments in the order selected
+        self.words = []  # (head, data, first, last, bits) in the order issued
+        self.cycle = -1
+
+    def write_read_hold(self, value, delay=HOLD_WINDOW):
+        """Land a ring write of CTRL.read_hold. The next delay cycles still select on the old value."""
+        if not 0 <= delay <= self.HOLD_WINDOW:
+            raise ValueError("read_hold takes effect within %d dclk cycles" % self.HOLD_WINDOW)
+        if self.hold_changes:
+            delay = max(delay, self.hold_changes[-1][0])
+        self.read_hold = bool(value)
+        self.hold_changes.append([delay, self.read_hold])
+
+    @property
+    def waiting(self):
+        """Taken segments not yet selected, head by head."""
+        return [segment for queue in self.queues for segment in queue]
+
+    def clock(self):
+        # hold at the selection
+        still = []
+        for change in self.hold_changes:
+            if change[0] == 0:
+                self.hold = change[1]
+            else:
+                change[0] -= 1
+                still.append(change)
+        self.hold_changes = still
+
+        # take closed segments
+        for head, stream in enumerate(self.buffering.streams):
+            self.queues[head].extend(stream[self.taken_count[head]:])
+            self.taken_count[head] = len(stream)
+
+        # issue
+        if self.loading:
+            self.loading = False
+            self.address = 0
+        elif self.segment is not None:
+            segment = self.segment
+            last = self.address == segment.word_count - 1
+            self.words.append((segment.head, segment.words[self.address], self.address == 0, last,
+                               segment.last_bits if last else 32))
+            self.address += 1
+            if last:
+                self.buffering.packers[segment.head].release(segment.buffer)
+                self.segment = None
+
+        # selection, round-robin after the head served last
+        elif not self.hold:
+            for step in range(1, self.HEADS + 1):
+                head = (self.last_head + step) % self.HEADS
+                if self.queues[head]:
+                    self.segment = self.queues[head].popleft()
+                    self.loading = True
+                    self.last_head = head
+                    self.read.append(self.segment)
+                    break
+        self.cycle += 1

@@ -264,6 +264,176 @@ def compare_case(args, model, binary, stimulus):
     return not problems
 
 
+# READ HOLD
+
+def read_hold_steps(path):
+    steps = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split("#", 1)[0].split()
+            if fields:
+                steps.append((number, fields[0], fields[1:]))
+    return steps
+
+
+def decision(head, index):
+    return (index + head) >> 1 & 1
+
+
+def segment_names(segments):
+    return " ".join("%d:%d" % (s.head, s.sequence) for s in segments) or "none"
+
+
+def whole_segments(port):
+    """Split the issued words at rd_first and rd_last and hold them against the segments selected."""
+    problems = []
+    groups = []
+    group = None
+    for head, data, first, last, bits in port.words:
+        if first:
+            if group is not None:
+                problems.append("a segment of head %d ends without rd_last" % group[0][0])
+            group = []
+        if group is None:
+            problems.append("a word of head %d comes without rd_first" % head)
+            group = []
+        group.append((head, data, bits))
+        if last:
+            groups.append(group)
+            group = None
+    for group, segment in zip(groups, port.read):
+        expected = [(segment.head, word, 32) for word in segment.words]
+        expected[-1] = (segment.head, segment.words[-1], segment.last_bits)
+        if group != expected:
+            problems.append("segment %d:%d leaves as %d words that differ from its %d"
+                            % (segment.head, segment.sequence, len(group), segment.word_count))
+    unread = port.read[len(groups):]
+    if unread and unread != [port.segment]:
+        problems.append("segments selected and not read whole: %s" % segment_names(unread))
+
+    # first fault of each head only
+    seen = set()
+    last_sequence = {}
+    faulty = set()
+    for segment in port.read:
+        if segment.head in faulty:
+            continue
+        expected = (last_sequence.get(segment.head, -1) + 1) % 4
+        if id(segment) in seen:
+            problems.append("segment %d:%d is read twice" % (segment.head, segment.sequence))
+            faulty.add(segment.head)
+        elif segment.sequence != expected:
+            problems.append("head %d reads sequence %d where %d is next"
+                            % (segment.head, segment.sequence, expected))
+            faulty.add(segment.head)
+        seen.add(id(segment))
+        last_sequence[segment.head] = segment.sequence
+    return problems
+
+
+def check_read_hold_case(model, path):
+    """Play a case of these lines against the read port model, in order.
+
+    write HEAD COUNT       the head's packer takes COUNT decisions
+    close HEAD             the head's burst ends
+    hold VALUE DELAY       a ring write of CTRL.read_hold lands, seen DELAY (0 to 3) dclk cycles later
+    read CYCLES            the read port runs for CYCLES dclk cycles
+    expect read|reading|waiting SEGMENT ...   segments as head:sequence, or none
+    expect overflow COUNT COUNT COUNT COUNT
+    """
+    name = os.path.splitext(os.path.basename(path))[0]
+    buffering = model.RdcBuffering(hold_reader=True)
+    port = model.RdcReadPort(buffering)
+    written = [0] * port.HEADS
+    problems = []
+
+    # the case's own view of the hold at the selection, kept apart from the model's
+    hold = False
+    changes = []
+    held_selection = False
+
+    for number, command, values in read_hold_steps(path):
+        place = "%s:%d" % (os.path.basename(path), number)
+        numbers = []
+        if command != "expect":
+            try:
+                numbers = [int(v) for v in values]
+            except ValueError:
+                fail("%s: cannot parse %s %s" % (place, command, " ".join(values)))
+
+        if command == "write" and len(numbers) == 2 and 0 <= numbers[0] < port.HEADS:
+            head, count = numbers
+            for index in range(written[head], written[head] + count):
+                buffering.push(head, decision(head, index))
+            written[head] += count
+        elif command == "close" and len(numbers) == 1 and 0 <= numbers[0] < port.HEADS:
+            buffering.end_of_burst(numbers[0])
+        elif command == "hold" and len(numbers) == 2 and numbers[0] in (0, 1):
+            value, delay = numbers
+            if not 0 <= delay <= port.HOLD_WINDOW:
+                fail("%s: a hold takes effect within %d dclk cycles" % (place, port.HOLD_WINDOW))
+            if changes:
+                delay = max(delay, changes[-1][0])
+            changes.append([delay, bool(value)])
+            port.write_read_hold(value, delay)
+        elif command == "read" and len(numbers) == 1:
+            for _ in range(numbers[0]):
+                for change in changes:
+                    if change[0] == 0:
+                        hold = change[1]
+                    change[0] -= 1
+                changes = [change for change in changes if change[0] >= 0]
+                selected = len(port.read)
+                port.clock()
+                if hold and len(port.read) > selected and not held_selection:
+                    problems.append("%s: segment %s selected in dclk cycle %d while read_hold is 1"
+                                    % (place, segment_names(port.read[-1:]), port.cycle))
+                    held_selection = True
+        elif command == "expect" and values:
+            what, wanted = values[0], " ".join(values[1:])
+            if what == "read":
+                found = segment_names(port.read)
+            elif what == "reading":
+                found = segment_names([port.segment] if port.segment else [])
+            elif what == "waiting":
+                found = segment_names(port.waiting)
+            elif what == "overflow":
+                found = " ".join(str(packer.overflow) for packer in buffering.packers)
+            else:
+                fail("%s: cannot parse expect %s" % (place, " ".join(values)))
+            if found != wanted:
+                problems.append("%s: %s %s, the case expects %s" % (place, what, found, wanted))
+        else:
+            fail("%s: cannot parse %s %s" % (place, command, " ".join(values)))
+
+    problems += ["%s: %s" % (os.path.basename(path), p) for p in whole_segments(port)]
+
+    overflow = " ".join(str(packer.overflow) for packer in buffering.packers)
+    print("%-22s %s  %d dclk cycles, %d segments read, overflow %s"
+          % (name, "FAIL" if problems else "PASS", port.cycle + 1, len(port.read), overflow))
+    for problem in problems:
+        print("FAIL: " + problem)
+    return not problems
+
+
+def read_hold(args):
+    if args.case:
+        cases = [os.path.join(args.cases, c + ".hold") for c in args.case]
+    else:
+        cases = sorted(glob.glob(os.path.join(args.cases, "*.hold")))
+    if not cases:
+        fail("no read hold cases in %s" % args.cases)
+    for case in cases:
+        if not os.path.isfile(case):
+            fail("%s does not exist" % case)
+
+    model = load_model(args.model)
+    results = [check_read_hold_case(model, case) for case in cases]
+    passed = sum(results)
+    print("model_compare: %d of %d read hold cases pass" % (passed, len(results)))
+    return 0 if passed == len(results) else 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases"))
@@ -276,8 +446,12 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--no-probe", dest="probe", action="store_false",
                         help="compare the partition ports only, without the unit outputs inside")
+    parser.add_argument("--read-hold", action="store_true",
+                        help="play the cases *.hold against the read port model alone, without the RTL")
     args = parser.parse_args()
 
+    if args.read_hold:
+        sys.exit(read_hold(args))
     os.makedirs(args.build, exist_ok=True)
     if args.case:
         stimuli = [os.path.join(args.cases, c + ".stim") for c in args.case]
