@@ -309,8 +309,16 @@ ci-loop:
 ci-model:
 	@mkdir -p $(CI_DIR)
 	python3 scripts/model_compare.py --jobs 4 2>&1 | tee $(CI_DIR)/model_compare.log
+	python3 scripts/model_compare.py --read-hold 2>&1 | tee $(CI_DIR)/read_hold.log
 
-ci-test-checks: test-checks test-abstract-bad test-compare-floorplan-bad test-spare-report-bad
+# The model's CTRL.read_hold cases must fail on a case that expects a wrong
+# read and overflow count.
+READ_HOLD_BAD := tests/cases/read_hold_bad
+.PHONY: test-read-hold-bad
+test-read-hold-bad:
+	@$(call expect_failure,$(READ_HOLD_BAD),$(BUILD)/read_hold_bad.out,python3 scripts/model_compare.py --read-hold --cases $(READ_HOLD_BAD))
+
+ci-test-checks: test-checks test-abstract-bad test-compare-floorplan-bad test-spare-report-bad test-read-hold-bad
 
 # ---------------------------------------------------------------- hold on sign-off's parasitics
 # After the route, sign-off's own extraction of the routed layout (its
@@ -647,8 +655,9 @@ scan_enable_slack = $(call pnr_env,$(1)) RDC_CORNER=$(2) RDC_SIGNOFF=$(SIGNOFF_D
     $(PNR) $(PNR_OPTS) scripts/scan_enable_slack.tcl
 
 .PHONY: scan-enable-slack test-scan-enable-slack-bad
+SCAN_ENABLE_LEVELS ?= $(LEVELS)
 scan-enable-slack:
-	@for level in $(LEVELS); do \
+	@for level in $(SCAN_ENABLE_LEVELS); do \
 	    mkdir -p $(BUILD)/$$level/logs $(BUILD)/$$level/reports; \
 	    for corner in $(SCAN_ENABLE_CORNERS); do \
 	        log=$(BUILD)/$$level/logs/scan_enable_slack.$$corner.log; \
@@ -717,12 +726,22 @@ signoff-rdc_top: route-rdc_top signoff-rdc_channel
 	$(SIGNOFF) run signoff/rdc_top.toml --out $(SIGNOFF_DIR)/rdc_top -j $(THREADS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_DIR)/rdc_top.log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_DIR)/rdc_top.log
 
-signoff-checks: signoff-rdc_top
+# The partition's own checks; the top's are those of the layout that ships,
+# release 1.3's here (signoff-checks-rdc_top) or, while eco/ holds release
+# 1.3.1's patches, the metal-only change's (flow/metal_eco.mk).
+signoff-checks: signoff-rdc_channel
+	$(MAKE) --no-print-directory scan-shift-rdc_channel four-state-rdc_channel spare-report-rdc_channel \
+	    hold-pairs-rdc_channel scan-enable-slack SCAN_ENABLE_LEVELS=rdc_channel
+
+.PHONY: signoff-checks-rdc_top
+signoff-checks-rdc_top: signoff-rdc_top
 	$(MAKE) --no-print-directory trunk-report-rdc_top TRUNK_LAYOUT=$(BUILD)/rdc_top/final.odb TRUNK_SPEF=$(SIGNOFF_SPEF)
-	$(MAKE) --no-print-directory scan-shift-rdc_channel scan-shift-rdc_top four-state-rdc_channel four-state-rdc_top
+	$(MAKE) --no-print-directory scan-shift-rdc_top four-state-rdc_top
 	$(MAKE) --no-print-directory idle-power flat-timing floorplan-check-routed-rdc_top
-	$(MAKE) --no-print-directory spare-report-rdc_channel spare-report-rdc_top scan-enable-slack \
-	    hold-pairs-rdc_channel hold-pairs-rdc_top
+	$(MAKE) --no-print-directory spare-report-rdc_top scan-enable-slack SCAN_ENABLE_LEVELS=rdc_top hold-pairs-rdc_top
+ifeq ($(wildcard eco/*.patch),)
+signoff: signoff-checks-rdc_top
+endif
 
 # The project's checks that read a layout must each be seen to fail on their
 # case in tests/cases/, once the layouts and sign-off's parasitics exist.

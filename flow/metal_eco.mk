@@ -79,6 +79,139 @@ check-eco-connections: $(METAL)/final.odb
 	@cmp -s $(METAL)/reports/connections.csv eco/rdc_top_metal.connections.csv || \
 	    { echo "eco/rdc_top_metal.connections.csv is not the stage's list: run make eco-connections and commit it"; exit 1; }
 
+# ---------------------------------------------------------------- release 1.3.1: checks with the connection list
+# The project's checks on the metal-only change's layout, each told by the
+# ECO stage's connection list which spares the change wires in, and the mask
+# report of its GDS against release 1.3's. They read what the ECO stage and
+# its sign-off left and rebuild nothing but the bad case's copy. Sign-off of
+# the change is taken to write to $(SIGNOFF_DIR)/rdc_top_metal, as
+# signoff-rdc_top does for the top.
+CONNECTIONS  := $(METAL)/reports/connections.csv
+METAL_SPEF   := $(SIGNOFF_DIR)/rdc_top_metal/parasitics/slow_1p08V_125C.spef
+MASK_LAYERS  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+# the layout tool's sessions read the used spares' names from the environment
+USED_SPARES  := $(METAL)/reports/used_spares.txt
+
+.PHONY: mask-report-rdc_top_metal spare-report-rdc_top_metal floorplan-check-rdc_top_metal \
+    scan-shift-rdc_top_metal trunk-report-rdc_top_metal scan-enable-slack-rdc_top_metal \
+    checks-rdc_top_metal test-mask-report-bad test-spare-report-unlisted
+
+# MASKS
+# Only Metal1 to Metal4 and Via1 to Via3 may change; every instance and
+# every cell below the top must come out exactly as release 1.3 has them.
+mask-report-rdc_top_metal: $(TOP)/final.gds $(METAL)/final.gds
+	@mkdir -p $(METAL)/reports
+	python3 scripts/mask_report.py --before $(TOP)/final.gds --after $(METAL)/final.gds --layers $(MASK_LAYERS) \
+	    | tee $(METAL)/reports/mask_report.txt
+
+# One standard cell moved one site east, in a copy of release 1.3's GDS that
+# the case's script writes at test time.
+MASK_BAD := tests/cases/mask_report_bad
+test-mask-report-bad: $(TOP)/final.gds
+	@python3 $(MASK_BAD)/move_cell.py --gds $(TOP)/final.gds --out $(BUILD)/mask_report_bad/moved.gds
+	@$(call expect_failure,$(MASK_BAD),$(BUILD)/mask_report_bad/mask_report.out,python3 scripts/mask_report.py \
+	    --before $(TOP)/final.gds --after $(BUILD)/mask_report_bad/moved.gds --layers $(MASK_LAYERS))
+
+# SPARES AND CHAINS
+spare-report-rdc_top_metal: $(METAL)/final.odb
+	@mkdir -p $(METAL)/reports
+	python3 scripts/spare_report.py --def $(METAL)/final.def \
+	    $(addprefix --lef ,$(rdc_top_LEFS) $(filter %.lef,$(rdc_top_MACRO_VIEWS))) \
+	    --connections $(CONNECTIONS) --map $(METAL)/reports/spare_map.csv | tee $(METAL)/reports/spare_report.txt
+
+# A spare flip-flop rewired in the layout that the case's list leaves out,
+# and a listed spare that the layout does not have.
+SPARE_UNLISTED := tests/cases/spare_report_unlisted
+test-spare-report-unlisted:
+	@$(call expect_failure,$(SPARE_UNLISTED),$(BUILD)/spare_report_unlisted.out,python3 scripts/spare_report.py \
+	    --def $(SPARE_UNLISTED)/placed.def --connections $(SPARE_UNLISTED)/connections.csv \
+	    $(addprefix --lef ,$(rdc_channel_LEFS)))
+
+# The floorplan targets are release 1.3's: its settings and its start.
+floorplan-check-rdc_top_metal: $(METAL)/final.odb
+	python3 scripts/check_floorplan.py --design rdc_top --def $(METAL)/final.def \
+	    --start-def $(TOP)/2_2_scan.def --settings flow/rdc_top.tcl \
+	    $(addprefix --lef ,$(rdc_top_MACRO_VIEWS)) --connections $(CONNECTIONS) \
+	    | tee $(METAL)/reports/floorplan_check.txt
+
+# The change stitches nothing again, so release 1.3's stitching report gives
+# the chains' lengths before the spare flip-flops that the list connects.
+scan-shift-rdc_top_metal: $(METAL)/final.odb
+	scripts/scan_shift --level rdc_top --def $(METAL)/final.def --report $(TOP)/reports/scan_chains.txt \
+	    $(addprefix --lef ,$(rdc_top_LEFS) $(filter %.lef,$(rdc_top_MACRO_VIEWS))) \
+	    --block rdc_channel $(call final_def,rdc_channel) $(BUILD)/rdc_channel/reports/scan_chains.txt \
+	    $(addprefix --model ,$(rdc_top_MODELS)) --work $(BUILD)/scan/rdc_top_metal --openroad '$(OPENROAD)' \
+	    --sim '$(GATE_SIM_SHIFT)' --connections $(CONNECTIONS)
+
+# CLOCKS AND SCAN ENABLE
+trunk-report-rdc_top_metal: $(METAL)/final.odb
+	@mkdir -p $(METAL)/reports
+	$(call trunk_report,$(METAL)/final.odb,$(METAL)/trunk_report,$(TRUNK_BLOCK) --spef $(METAL_SPEF) \
+	    --connections $(CONNECTIONS)) | tee $(METAL)/reports/trunk_report.txt
+
+$(USED_SPARES): $(METAL)/final.odb
+	@mkdir -p $(dir $@)
+	python3 scripts/connection_list.py $(CONNECTIONS) > $@
+
+scan-enable-slack-rdc_top_metal: $(USED_SPARES)
+	@mkdir -p $(METAL)/logs $(METAL)/reports
+	@for corner in $(SCAN_ENABLE_CORNERS); do \
+	    log=$(METAL)/logs/scan_enable_slack.$$corner.log; \
+	    RDC_DESIGN=rdc_top RDC_BUILD=$(METAL) RDC_THREADS=$(THREADS) RDC_PNR_HOOK=$(PNR_HOOK) RDC_CORNER=$$corner \
+	    RDC_SIGNOFF=$(SIGNOFF_DIR)/rdc_top_metal RDC_USED_SPARES="$$(cat $(USED_SPARES))" \
+	        $(PNR) $(PNR_OPTS) scripts/scan_enable_slack.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	done
+	cat $(foreach corner,$(SCAN_ENABLE_CORNERS),$(METAL)/reports/scan_enable_slack.$(corner).txt) \
+	    | tee $(METAL)/reports/scan_enable_slack.txt
+
+checks-rdc_top_metal: mask-report-rdc_top_metal spare-report-rdc_top_metal floorplan-check-rdc_top_metal \
+    scan-shift-rdc_top_metal trunk-report-rdc_top_metal scan-enable-slack-rdc_top_metal
+
+
+# ---------------------------------------------------------------- sign-off of the change
+# The sign-off command on the ECO configuration after the partition's run,
+# whose verdict its levels check reads, and the project's checks on the ECO
+# layout: the trunk report with the new sinks, idle power with the bit at 0,
+# flat timing in every mode at both corners, scan shift through the chains
+# at their new lengths, the four-state reset check of the ECO's netlist, the
+# floorplan check, the spare report, the scan-enable slack and the mask
+# report. make signoff runs them after release 1.3's sign-off of both levels
+# and the partition's own checks; release 1.3's top keeps its checks under
+# signoff-checks-rdc_top.
+METAL_SIGNOFF_LOG := $(SIGNOFF_DIR)/rdc_top_metal.log
+
+.PHONY: signoff-rdc_top_metal four-state-rdc_top_metal idle-power-rdc_top_metal flat-timing-rdc_top_metal \
+    signoff-checks-rdc_top_metal
+signoff-rdc_top_metal: route-rdc_top_metal check-eco-connections signoff-rdc_channel
+	@mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/rdc_top_metal.toml --out $(SIGNOFF_DIR)/rdc_top_metal -j $(THREADS) $(SIGNOFF_RECORD) \
+	    2>&1 | tee $(METAL_SIGNOFF_LOG)
+	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $(METAL_SIGNOFF_LOG)
+
+four-state-rdc_top_metal: $(METAL)/final.odb
+	scripts/four_state_reset --level rdc_top --netlist $(METAL)/final.v --block $(BUILD)/rdc_channel/synth.v \
+	    $(addprefix --model ,$(rdc_top_MODELS)) --work $(BUILD)/reset/rdc_top_metal --sim '$(GATE_SIM_RESET)' \
+	    | tee $(METAL)/reports/four_state.txt
+
+idle-power-rdc_top_metal: $(ECO_SRC)/applied
+	@mkdir -p $(POWER_DIR)/rdc_top_metal
+	$(call idle_power,$(POWER_DIR)/rdc_top_metal,--top-build rdc_top_metal --design designs/rdc_top_metal.json) \
+	    2>&1 | tee $(POWER_DIR)/rdc_top_metal/idle_power.txt
+
+flat-timing-rdc_top_metal:
+	@mkdir -p $(FLAT_DIR)/rdc_top_metal
+	$(call flat_timing,$(FLAT_DIR)/rdc_top_metal,$(FLAT_CORNERS),--top-build rdc_top_metal) \
+	    2>&1 | tee $(FLAT_DIR)/rdc_top_metal/flat_timing.txt
+
+signoff-checks-rdc_top_metal: signoff-rdc_top_metal
+	$(MAKE) --no-print-directory trunk-report-rdc_top_metal mask-report-rdc_top_metal spare-report-rdc_top_metal \
+	    floorplan-check-rdc_top_metal
+	$(MAKE) --no-print-directory scan-shift-rdc_top_metal four-state-rdc_top_metal idle-power-rdc_top_metal \
+	    flat-timing-rdc_top_metal scan-enable-slack-rdc_top_metal
+
+signoff: signoff-rdc_top_metal signoff-checks-rdc_top_metal
+test-layout-checks-bad: test-mask-report-bad
+
 # ---------------------------------------------------------------- CI
 # The ECO configuration's lock, design and bench checks, on the patched copy.
 .PHONY: ci-function-rdc_top_metal
@@ -86,3 +219,7 @@ ci-function-rdc_top_metal: eco-sources
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF) run signoff/rdc_top_metal.toml --only lock,design,bench --out $(CI_DIR)/bench_rdc_top_metal -j $(THREADS) \
 	    2>&1 | tee $(CI_DIR)/bench_rdc_top_metal.log
+	@grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/bench_rdc_top_metal.log
+
+CI_PARTS += function-rdc_top_metal
+ci-test-checks: test-spare-report-unlisted
