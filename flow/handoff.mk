@@ -23,12 +23,22 @@ handoff_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_$(2)).lib \
 handoff_pnr = RDC_DESIGN=$(1) RDC_BUILD=$(HANDOFF_WORK)/$(1) RDC_THREADS=$(THREADS) RDC_PNR_HOOK=$(PNR_HOOK) \
     $(PNR) $(PNR_OPTS) flow/$(3).tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)/logs/$(2).log
 
-# The levels' layouts, sign-off configurations and the top's bench.
+# The levels' layouts, sign-off configurations and the top's bench: the
+# metal-only change's top while eco/ holds its patches (flow/metal_eco.mk),
+# with its connection list and mask report.
 HANDOFF_FROM_rdc_channel   := $(BUILD)/rdc_channel
-HANDOFF_FROM_rdc_top       := $(BUILD)/rdc_top
 HANDOFF_CONFIG_rdc_channel := signoff/rdc_channel.toml
+ifdef METAL
+HANDOFF_FROM_rdc_top       := $(METAL)
+HANDOFF_CONFIG_rdc_top     := signoff/rdc_top_metal.toml
+HANDOFF_DESIGN             := designs/rdc_top_metal.json
+HANDOFF_BENCH_SOURCES      := $(ECO_SRC)/applied
+HANDOFF_ECO                := $(HANDOFF)/eco/rdc_top_metal.connections.csv $(HANDOFF)/reports/mask_report.txt
+else
+HANDOFF_FROM_rdc_top       := $(BUILD)/rdc_top
 HANDOFF_CONFIG_rdc_top     := signoff/rdc_top.toml
 HANDOFF_DESIGN             := designs/rdc_top.json
+endif
 
 # $(call handoff_sdc,LEVEL,MODE,MORE OPTIONS,OUTPUT)
 handoff_sdc = python3 scripts/handoff_sdc.py --config $(HANDOFF_CONFIG_$(1)) --mode $(2) $(3) --out $(4)
@@ -173,7 +183,8 @@ $(HANDOFF_TRUNK).sha256: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/handoff.slow.
 $(HANDOFF)/reports/trunk_report.txt: $(HANDOFF_TRUNK).sha256
 	@mkdir -p $(@D)
 	$(call trunk_report,$(HANDOFF_TOP)/6_final.odb,$(HANDOFF_TRUNK),--spef $(HANDOFF_TOP)/handoff.slow.spef \
-	    --block $(HANDOFF_CHANNEL)/rdc_channel.v $(HANDOFF_CHANNEL)/handoff.slow.spef) | tee $@.tmp || true
+	    --block $(HANDOFF_CHANNEL)/rdc_channel.v $(HANDOFF_CHANNEL)/handoff.slow.spef \
+	    $(if $(METAL),--connections $(CONNECTIONS))) | tee $@.tmp || true
 	@grep -q '^sclk insertion ' $@.tmp || { echo "FAIL: the trunk report stopped before its figures (see $(HANDOFF_TRUNK))"; exit 1; }
 	mv $@.tmp $@
 
@@ -184,7 +195,7 @@ HANDOFF_POWER  := $(HANDOFF_WORK)/power
 HANDOFF_LEVELS := $(HANDOFF_WORK)/levels
 POWER_BENCH    := $(shell python3 -c "import json; bench = json.load(open('$(HANDOFF_DESIGN)'))['bench']; \
                       print(' '.join(bench['files'] + bench.get('data', [])))")
-$(HANDOFF_POWER).sha256: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/$(level).v) FORCE
+$(HANDOFF_POWER).sha256: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/$(level).v) $(HANDOFF_BENCH_SOURCES) FORCE
 	@scripts/stamp.sh $@ $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/6_final.odb $(HANDOFF_WORK)/$(level)/$(level).v \
 	    $(HANDOFF_WORK)/$(level)/$(level).def $(HANDOFF_WORK)/$(level)/handoff.nominal.spef) \
 	    $(wildcard scripts/idle_power*) scripts/flat_timing_levels.py $(HANDOFF_DESIGN) $(POWER_BENCH) \
@@ -215,6 +226,7 @@ $(HANDOFF)/spares/$(1).csv $(HANDOFF)/reports/$(1).spare_report.txt &: $(HANDOFF
 	@mkdir -p $(HANDOFF)/spares $(HANDOFF)/reports
 	python3 scripts/spare_report.py --def $(HANDOFF_WORK)/$(1)/$(1).def \
 	    $(addprefix --lef ,$($(1)_LEFS) $(if $(filter rdc_top,$(1)),$(abspath $(HANDOFF_CHANNEL)/rdc_channel.lef))) \
+	    $(if $(and $(METAL),$(filter rdc_top,$(1))),--connections $(CONNECTIONS)) \
 	    --map $(HANDOFF)/spares/$(1).csv | tee $(HANDOFF)/reports/$(1).spare_report.txt.tmp || true
 	@grep -q '^\(PASS\|FAIL\): spare report' $(HANDOFF)/reports/$(1).spare_report.txt.tmp || \
 	    { echo "FAIL: the spare report of $(1) stopped before its verdict"; exit 1; }
@@ -223,8 +235,22 @@ $(HANDOFF)/spares/$(1).csv $(HANDOFF)/reports/$(1).spare_report.txt &: $(HANDOFF
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_spares,$(level))))
 
+# ---------------------------------------------------------------- hand-off: the change
+# The connection list and the mask report of the metal-only change.
+ifdef METAL
+$(HANDOFF)/eco/rdc_top_metal.connections.csv: $(METAL)/final.odb check-eco-connections
+	@mkdir -p $(@D)
+	cp $(CONNECTIONS) $@
+$(HANDOFF)/reports/mask_report.txt: $(TOP)/final.gds $(METAL)/final.gds scripts/mask_report.py
+	@mkdir -p $(@D)
+	python3 scripts/mask_report.py --before $(TOP)/final.gds --after $(METAL)/final.gds --layers $(MASK_LAYERS) \
+	    | tee $@.tmp || true
+	@grep -q '^\(PASS\|FAIL\): mask report' $@.tmp || { echo "FAIL: the mask report stopped before its verdict"; exit 1; }
+	mv $@.tmp $@
+endif
+
 # ---------------------------------------------------------------- hand-off: all
-HANDOFF_FILES := $(foreach level,$(LEVELS),$($(level)_HANDOFF)) $(HANDOFF)/reports/trunk_report.txt \
+HANDOFF_FILES := $(foreach level,$(LEVELS),$($(level)_HANDOFF)) $(HANDOFF)/reports/trunk_report.txt $(HANDOFF_ECO) \
     $(HANDOFF)/reports/idle_power.txt $(HANDOFF)/reports/power_workload.txt $(HANDOFF)/reports/power_idle.txt \
     $(foreach level,$(LEVELS),$(HANDOFF)/spares/$(level).csv $(HANDOFF)/reports/$(level).spare_report.txt)
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
