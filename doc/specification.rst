@@ -594,7 +594,7 @@ We make the change on the top's routed release 1.3 layout by rewiring spare cell
 * Antenna ratios are repaired by routing only, because a diode is a base-layer cell. Hold, where a new path needs it, is repaired only with the spare delay cells and buffers of the nearby groups.
 * A used spare keeps its instance name, and the ECO stage's connection list names it.
 
-The logic takes three flip-flops and five gates from the spare groups by the ring node and by the read port, besides any delay cells and buffers that hold repair takes.
+The logic takes three flip-flops, six gates and a buffer from three spare groups, two by the ring node and one by the read port.
 
 .. list-table::
    :header-rows: 1
@@ -608,6 +608,12 @@ The logic takes three flip-flops and five gates from the spare groups by the rin
    * - master register's load
      - ``sg13g2_mux2_1``
      - 1
+   * - ring data bit 4 for the load, taken inverted from the ring output stage
+     - ``sg13g2_inv_1``
+     - 1
+   * - master's output towards the read port, about 700 um away
+     - ``sg13g2_buf_4``
+     - 1
    * - ring read-back of address 0x00
      - ``sg13g2_a22oi_1``, ``sg13g2_inv_1``
      - 1, 1
@@ -618,10 +624,10 @@ The logic takes three flip-flops and five gates from the spare groups by the rin
      - ``sg13g2_inv_1``, ``sg13g2_nor2_1``
      - 1, 1
 
-The table gives the cells by function as planned. The ECO stage takes the nearest free spare of each kind, and the exact spare instances are in the connection list that it writes, with every connection made and broken.
+The ECO stage takes the nearest free spare of each kind, and the exact spare instances are in the connection list that it writes (``eco/rdc_top_metal.connections.csv``), with every connection made and broken. Two cells go beyond the first count of the change. The fourth partition's net of ring data bit 4 runs on Metal5, and a net that gains a pin is routed again on the ECO's layers, so the master's load takes the bit behind the ring output stage's inverter through a spare inverter. The master's output crosses from the first logic channel to the second, beyond the 100 um reach of an ECO net, so a spare buffer beside the master drives it. Any net that the change routes again whole has no shape on the held layers. A net that only gains a pin keeps its wires, and the router adds the branch.
 
 Each used flip-flop is reset by its own domain's synchronized reset in place of its tied ``RESET_B``, and joins the nearest link of a top scan chain of its domain with ``scan_en`` on its scan-enable pin. The first synchronizer stage is stitched directly before the second.
 
-Each used flip-flop is clocked from an ungated leaf net of its domain, and never from a net below one of the read port's word gates. Those gates open only when their word is loaded. With the port held no word is loaded, so a synchronizer below such a gate would hold still and the port would never resume. Both synchronizer stages share one leaf, because stages on different leaves saw up to 0.4 ns of skew in release 1.3's trees and the net between the stages takes no hold cell (see `Release 1.2`_, clock trees).
+Each used flip-flop is clocked from an ungated leaf net of its domain, and never from a net below one of the read port's word gates. Those gates open only when their word is loaded. With the port held no word is loaded, so a synchronizer below such a gate would hold still and the port would never resume. Both synchronizer stages share one leaf, because two leaves of the tree can differ in arrival by more than the stages' clock-to-output, and the net between the stages takes no hold cell. The leaves are built to eight loads. The stage picks a leaf with room for both stages within 100 um of them, or else a spare leaf driver on a tree net with room, of the polarity that the leaves give (an inverter on dclk's tree, whose leaf drivers invert), and reports its arrival against the dclk skew limit.
 
 The reference model's read port (``RdcReadPort``) takes the bit, with the cycle at which a write takes effect given by the caller within the window. ``scripts/model_compare.py --read-hold`` plays the cases ``tests/cases/*.hold`` against it, and must fail on ``tests/cases/read_hold_bad``.
