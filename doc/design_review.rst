@@ -329,3 +329,38 @@ Found while release 1.3 was built (``runs/r20_r21_release_1_3.rst``, ``runs/r22_
 * The first release run (r21) left three of the project's checks of the top over their limits. dclk skew was 0.581 ns: three of the read port's buffer-word gates, each moved up its own branch of the tree, found only full nets ahead and stayed 0.25 ns late. sclk skew with the derate was 0.685 ns: one SRAM write clock led its leaf by 0.37 ns, more than the 0.3 ns wanted, and the trunk report failed only on the nominal skew. The routed floorplan check read a starting utilization of 0.541, since four pins a tie cell added 1,865 um2. The gates now hang on feed buffers of their own, grouped by latency, with pads; the write clock's lead is at most 0.2 ns and never more (the plan's range is 0.2 to 0.3 ns); the SRAM ties are bounded by span; the trunk report fails on the derated skew too. Covered by the trunk report and the routed floorplan check on r22's layout (dclk 0.217 ns, sclk 0.375 ns and 0.498 ns derated, utilization 0.537) and by the trunk report's case, which now expects the derated finding.
 * A build with those changes alone placed two capture words half in the die's west margin, 2 mm from their SRAMs, and their gated trees came 0.5 ns late (the global placement's routability mode spread the crowded channels). The capture registers now stand at their SRAM pins from before global placement, as the specification has them. Covered by the tree stage's report of each gate's registers (1.25 to 1.44 ns against a target of 1.34 ns in r22) and the trunk report.
 * The locked limits' comment on the ``capture`` entry of ``tck`` says ``scan_en`` is at 0. The plan leaves it free with its 8 ns budget, and the configurations follow the plan; the limit itself (period and uncertainty) is the same either way.
+
+Release 1.3.1 review
+--------------------
+
+These findings concern release 1.3.1, ``CTRL.read_hold`` wired from spare cells into release 1.3's routed top. Each fix is carried into the specification ("Release 1.3.1") and the flow notes ("Metal-only ECO"). The covering runs are named here; their results are recorded with the release run (``runs/``) and in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - A synchronizer clocked from a leaf below one of the read port's word gates never lets the port resume: with ``read_hold`` at 1 no word is loaded, the gate stays shut, and clearing the bit is not seen until a dclk reset. Equivalence would also reject the extra enable.
+     - high
+     - Each used flip-flop is clocked from a leaf of its domain's tree from the clock mux through repeaters alone; a clock gate ends a branch of that search.
+     - The ``read_hold`` run of the patched testbench (set and cleared) on the RTL and, in sign-off's gate-level check, on the ECO's final netlist; sign-off's equivalence check of the ECO configuration against the patched RTL; the trunk report's sink table, which gives each used flip-flop's clock.
+   * - J2
+     - No leaf at the read port has room for the synchronizer, and no cell may be added: leaves are built to eight loads, the fan-out limit of 8 binds clocks too, and the nearest leaves are full. Stages on two leaves risk hold on the net between them, which takes no hold cell.
+     - high
+     - Both stages take one ungated leaf with room for two within 100 um, or else a spare leaf driver of the leaves' polarity on a tree net with room, whose arrival the trunk report gives against the dclk skew limit. Every net that gains a pin is checked for room before routing, and the stage fails on a fan-out over 8 and on a broken slew or capacitance limit on its extraction.
+     - Sign-off's electrical and hold checks on the ECO layout, the stage's own fan-out and electrical checks, and the trunk report's dclk skew with the new sinks.
+   * - J3
+     - The checks that pass the spare prefix by would fail or skip the used spares: the spare report fails a driven output and an untied input, the floorplan check's chain walk stops at a spare flip-flop, and the trunk report and the scan checks skip its pins, so the new sinks would never meet the dclk skew limit.
+     - high
+     - The ECO's connection list names the used spares. The spare report, the floorplan check, scan shift, the trunk report and the scan-enable slack read it and treat a used spare as an ordinary cell; the spare report counts used spares as a class and fails on a wired spare that the list does not name.
+     - The spare report, floorplan check, scan shift and trunk report on the ECO layout, and ``tests/cases/spare_report_unlisted``, on which the spare report must fail.
+
+Found while release 1.3.1 was built:
+
+* Held to Metal2 to Metal4, the router took a net that keeps shapes on Metal5 off them whole: the fourth partition's net of ring data bit 4 and dclk's level-3 net at the read port lost their Metal5 wires. Left free, the router added their new branches on Metal5. A net with shapes on the held layers is now passed by where another serves (a leaf with no such shape; the data bit's inverted copy at the ring output stage, through a spare inverter), and a changed net that keeps such shapes is left unheld and judged by the stage's check of the held layers, which fails on any change.
+* A tie net whose every load the change took (the two flip-flops' high tie) is removed, and its tie cell stays with its output open, as a free spare's outputs are.
+* The sign-off command allows twelve bench runs, and release 1.3's bench has twelve, so the ``read_hold`` run cannot be a thirteenth.

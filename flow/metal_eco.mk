@@ -182,7 +182,7 @@ METAL_SIGNOFF_LOG := $(SIGNOFF_DIR)/rdc_top_metal.log
 
 .PHONY: signoff-rdc_top_metal four-state-rdc_top_metal idle-power-rdc_top_metal flat-timing-rdc_top_metal \
     signoff-checks-rdc_top_metal
-signoff-rdc_top_metal: route-rdc_top_metal check-eco-connections signoff-rdc_channel
+signoff-rdc_top_metal: route-rdc_top_metal $(METAL)/synth.v check-eco-connections signoff-rdc_channel
 	@mkdir -p $(SIGNOFF_DIR)
 	$(SIGNOFF) run signoff/rdc_top_metal.toml --out $(SIGNOFF_DIR)/rdc_top_metal -j $(THREADS) $(SIGNOFF_RECORD) \
 	    2>&1 | tee $(METAL_SIGNOFF_LOG)
