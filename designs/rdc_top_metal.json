@@ -86,10 +86,9 @@
       "+test=reset_sclk +seed=7",
       "+test=reset_dclk +seed=8",
       "+test=reset_rclk +seed=9",
-      "+test=reset_all +seed=10",
+      "+test=reset_all +seed=10 +then=read_hold",
       "+test=drain_edge +seed=11",
-      "+test=phase +seed=12",
-      "+test=read_hold +seed=13"
+      "+test=phase +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
