@@ -363,4 +363,6 @@ Found while release 1.3.1 was built:
 
 * Held to Metal2 to Metal4, the router took a net that keeps shapes on Metal5 off them whole: the fourth partition's net of ring data bit 4 and dclk's level-3 net at the read port lost their Metal5 wires. Left free, the router added their new branches on Metal5. A net with shapes on the held layers is now passed by where another serves (a leaf with no such shape; the data bit's inverted copy at the ring output stage, through a spare inverter), and a changed net that keeps such shapes is left unheld and judged by the stage's check of the held layers, which fails on any change.
 * A tie net whose every load the change took (the two flip-flops' high tie) is removed, and its tie cell stays with its output open, as a free spare's outputs are.
-* The sign-off command allows twelve bench runs, and release 1.3's bench has twelve, so the ``read_hold`` run cannot be a thirteenth.
+* The sign-off command allows twelve bench runs, and release 1.3's bench has twelve, so the ``read_hold`` test cannot be a thirteenth run. The patched bench takes ``+then=TEST``, which runs a second test after the first, behind all three resets, and the ECO configuration runs ``read_hold`` after ``reset_all``. Behind the ``ring``, ``phase`` and ``crosstalk`` tests the ``read_hold`` test failed on segment data (up to 73 decision errors in 292), and behind ``bursts``, ``overflow``, ``reset_rclk``, ``reset_all`` and ``drain_edge`` it passed. Those three tests change the channels' settings over the ring, and the cause of the failure after them was not isolated; a weakness of the bench's model of settings across a reset of every domain may stand behind it.
+* Mutants: sign-off's draw for the ECO configuration held no mutant in the new logic. Of 31 mutants drawn by hand on it, the ``read_hold`` test catches 26. The five survivors are a synchronizer stage with its reset lost or set to 1 (four) and a one-stage synchronizer. After a dclk reset the buffers' own full-flag synchronizers restart as well, so no segment can be selected before both hold stages have taken the master's value, and a reset value of the stages cannot show at the ports; a one-stage synchronizer stays within the 3-cycle window, and only the crossing check judges the stages.
+* ``CTRL.read_hold`` shares ``CTRL`` with the head enables, so a write of the enables alone releases a hold; the interface note asks for read, modify and write. The bench's ring model reads ``CTRL`` with five bits in the patched testbench, since the package that holds the mask is not patched.

@@ -378,7 +378,7 @@ Top registers (node 4)
      - 0
      - [7:0] drum period, high bits
 
-``CTRL.read_hold`` resets to 0 on ``rclk_rst_n`` and reads back on the ring like the other ``CTRL`` bits. It has no copy on sclk. The read port synchronizes it to dclk itself (see `Read port`_).
+``CTRL.read_hold`` resets to 0 on ``rclk_rst_n`` and reads back on the ring like the other ``CTRL`` bits. It has no copy on sclk. The read port synchronizes it to dclk itself (see `Read port`_). It shares ``CTRL`` with the head enables, so a write of the enables alone also writes the hold: software must read, modify and write ``CTRL``. An rclk reset clears the hold and the head enables together.
 
 Where requests meet
 -------------------
