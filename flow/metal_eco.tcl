@@ -480,6 +480,23 @@ foreach {domain flops function} [list rclk [list $master] master dclk [list $sta
 }
 rdc::stop_on_failures
 
+# ------------------------------------------------------------------ room
+# Every net that gained a pin keeps its fan-out, slew and capacitance limits
+# on placement estimates before any wire is drawn; release 1.3's layout
+# breaks none of them there.
+estimate_parasitics -placement
+set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+rdc::log "limits broken on placement estimates after the edit (slew, capacitance, fan-out): $limits"
+if {[tcl::mathop::+ {*}$limits]} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $rdc::build/reports/6_final.room.txt
+    rdc::fail "the edit breaks electrical limits before routing (see reports/6_final.room.txt)"
+}
+foreach name [dict keys $gained_nets] {
+    set net [find_net $name]
+    if {[room $net] < 0} { rdc::fail "$name drives [llength [load_pins $net]] pins, over the fan-out limit of 8" }
+}
+rdc::stop_on_failures
+
 # ------------------------------------------------------------------ route
 # Nets that lost a pin are routed again whole, so none may have shapes on
 # the held layers; new nets and nets that only gained pins keep or get wires
