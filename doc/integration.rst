@@ -539,6 +539,43 @@ What changed:
      - 9.9%
      - 9.6%
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 adds ``CTRL.read_hold`` (bit 4 of the top's ``CTRL`` at 0x00), which stops the read port at a segment boundary (specification, "Release 1.3.1"; interface note, "Top registers (node 4)"). It is a metal-only change on release 1.3's routed top. The partition, its layout and its views are release 1.3's. Chip integration sees the same ports, the same pins with their places, layers and order, the same outline and the same base layers, and the top's port budgets are unchanged. With the bit at 0 the block behaves as release 1.3.
+
+What changed, from run r23 (``runs/r23_release_1_3_1.rst``):
+
+* Ten spare cells of three groups are wired in: the master flip-flop, its load multiplexer, an inverter for the ring data bit and a buffer for the master's output in group ``c01r07`` and ``c01r06`` by the ring node, the read-back term and its inverter in ``c01r06``, and the synchronizer's two flip-flops with the select's inverter and NOR gate in ``c02r06`` by the read port. ``eco/rdc_top_metal.connections.csv`` lists every pin connected and disconnected, and the hand-off's spare map of the top marks the used spares.
+* Only Metal1 to Metal4 and Via1 to Via3 change. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base layer are release 1.3's, as the mask report and sign-off's frozen check find.
+* The top's scan chains 9 (dclk) and 10 (rclk) grow from 766 and 331 to 768 and 332 registers; the partitions' chains and chain 8 keep their lengths.
+* The synchronizer's flip-flops hang on an ungated dclk leaf, and the master on an rclk leaf beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1 (r23)
+     - Release 1.3 (r22)
+   * - top power on the workload
+     - FIG_POWER mW
+     - 94.64 mW
+   * - setup slack, slow corner (top)
+     - FIG_SETUP ns
+     - +1.484 ns
+   * - hold slack, fast corner, worst mode (top)
+     - FIG_HOLD ns
+     - +0.080 ns
+   * - dclk skew (sinks)
+     - FIG_DCLK
+     - 0.217 ns (774 sinks)
+   * - top scan chains 8, 9, 10
+     - 1,239, 768, 332
+     - 1,239, 766, 331
+   * - idle power
+     - FIG_IDLE
+     - 9.9%
+
 Known limitations
 -----------------
 
@@ -559,6 +596,8 @@ Known limitations
 **Area goal.** Release 1.2's top had 263,215 um2 of cells (run r19), 0.33% over release 1.0's 262,353 um2, its goal. Release 1.3 withdraws that goal, since it belonged to the respin without spares.
 
 **Clock skew at the top.** sclk's skew over all sinks is 0.375 ns nominal and 0.498 ns with the 5% derate on the uncommon path, against 0.6 ns (run r22). Up to 0.2 ns of it is the SRAM write clocks' lead on their leaves, which saves hold cells at the SRAM inputs. dclk's skew is 0.217 ns against 0.5 ns. Release 1.3's first build (r21) had 0.685 ns (derated) and 0.581 ns; ``runs/r22_release_1_3.rst`` gives the causes and the fixes.
+
+**Read hold.** ``CTRL.read_hold`` shares ``CTRL`` with the head enables, so a write of the enables alone releases a hold: software must read, modify and write ``CTRL``. An rclk reset clears the hold and disables every head. The synchronizer's reset value cannot show at the ports, since the buffers' own full flags restart with it after a dclk reset, and the test of the bit cannot tell a one-stage synchronizer from a two-stage one inside the 3-cycle window; sign-off's crossing check judges the stages.
 
 **Not run.** The kit's density rules were not run, since the block has no fill. The stricter antenna deck found no marker on the top's GDS with the partitions and SRAMs merged (r14); its runs on release 1.2's and 1.3's GDS are recorded in r18 and r22.
 
