@@ -69,8 +69,16 @@ $(METAL)/final.gds: $(METAL)/gds.sha256
 	    $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) --out $@.tmp 2>&1 | tee $(METAL)/logs/gds.log
 	mv $@.tmp $@
 
+# the top with the used spares and the changed nets marked, whole and
+# around the two logic channels that the change touches
+ECO_PICTURE = python3 scripts/eco_picture.py --def $(METAL)/final.def $(addprefix --lef ,$(TOP_GDS_LEFS)) \
+    --connections $(METAL)/reports/connections.csv
+$(METAL)/final.png $(METAL)/final_eco.png &: $(METAL)/final.odb scripts/eco_picture.py
+	$(ECO_PICTURE) --width 1200 --out $(METAL)/final.png
+	$(ECO_PICTURE) --area 1950 420 2800 760 --out $(METAL)/final_eco.png
+
 .PHONY: route-rdc_top_metal eco-connections check-eco-connections
-route-rdc_top_metal: $(METAL)/final.odb $(METAL)/final.gds
+route-rdc_top_metal: $(METAL)/final.odb $(METAL)/final.gds $(METAL)/final.png $(METAL)/final_eco.png
 
 # The committed connection list must be the stage's own.
 eco-connections: $(METAL)/final.odb
