@@ -546,7 +546,7 @@ Release 1.3.1 adds ``CTRL.read_hold`` (bit 4 of the top's ``CTRL`` at 0x00), whi
 
 What changed, from run r23 (``runs/r23_release_1_3_1.rst``):
 
-* Ten spare cells of three groups are wired in: the master flip-flop, its load multiplexer, an inverter for the ring data bit and a buffer for the master's output in group ``c01r07`` and ``c01r06`` by the ring node, the read-back term and its inverter in ``c01r06``, and the synchronizer's two flip-flops with the select's inverter and NOR gate in ``c02r06`` by the read port. ``eco/rdc_top_metal.connections.csv`` lists every pin connected and disconnected, and the hand-off's spare map of the top marks the used spares.
+* Ten spare cells of three groups are wired in: by the ring node, the master flip-flop, its load multiplexer and the buffer for its output in group ``c01r07``, and the inverter for the ring data bit and the read-back term with its inverter in ``c01r06``; by the read port, the synchronizer's two flip-flops and the select's inverter and NOR gate in ``c02r06``. No cell is added, removed, moved or resized; sign-off's frozen check counts the tie cell whose two loads the change took as removed, since the netlist gives it no pin, and it stands in its place. ``eco/rdc_top_metal.connections.csv`` lists every pin connected and disconnected, and the hand-off's spare map of the top marks the used spares.
 * Only Metal1 to Metal4 and Via1 to Via3 change. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base layer are release 1.3's, as the mask report and sign-off's frozen check find.
 * The top's scan chains 9 (dclk) and 10 (rclk) grow from 766 and 331 to 768 and 332 registers; the partitions' chains and chain 8 keep their lengths.
 * The synchronizer's flip-flops hang on an ungated dclk leaf, and the master on an rclk leaf beside it.
@@ -558,22 +558,22 @@ What changed, from run r23 (``runs/r23_release_1_3_1.rst``):
      - Release 1.3.1 (r23)
      - Release 1.3 (r22)
    * - top power on the workload
-     - FIG_POWER mW
+     - 94.66 mW
      - 94.64 mW
    * - setup slack, slow corner (top)
-     - FIG_SETUP ns
+     - +1.484 ns
      - +1.484 ns
    * - hold slack, fast corner, worst mode (top)
-     - FIG_HOLD ns
+     - +0.080 ns
      - +0.080 ns
    * - dclk skew (sinks)
-     - FIG_DCLK
+     - 0.217 ns (776 sinks, the synchronizer's two at 1.295 ns)
      - 0.217 ns (774 sinks)
    * - top scan chains 8, 9, 10
      - 1,239, 768, 332
      - 1,239, 766, 331
    * - idle power
-     - FIG_IDLE
+     - 9.9% (9.98 mW against 100.81 mW)
      - 9.9%
 
 Known limitations
@@ -581,7 +581,7 @@ Known limitations
 
 **Read rate.** In release 1.0 the read port keeps at most three words in flight between its SRAM address registers and the port. A word is transferred 4 cycles after its address is issued, and the count of words in flight drops only on the edge after the transfer, so each of the three places serves one word every 5 cycles. With ``rd_ready`` held at 1 the port therefore delivers 3 words in every 5 dclk cycles (1.92 Gb/s). A simulation of ``rdc_read_port`` alone with two full segments queued gave exactly this pattern and 854 dclk cycles from the end of one segment to the end of the next. This is 4.2 times the 460.8 Mb/s written with all four heads on tape. Release 1.1 allows five words in flight, one for each cycle of that loop, and issues a word in every cycle while ``rd_ready`` is 1. It still spends two idle cycles between segments on selection and the descriptor load, and its rate is derived in the specification under "Throughput".
 
-**Segment loss.** A closed segment holds its buffer until the reader has read it, and a head whose two buffers are both waiting when its next segment starts drops that segment and counts it in ``SNAP_OVERFLOW[h]``. In release 1.0 a full segment of 512 words holds the read port for 854 dclk cycles (8.54 us, about 984 sclk cycles), and in release 1.1 for 514 dclk cycles (about 592 sclk cycles). The head's own segment and the hand-over add a few cycles more. A head that closes segments more often than one full segment's read can therefore lose one while another head's full segment is read. If each of the three other heads has a full segment ahead of it in the round-robin, the interval triples. On tape a head closes a full segment no more often than every 16,384 sclk cycles and opens one window per head-switch period. It can lose a segment this way only if its windows repeat within about 600 to 1,800 sclk cycles in release 1.1, or about 1,000 to 3,000 in release 1.0. Holding ``rd_ready`` low stops the reads altogether, and every head then loses segments once both of its buffers wait.
+**Segment loss.** A closed segment holds its buffer until the reader has read it, and a head whose two buffers are both waiting when its next segment starts drops that segment and counts it in ``SNAP_OVERFLOW[h]``. In release 1.0 a full segment of 512 words holds the read port for 854 dclk cycles (8.54 us, about 984 sclk cycles), and in release 1.1 for 514 dclk cycles (about 592 sclk cycles). The head's own segment and the hand-over add a few cycles more. A head that closes segments more often than one full segment's read can therefore lose one while another head's full segment is read. If each of the three other heads has a full segment ahead of it in the round-robin, the interval triples. On tape a head closes a full segment no more often than every 16,384 sclk cycles and opens one window per head-switch period. It can lose a segment this way only if its windows repeat within about 600 to 1,800 sclk cycles in release 1.1, or about 1,000 to 3,000 in release 1.0. Holding ``rd_ready`` low stops the reads altogether, and every head then loses segments once both of its buffers wait; so does ``CTRL.read_hold`` from release 1.3.1, at a segment boundary.
 
 **Equivalence.** The equivalence check proves the placed partition against its RTL in ``func`` only. Both clocks run, ``scan_en`` and ``test_mode`` are held at 0, and the scan outputs are left out because the RTL ties them to 0. The check does not judge glitches or crossings. The routed partition and the top are compared with the RTL only by the sign-off command's own check, which also holds ``scan_en`` and ``test_mode`` at 0 and leaves some compare points to random simulation. The scan paths are covered by a gate-level flush of every chain on the layout's netlist, not by a comparison.
 
@@ -606,7 +606,7 @@ Hand-off files
 
 ``make handoff`` builds the views of both levels into ``build/handoff/`` after ``make signoff``, from the final databases and committed files alone, with a ``SHA256SUMS`` of every file. Each abstract is held to its netlist and DEF by ``scripts/check_abstract.py``, and the target fails if any report holds a failure.
 
-Release 1.1 handed off the partition's views as in release 1.0 and the top's views from the ECO layout. Release 1.2 hands off the partition's views as before and the top's from its own layout, with the top's views of ``func`` and ``shift`` at the three corners.
+Release 1.1 handed off the partition's views as in release 1.0 and the top's views from the ECO layout. Release 1.2 hands off the partition's views as before and the top's from its own layout, with the top's views of ``func`` and ``shift`` at the three corners. Release 1.3.1 hands off the partition's views as release 1.3 and the top's from the metal-only change's layout, with its connection list and mask report (50 files).
 
 .. list-table::
    :header-rows: 1
@@ -636,7 +636,7 @@ Release 1.1 handed off the partition's views as in release 1.0 and the top's vie
      - release 1.3: the top's timing views in ``capture``, with ``scan_en``'s setup and hold checks against ``tck``
      - ``flow/mode_views.tcl``, one session a corner
    * - ``spares/rdc_channel.csv``, ``spares/rdc_top.csv``
-     - release 1.3: the spare map of each level, every spare instance with its cell, place (lower left, um), orientation and group
+     - release 1.3: the spare map of each level, every spare instance with its cell, place (lower left, um), orientation and group; from release 1.3.1 the top's also marks each spare used or free
      - ``scripts/spare_report.py``
    * - ``reports/LEVEL.spare_report.txt``
      - release 1.3: the spares by type, each group's mix and ties, the distance from every row point to a group, the capacity near the units
@@ -659,3 +659,9 @@ Release 1.1 handed off the partition's views as in release 1.0 and the top's vie
    * - ``reports/idle_power.txt``, ``power_workload.txt``, ``power_idle.txt``
      - idle and full-load power of the standard cells and their ratio
      - ``scripts/idle_power``
+   * - ``eco/rdc_top_metal.connections.csv``
+     - release 1.3.1: every pin that the metal-only change connected or disconnected, with net, instance, cell and place
+     - ``flow/metal_eco.tcl``
+   * - ``reports/mask_report.txt``
+     - release 1.3.1: the top's GDS against release 1.3's, layer by layer, with the layers whose shapes changed
+     - ``scripts/mask_report.py``

@@ -243,5 +243,15 @@ Every run that decided something has a record here. Figures are placed slow-corn
      - 0
      - 0
      - 366,413, 274,600
+   * - r23
+     - both, and the ECO
+     - bc69adc
+     - release 1.3.1: release 1.3 rebuilt from a clean checkout with an empty build folder (r22's layouts byte for byte), then CTRL.read_hold as a metal-only change from ten spares; make signoff with the record for rdc_channel, rdc_top and rdc_top_metal, the project's checks on the ECO layout, the mask report, make handoff, --release
+     - +0.811, +1.484
+     - 0.000
+     - +0.095, +0.080
+     - 0
+     - 0
+     - 366,413, 274,600
 
-Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ `r09, sign-off <r09_signoff.rst>`_, `r10 to r13, the outline at the starting utilization <r10_r13_outline.rst>`_ `r14, sign-off at the new outline <r14_signoff.rst>`_ `r15, release 1.0 <r15_release.rst>`_ `r16 and r17, release 1.1 <r16_release_1_1.rst>`_ `r18 and r19, release 1.2 <r18_r19_release_1_2.rst>`_ `r20 and r21, release 1.3 <r20_r21_release_1_3.rst>`_ and `r22, release 1.3's second release run <r22_release_1_3.rst>`_.
+Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ `r09, sign-off <r09_signoff.rst>`_, `r10 to r13, the outline at the starting utilization <r10_r13_outline.rst>`_ `r14, sign-off at the new outline <r14_signoff.rst>`_ `r15, release 1.0 <r15_release.rst>`_ `r16 and r17, release 1.1 <r16_release_1_1.rst>`_ `r18 and r19, release 1.2 <r18_r19_release_1_2.rst>`_ `r20 and r21, release 1.3 <r20_r21_release_1_3.rst>`_ `r22, release 1.3's second release run <r22_release_1_3.rst>`_ and `r23, release 1.3.1 <r23_release_1_3_1.rst>`_.

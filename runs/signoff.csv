@@ -33,3 +33,22 @@ rdc_top,setup_slack_ns,1.48386
 rdc_top,synth_cells,9009
 rdc_top,timed_endpoints,22316
 rdc_top,wire_length_um,1.48618e+06
+rdc_top_metal,bench_buffer_bits_per_cycle,4
+rdc_top_metal,bench_read_hold_held_ns,26896.9
+rdc_top_metal,bench_read_hold_resume_ns,79.3
+rdc_top_metal,bench_read_words_per_cycle,0.9966
+rdc_top_metal,bench_workload_end_ns,321195
+rdc_top_metal,bench_workload_start_ns,18991.8
+rdc_top_metal,cell_area_um2,274600
+rdc_top_metal,core_area_um2,4.29365e+06
+rdc_top_metal,die_area_um2,4.33018e+06
+rdc_top_metal,excepted_endpoints,794
+rdc_top_metal,exceptions,13
+rdc_top_metal,hold_slack_ns,0.079603
+rdc_top_metal,max_delays_ns,58.68
+rdc_top_metal,period_ns,8.68
+rdc_top_metal,power_mw,94.6552
+rdc_top_metal,setup_slack_ns,1.48386
+rdc_top_metal,synth_cells,8991
+rdc_top_metal,timed_endpoints,22346
+rdc_top_metal,wire_length_um,1.48766e+06
