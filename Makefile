@@ -716,6 +716,28 @@ SIGNOFF_SPEF := $(SIGNOFF_DIR)/rdc_top/parasitics/slow_1p08V_125C.spef
 .PHONY: signoff signoff-rdc_channel signoff-rdc_top signoff-checks
 signoff: signoff-rdc_channel signoff-rdc_top signoff-checks
 
+# The released levels' final DEFs against the digests that runs/ records from
+# release 1.3.1's run: a change for another grade must leave them as built.
+# released-digests writes the file again from the build; the check must also
+# be seen to fail on its case, a copy of the top with one cell moved.
+RELEASED_DIGESTS := runs/released_layouts.sha256
+RELEASED_LEVELS  := rdc_channel rdc_top $(if $(wildcard eco/*.patch),rdc_top_metal)
+.PHONY: check-released-digests released-digests test-released-digests-bad
+check-released-digests: $(foreach level,$(RELEASED_LEVELS),$(BUILD)/$(level)/final.odb)
+	python3 scripts/check_digests.py --digests $(RELEASED_DIGESTS) --build $(BUILD) | tee $(BUILD)/released_digests.txt
+released-digests: $(foreach level,$(RELEASED_LEVELS),$(BUILD)/$(level)/final.odb)
+	python3 scripts/check_digests.py --digests $(RELEASED_DIGESTS) --build $(BUILD) --write $(RELEASED_LEVELS)
+DIGESTS_BAD := tests/cases/released_digests_bad
+test-released-digests-bad: $(foreach level,$(RELEASED_LEVELS),$(BUILD)/$(level)/final.odb)
+	@rm -rf $(BUILD)/digests_bad
+	@for level in $(RELEASED_LEVELS); do mkdir -p $(BUILD)/digests_bad/$$level; \
+	    cp $(BUILD)/$$level/final.def $(BUILD)/digests_bad/$$level/; done
+	@sed -i -f $(DIGESTS_BAD)/edit.sed $(BUILD)/digests_bad/rdc_top/final.def
+	@! cmp -s $(BUILD)/rdc_top/final.def $(BUILD)/digests_bad/rdc_top/final.def || { echo "FAIL: $(DIGESTS_BAD)/edit.sed changed nothing"; exit 1; }
+	@$(call expect_failure,$(DIGESTS_BAD),$(BUILD)/released_digests_bad.out,python3 scripts/check_digests.py \
+	    --digests $(RELEASED_DIGESTS) --build $(BUILD)/digests_bad)
+signoff: check-released-digests
+
 signoff-rdc_channel: route-rdc_channel
 	@mkdir -p $(SIGNOFF_DIR)
 	$(SIGNOFF) run signoff/rdc_channel.toml --out $(SIGNOFF_DIR)/rdc_channel -j $(THREADS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_DIR)/rdc_channel.log
@@ -748,7 +770,8 @@ endif
 .PHONY: test-layout-checks-bad
 test-layout-checks-bad: signoff-rdc_top
 	$(MAKE) --no-print-directory test-scan-bad test-reset-bad test-trunk-report-bad test-idle-power-bad \
-	    test-flat-timing-bad test-scan-enable-slack-bad test-hold-pairs-bad test-spare-report-bad
+	    test-flat-timing-bad test-scan-enable-slack-bad test-hold-pairs-bad test-spare-report-bad \
+	    test-released-digests-bad
 
 # The floorplan check once more on the routed top: pins, pin order, outline,
 # macro places and the regional gates as the floorplan stage left them.
