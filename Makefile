@@ -58,7 +58,7 @@ rdc_top_PIN_PLACES    := flow/rdc_top.pins.tcl
 
 LEVELS := rdc_channel rdc_top
 MODES  := func shift capture
-sdc_files = $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) constraints/drivers.sdc /opt/signoff/sdc.tcl
+sdc_files = $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) constraints/drivers.sdc constraints/sclk.sdc /opt/signoff/sdc.tcl
 
 # ---------------------------------------------------------------- layout stages
 # Each stage is one script in flow/ and saves build/LEVEL/STAGE.odb and .def:

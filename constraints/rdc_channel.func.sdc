@@ -1,8 +1,14 @@
 source /opt/signoff/sdc.tcl
 
+# ---------------------------------------------------------------- grade
+# sclk's period and setup uncertainty, from the grade's clock file
+if {![info exists ::sclk_period]} {
+    source [file join [file dirname [info script]] sclk.sdc]
+}
+
 # ---------------------------------------------------------------- clocks
 # SDC names equal the port names.
-create_clock -name sclk -period 8.68 [get_ports sclk]
+create_clock -name sclk -period $::sclk_period [get_ports sclk]
 create_clock -name rclk -period 40.0 [get_ports rclk]
 
 # ---------------------------------------------------------------- mode
@@ -30,16 +36,19 @@ set_timing_derate -late  1.05 -net_delay
 
 # ---------------------------------------------------------------- uncertainty
 # setup 3% of each period, hold 50 ps (specification)
-set_clock_uncertainty -setup 0.261 [get_clocks sclk]
+set_clock_uncertainty -setup $::sclk_setup_uncertainty [get_clocks sclk]
 set_clock_uncertainty -hold  0.050 [get_clocks sclk]
 set_clock_uncertainty -setup 1.200 [get_clocks rclk]
 set_clock_uncertainty -hold  0.050 [get_clocks rclk]
 
 # ---------------------------------------------------------------- sclk interface
 # Budgets are the project's, derived from the top's paths (doc/interface.rst);
-# each counts from the mean clock arrival at the registers. sclk 8.68 ns,
-# 8.42 ns after uncertainty.
+# each counts from the mean clock arrival at the registers. The top's own
+# paths outside the partition (on_tape, the reset, the neighbours, dec_*) were
+# derived at release 1.3's 8.68 ns and take the same share of a grade's
+# period; the samples' budget comes from the board and stays in ns.
 set sclk_io [at_mean_arrival sclk]
+set sclk_share [expr {$::sclk_period / 8.68}]
 # sample_data, sample_valid 5.0 ns: the top's budget of 4.3 ns at its west pins,
 # plus the top's port buffer and the short route into this west edge (0.7 ns).
 # The partition keeps 3.4 ns to its input register.
@@ -47,24 +56,24 @@ set_input_delay {*}$sclk_io -max 5.0 [get_ports {sample_data[*] sample_valid}]
 set_input_delay {*}$sclk_io -min 0.0 [get_ports {sample_data[*] sample_valid}]
 # on_tape 3.5 ns: launched by the top's burst controller register (ungated sclk),
 # clock to output plus the top's route to this east edge.
-set_input_delay {*}$sclk_io -max 3.5 [get_ports on_tape]
+set_input_delay {*}$sclk_io -max [format %.2f [expr {3.5 * $sclk_share}]] [get_ports on_tape]
 set_input_delay {*}$sclk_io -min 0.0 [get_ports on_tape]
 # sclk_rst_n 4.0 ns: released by the top's reset synchronizer, clock to output
 # plus the top's buffer tree to the four partitions; 4.4 ns stay for the
 # partition's own reset tree to its recovery checks.
-set_input_delay {*}$sclk_io -max 4.0 [get_ports sclk_rst_n]
+set_input_delay {*}$sclk_io -max [format %.2f [expr {4.0 * $sclk_share}]] [get_ports sclk_rst_n]
 set_input_delay {*}$sclk_io -min 0.0 [get_ports sclk_rst_n]
 # nbr_*_in 6.0 ns: the neighbour's output register drives them across the 30 um
 # channel; registered on both sides, so 2.4 ns to the input register is ample.
-set_input_delay {*}$sclk_io -max 6.0 [get_ports {nbr_n_in_* nbr_s_in_*}]
+set_input_delay {*}$sclk_io -max [format %.2f [expr {6.0 * $sclk_share}]] [get_ports {nbr_n_in_* nbr_s_in_*}]
 set_input_delay {*}$sclk_io -min 0.0 [get_ports {nbr_n_in_* nbr_s_in_*}]
 # nbr_*_out 6.0 ns: the mirror of the inputs; 2.4 ns inside for the output
 # register's clock to output and its port buffer.
-set_output_delay {*}$sclk_io -max 6.0 [get_ports {nbr_n_out_* nbr_s_out_*}]
+set_output_delay {*}$sclk_io -max [format %.2f [expr {6.0 * $sclk_share}]] [get_ports {nbr_n_out_* nbr_s_out_*}]
 set_output_delay {*}$sclk_io -min 0.0 [get_ports {nbr_n_out_* nbr_s_out_*}]
 # dec_data, dec_valid 4.0 ns: the top's route from this east edge to the
 # packer's registers and their setup; 4.4 ns inside from the output register.
-set_output_delay {*}$sclk_io -max 4.0 [get_ports {dec_data dec_valid}]
+set_output_delay {*}$sclk_io -max [format %.2f [expr {4.0 * $sclk_share}]] [get_ports {dec_data dec_valid}]
 set_output_delay {*}$sclk_io -min 0.0 [get_ports {dec_data dec_valid}]
 
 # ---------------------------------------------------------------- rclk interface
@@ -99,14 +108,14 @@ set_output_delay {*}$rclk_io -min 0.0   [get_ports {scan_out[1]}]
 # sclk and rclk are asynchronous. The configuration copy (rclk to sclk: index
 # and data under a four-phase request) and its acknowledge (sclk to rclk) pass
 # two-stage synchronizers. Each crossing keeps a bound of one period of the
-# faster clock (sclk, 8.68 ns): the request or acknowledge takes at least one
-# full period of the receiving clock through its synchronizer after the data
-# were launched, and 8.68 ns is within the receiving period in both directions,
+# faster clock (sclk): the request or acknowledge takes at least one full
+# period of the receiving clock through its synchronizer after the data were
+# launched, and sclk's period is within the receiving period in both directions,
 # so the held data have settled before they are used. Latency is ignored, as
 # the two trees are unrelated.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks sclk]
+set_max_delay $::sclk_period -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks sclk]
 # hold between unrelated clocks has no meaning; the bound above stays
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks sclk]
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks rclk]
+set_max_delay $::sclk_period -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks rclk]
 # hold between unrelated clocks has no meaning; the bound above stays
 set_false_path -hold -from [get_clocks sclk] -to [get_clocks rclk]

@@ -1,9 +1,15 @@
 source /opt/signoff/sdc.tcl
 
+# ---------------------------------------------------------------- grade
+# sclk's period and setup uncertainty, from the grade's clock file
+if {![info exists ::sclk_period]} {
+    source [file join [file dirname [info script]] sclk.sdc]
+}
+
 # ---------------------------------------------------------------- clocks
 # SDC names equal the port names. Each reaches its registers through its
 # clock mux (u_sclk_mux, u_dclk_mux, u_rclk_mux) and the regional gates.
-create_clock -name sclk -period 8.68 [get_ports sclk]
+create_clock -name sclk -period $::sclk_period [get_ports sclk]
 create_clock -name dclk -period 10.0 [get_ports dclk]
 create_clock -name rclk -period 40.0 [get_ports rclk]
 
@@ -32,7 +38,7 @@ set_timing_derate -late  1.05 -net_delay
 
 # ---------------------------------------------------------------- uncertainty
 # setup 3% of each period, hold 50 ps (specification)
-set_clock_uncertainty -setup 0.261 [get_clocks sclk]
+set_clock_uncertainty -setup $::sclk_setup_uncertainty [get_clocks sclk]
 set_clock_uncertainty -hold  0.050 [get_clocks sclk]
 set_clock_uncertainty -setup 0.300 [get_clocks dclk]
 set_clock_uncertainty -hold  0.050 [get_clocks dclk]
@@ -66,7 +72,7 @@ set_output_delay {*}$rclk_io -min 0.0  [get_ports {ring_out_*}]
 # synchronizer of its own domain (rdc_reset_sync). It keeps a bound of one
 # period of its own clock to the synchronizer's clear pins, latency ignored, so
 # that the assertion reaches both stages within a cycle.
-set_max_delay 8.68 -ignore_clock_latency -from [get_ports sclk_rst_n]
+set_max_delay $::sclk_period -ignore_clock_latency -from [get_ports sclk_rst_n]
 # no hold relation to any clock: the release is synchronized inside
 set_false_path -hold -from [get_ports sclk_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports dclk_rst_n]
@@ -82,6 +88,7 @@ set_false_path -hold -from [get_ports rclk_rst_n]
 # the top's own sclk, dclk and rclk registers. In func a chain's links are paths
 # of its own domain (scan_en only selects the data pin), so its ports are timed
 # on that clock at 20% of its period, the share that mode shift gives them on tck.
+# The sclk chains keep release 1.3's 1.736 ns in every grade.
 foreach {bits clock budget} {
     {0 2 4 6 8} sclk 1.736
     {9}         dclk 2.0
@@ -105,11 +112,11 @@ foreach {bits clock budget} {
 # the receiving clock after the data were launched, and that bound lies within
 # the receiving period in both directions, so the held data have settled before
 # they are used. Latency is ignored, as the trees are unrelated.
-foreach {from to bound} {
-    sclk dclk 8.68   dclk sclk 8.68
-    sclk rclk 8.68   rclk sclk 8.68
+foreach {from to bound} [subst {
+    sclk dclk $::sclk_period   dclk sclk $::sclk_period
+    sclk rclk $::sclk_period   rclk sclk $::sclk_period
     dclk rclk 10.0   rclk dclk 10.0
-} {
+}] {
     # the bound of this crossing, as above
     set_max_delay $bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     # hold between unrelated clocks has no meaning; the bound above stays
