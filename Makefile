@@ -58,7 +58,17 @@ rdc_top_PIN_PLACES    := flow/rdc_top.pins.tcl
 
 LEVELS := rdc_channel rdc_top
 MODES  := func shift capture
-sdc_files = $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) constraints/drivers.sdc constraints/sclk.sdc /opt/signoff/sdc.tcl
+# a level's constraints in every mode, with the files that they source
+sdc_files = $(foreach mode,$(MODES),constraints/$(1).$(mode).sdc) $($(1)_SDC_MORE) constraints/drivers.sdc \
+    constraints/sclk.sdc /opt/signoff/sdc.tcl
+# the module that a level builds, its own name unless a grade's level names it
+level_module = $(or $($(1)_MODULE),$(1))
+# the build folders of a level's hardened blocks, which are these blocks' own
+# levels unless a grade's level names its own
+block_levels = $(or $($(1)_BLOCK_LEVELS),$($(1)_BLACKBOXES))
+
+# The 128 MHz grade (flow/grade.mk) builds the same modules as levels of its own.
+include flow/grade.mk
 
 # ---------------------------------------------------------------- layout stages
 # Each stage is one script in flow/ and saves build/LEVEL/STAGE.odb and .def:
@@ -76,13 +86,13 @@ FORCE:
 
 define level_rules
 # ---- $(1): synthesis
-$(BUILD)/$(1)/synth.sha256: FORCE
+$(BUILD)/$(1)/synth.sha256: $($(1)_SOURCES) FORCE
 	@scripts/stamp.sh $$@ $$($(1)_RTL) $$($(1)_LIBS) $$($(1)_LEFS) $(WIRE_RC) $(SYNTH_SCRIPT) \
 	    $(call sdc_files,$(1)) -- $(SYNTH_VERSION) $(SYNTH_OPTS) $(SYNTH_DONT_USE) $$($(1)_BLACKBOXES) $$($(1)_RESETS)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha256
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	$(SYNTH) $(SYNTH_SCRIPT) -top $(1) -out $$@ -reports $(BUILD)/$(1)/reports \
+	$(SYNTH) $(SYNTH_SCRIPT) -top $(call level_module,$(1)) -out $$@ -reports $(BUILD)/$(1)/reports \
 	    -sdc constraints/$(1).func.sdc -files "$$($(1)_RTL)" -libs "$$($(1)_LIBS)" \
 	    -lefs "$$($(1)_LEFS)" -rc $(WIRE_RC) -blackboxes "$$($(1)_BLACKBOXES)" \
 	    -resets "$$($(1)_RESETS)" -dont_use "$(SYNTH_DONT_USE)" $(SYNTH_OPTS) \
@@ -98,14 +108,14 @@ $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/3_3_place.odb
 
 # ---- $(1): each mode's constraints on the placed layout, and the floorplan check
 $(BUILD)/$(1)/modes.sha256: $(BUILD)/$(1)/placed.odb FORCE
-	@scripts/stamp.sh $$@ $$< flow/check_modes.tcl flow/$(1).tcl $(FLOW_COMMON) $(call sdc_files,$(1)) -- $(PNR_VERSION)
+	@scripts/stamp.sh $$@ $$< flow/check_modes.tcl flow/$(1).tcl $($(1)_FLOW_MORE) $(FLOW_COMMON) $(call sdc_files,$(1)) -- $(PNR_VERSION)
 $(BUILD)/$(1)/reports/modes.ok: $(BUILD)/$(1)/modes.sha256
 	for mode in $(MODES); do \
 	    RDC_MODE=$$$$mode $(call run_pnr,$(1),check_modes.$$$$mode,check_modes); \
 	done
 	touch $$@
 
-$(BUILD)/$(1)/reports/floorplan_check.txt: $(BUILD)/$(1)/placed.odb scripts/check_floorplan.py flow/$(1).tcl
+$(BUILD)/$(1)/reports/floorplan_check.txt: $(BUILD)/$(1)/placed.odb scripts/check_floorplan.py flow/$(1).tcl $($(1)_FLOW_MORE)
 	python3 scripts/check_floorplan.py --design $(1) --def $(BUILD)/$(1)/placed.def \
 	    --start-def $(BUILD)/$(1)/2_2_scan.def \
 	    --settings flow/$(1).tcl $(addprefix --lef ,$($(1)_MACRO_VIEWS)) | tee $$@.tmp
@@ -118,7 +128,7 @@ endef
 # $(call stage_rule,LEVEL,STAGE,SCRIPT,INPUTS): the stage's stamp and its run
 define stage_rule
 $(BUILD)/$(1)/$(2).sha256: $(4) FORCE
-	@scripts/stamp.sh $$@ $(4) flow/$(3).tcl flow/$(1).tcl $(FLOW_COMMON) $(call sdc_files,$(1)) \
+	@scripts/stamp.sh $$@ $(4) flow/$(3).tcl flow/$(1).tcl $($(1)_FLOW_MORE) $(FLOW_COMMON) $(call sdc_files,$(1)) \
 	    $($(1)_LIBS) $($(1)_LEFS) -- $(PNR_VERSION) $(PNR_OPTS)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -135,7 +145,7 @@ $(call stage_rule,$(1),3_2_stitch,scan_stitch,$(BUILD)/$(1)/3_1_spares.odb)
 $(call stage_rule,$(1),3_3_place,place,$(BUILD)/$(1)/3_2_stitch.odb)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level)))$(eval $(call layout_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call level_rules,$(level)))$(eval $(call layout_rules,$(level))))
 
 # ---------------------------------------------------------------- CI
 .PHONY: flow-ci test-checks test-flow-checks
@@ -192,24 +202,24 @@ rdc_top_MODELS     := $(CELL_MODELS) $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
 final_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/placed.def)
 
 # $(call scan_shift,LEVEL,WORK FOLDER,MORE OPTIONS), with the level's blocks
-scan_shift = scripts/scan_shift --level $(1) --def $(call final_def,$(1)) \
+scan_shift = scripts/scan_shift --level $(call level_module,$(1)) --def $(call final_def,$(1)) \
     --report $(BUILD)/$(1)/reports/scan_chains.txt \
     $(addprefix --lef ,$($(1)_LEFS) $(filter %.lef,$($(1)_MACRO_VIEWS))) \
-    $(foreach block,$($(1)_BLACKBOXES),--block $(block) $(call final_def,$(block)) $(BUILD)/$(block)/reports/scan_chains.txt) \
+    $(foreach block,$(call block_levels,$(1)),--block $(call level_module,$(block)) $(call final_def,$(block)) $(BUILD)/$(block)/reports/scan_chains.txt) \
     $(addprefix --model ,$($(1)_MODELS)) --work $(2) --openroad '$(OPENROAD)' --sim '$(GATE_SIM_SHIFT)' $(3)
 # $(call four_state,LEVEL,WORK FOLDER,MORE OPTIONS), with the level's blocks
-four_state = scripts/four_state_reset --level $(1) --netlist $(BUILD)/$(1)/synth.v \
-    $(foreach block,$($(1)_BLACKBOXES),--block $(BUILD)/$(block)/synth.v) \
+four_state = scripts/four_state_reset --level $(call level_module,$(1)) --netlist $(BUILD)/$(1)/synth.v \
+    $(foreach block,$(call block_levels,$(1)),--block $(BUILD)/$(block)/synth.v) \
     $(addprefix --model ,$($(1)_MODELS)) --work $(2) --sim '$(GATE_SIM_RESET)' $(3)
 
 define check_rules
 .PHONY: scan-shift-$(1) four-state-$(1)
-scan-shift-$(1): $(BUILD)/$(1)/placed.odb $(foreach block,$($(1)_BLACKBOXES),$(BUILD)/$(block)/placed.odb)
+scan-shift-$(1): $(BUILD)/$(1)/placed.odb $(foreach block,$(call block_levels,$(1)),$(BUILD)/$(block)/placed.odb)
 	$$(call scan_shift,$(1),$(BUILD)/scan/$(1))
-four-state-$(1): $(BUILD)/$(1)/synth.v $(foreach block,$($(1)_BLACKBOXES),$(BUILD)/$(block)/synth.v)
+four-state-$(1): $(BUILD)/$(1)/synth.v $(foreach block,$(call block_levels,$(1)),$(BUILD)/$(block)/synth.v)
 	$$(call four_state,$(1),$(BUILD)/reset/$(1))
 endef
-$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call check_rules,$(level))))
 
 # $(call expect_failure,CASE,OUTPUT,COMMAND): the command must fail with
 # every finding that the case's expect lists
@@ -361,61 +371,68 @@ CELL_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds
 RCX_RULES   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 CORNER_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-$(eval $(call stage_rule,rdc_channel,3_4_scan_order,scan_order,$(CHANNEL)/placed.odb flow/scan_lib.tcl))
-$(eval $(call stage_rule,rdc_channel,4_1_cts,cts,$(CHANNEL)/3_4_scan_order.odb $(CORNER_LIBS)))
-$(eval $(call stage_rule,rdc_channel,5_1_grt,global_route,$(CHANNEL)/4_1_cts.odb $(CORNER_LIBS)))
-$(eval $(call stage_rule,rdc_channel,5_2_route,detail_route,$(CHANNEL)/5_1_grt.odb $(CORNER_LIBS) $(RCX_RULES)))
-$(eval $(call hold_rules,rdc_channel,$(CORNER_LIBS)))
-$(eval $(call stage_rule,rdc_channel,6_final,final,$(CHANNEL)/5_3_hold.odb $(CORNER_LIBS) $(RCX_RULES)))
+# $(call partition_rules,LEVEL): the routed stages, GDS, pictures and views
+# of a partition's level
+define partition_rules
+$(call stage_rule,$(1),3_4_scan_order,scan_order,$(BUILD)/$(1)/placed.odb flow/scan_lib.tcl)
+$(call stage_rule,$(1),4_1_cts,cts,$(BUILD)/$(1)/3_4_scan_order.odb $(CORNER_LIBS))
+$(call stage_rule,$(1),5_1_grt,global_route,$(BUILD)/$(1)/4_1_cts.odb $(CORNER_LIBS))
+$(call stage_rule,$(1),5_2_route,detail_route,$(BUILD)/$(1)/5_1_grt.odb $(CORNER_LIBS) $(RCX_RULES))
+$(call hold_rules,$(1),$(CORNER_LIBS))
+$(call stage_rule,$(1),6_final,final,$(BUILD)/$(1)/5_3_hold.odb $(CORNER_LIBS) $(RCX_RULES))
 
-$(CHANNEL)/final.odb: $(CHANNEL)/6_final.odb
-	cp $(CHANNEL)/6_final.def $(CHANNEL)/final.def
-	cp $(CHANNEL)/6_final.v $(CHANNEL)/final.v
-	cp $< $@
-$(CHANNEL)/final.def $(CHANNEL)/final.v: $(CHANNEL)/final.odb
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_final.odb
+	cp $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/final.def
+	cp $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/final.v
+	cp $$< $$@
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 
 # GDS: the DEF through the kit's layer map (pins on datatype 2, labels on 25,
 # as the kit's decks read them), with the cells' own layouts.
-$(CHANNEL)/gds.sha256: $(CHANNEL)/final.odb FORCE
-	@scripts/stamp.sh $@ $(CHANNEL)/final.def flow/stream_gds.py $(TECH_LEF) $(CELL_LEF) $(CELL_GDS) \
-	    $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map -- $(shell klayout -v)
-$(CHANNEL)/final.gds: $(CHANNEL)/gds.sha256
-	python3 flow/stream_gds.py --def $(CHANNEL)/final.def --top rdc_channel \
+$(BUILD)/$(1)/gds.sha256: $(BUILD)/$(1)/final.odb FORCE
+	@scripts/stamp.sh $$@ $(BUILD)/$(1)/final.def flow/stream_gds.py $(TECH_LEF) $(CELL_LEF) $(CELL_GDS) \
+	    $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map -- $$(shell klayout -v)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sha256
+	python3 flow/stream_gds.py --def $(BUILD)/$(1)/final.def --top $(call level_module,$(1)) \
 	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
-	    --lef $(TECH_LEF) --lef $(CELL_LEF) --gds $(CELL_GDS) --out $@.tmp 2>&1 | tee $(CHANNEL)/logs/gds.log
-	mv $@.tmp $@
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) --gds $(CELL_GDS) --out $$@.tmp 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+	mv $$@.tmp $$@
 
-$(CHANNEL)/final.png: $(CHANNEL)/final.odb scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" PICTURE_DEF=$(CHANNEL)/final.def \
-	    PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
-	    2>&1 | tee $(CHANNEL)/logs/picture.log
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" PICTURE_DEF=$(BUILD)/$(1)/final.def \
+	    PICTURE_PNG=$$@ $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
+	    2>&1 | tee $(BUILD)/$(1)/logs/picture.log
 
 # the placement with the spare cells marked
-$(CHANNEL)/final_spares.png: $(CHANNEL)/final.odb scripts/spare_picture.py
-	python3 scripts/spare_picture.py --def $(CHANNEL)/final.def --lef $(TECH_LEF) --lef $(CELL_LEF) --out $@
+$(BUILD)/$(1)/final_spares.png: $(BUILD)/$(1)/final.odb scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(BUILD)/$(1)/final.def --lef $(TECH_LEF) --lef $(CELL_LEF) --out $$@
 
-# $(call view_rule,CORNER,LIBERTY CORNER): one corner's timing view
-define view_rule
-$(CHANNEL)/views_$(1).sha256: $(CHANNEL)/6_final.odb FORCE
-	@scripts/stamp.sh $$@ $$< flow/views.tcl flow/rdc_channel.tcl $(FLOW_COMMON) $(call sdc_files,rdc_channel) \
-	    $(PLATFORM)/lib/sg13g2_stdcell_$(2).lib $(RCX_RULES) -- $(PNR_VERSION) $(PNR_OPTS)
-$(CHANNEL)/rdc_channel_$(2).lib: $(CHANNEL)/views_$(1).sha256
-	RDC_CORNER=$(1) $$(call run_pnr,rdc_channel,views_$(1),views)
-endef
-$(eval $(call view_rule,typ,typ_1p20V_25C))
-$(eval $(call view_rule,fast,fast_1p32V_m40C))
+$(call view_rule,$(1),typ,typ_1p20V_25C)
+$(call view_rule,$(1),fast,fast_1p32V_m40C)
 # The slow session also writes the abstract.
-$(CHANNEL)/views_slow.sha256: $(CHANNEL)/6_final.odb FORCE
-	@scripts/stamp.sh $@ $< flow/views.tcl flow/rdc_channel.tcl $(FLOW_COMMON) $(call sdc_files,rdc_channel) \
+$(BUILD)/$(1)/views_slow.sha256: $(BUILD)/$(1)/6_final.odb FORCE
+	@scripts/stamp.sh $$@ $$< flow/views.tcl flow/$(1).tcl $($(1)_FLOW_MORE) $(FLOW_COMMON) $(call sdc_files,$(1)) \
 	    $(CELL_LIB) $(RCX_RULES) -- $(PNR_VERSION) $(PNR_OPTS)
-$(CHANNEL)/rdc_channel.lef $(CHANNEL)/rdc_channel_slow_1p08V_125C.lib &: $(CHANNEL)/views_slow.sha256
-	RDC_CORNER=slow $(call run_pnr,rdc_channel,views_slow,views)
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow_1p08V_125C.lib &: $(BUILD)/$(1)/views_slow.sha256
+	RDC_CORNER=slow $$(call run_pnr,$(1),views_slow,views)
 
-.PHONY: route-rdc_channel views-rdc_channel
-views-rdc_channel: $(CHANNEL)/rdc_channel.lef $(CHANNEL)/rdc_channel_slow_1p08V_125C.lib \
-    $(CHANNEL)/rdc_channel_typ_1p20V_25C.lib $(CHANNEL)/rdc_channel_fast_1p32V_m40C.lib
-route-rdc_channel: place-rdc_channel $(CHANNEL)/final.odb $(CHANNEL)/final.gds $(CHANNEL)/final.png \
-    $(CHANNEL)/final_spares.png views-rdc_channel
+.PHONY: route-$(1) views-$(1)
+views-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow_1p08V_125C.lib \
+    $(BUILD)/$(1)/$(1)_typ_1p20V_25C.lib $(BUILD)/$(1)/$(1)_fast_1p32V_m40C.lib
+route-$(1): place-$(1) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png \
+    $(BUILD)/$(1)/final_spares.png views-$(1)
+endef
+
+# $(call view_rule,LEVEL,CORNER,LIBERTY CORNER): one corner's timing view
+define view_rule
+$(BUILD)/$(1)/views_$(2).sha256: $(BUILD)/$(1)/6_final.odb FORCE
+	@scripts/stamp.sh $$@ $$< flow/views.tcl flow/$(1).tcl $($(1)_FLOW_MORE) $(FLOW_COMMON) $(call sdc_files,$(1)) \
+	    $(PLATFORM)/lib/sg13g2_stdcell_$(3).lib $(RCX_RULES) -- $(PNR_VERSION) $(PNR_OPTS)
+$(BUILD)/$(1)/$(1)_$(3).lib: $(BUILD)/$(1)/views_$(2).sha256
+	RDC_CORNER=$(2) $$(call run_pnr,$(1),views_$(2),views)
+endef
+
+$(foreach level,rdc_channel $(GRADE_PARTITIONS),$(eval $(call partition_rules,$(level))))
 
 # ---------------------------------------------------------------- rdc_top: clock trunk and trees
 # The top from placed.odb through its clocks to a global route, one script a
@@ -426,51 +443,36 @@ route-rdc_channel: place-rdc_channel $(CHANNEL)/final.odb $(CHANNEL)/final.gds $
 #                                dclk and rclk; regions balanced; repair
 #   5_1_grt    global_route.tcl
 # The partition's views at three corners are hashed into the stamps, but not
-# prerequisites: their own rules remake them.
+# prerequisites: their own rules remake them. A top's level names the
+# partition's level whose views it reads in LEVEL_BLOCK_LEVELS.
 TOP            := $(BUILD)/rdc_top
 TOP_PARTITION  := $(BUILD)/rdc_channel
-TOP_VIEWS      := $(TOP_PARTITION)/rdc_channel.lef \
-                  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(TOP_PARTITION)/rdc_channel_$(corner).lib)
+top_views       = $(BUILD)/$(1)/$(1).lef $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BUILD)/$(1)/$(1)_$(corner).lib)
+TOP_VIEWS      := $(call top_views,rdc_channel)
 TOP_FAST_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
-# $(call top_clock_stage,STAGE,SCRIPT,INPUTS)
+# $(call top_clock_stage,LEVEL,STAGE,SCRIPT,INPUTS)
 define top_clock_stage
-$(TOP)/$(1).sha256: $(3) FORCE
-	@scripts/stamp.sh $$@ $(3) flow/$(2).tcl flow/trunk_lib.tcl flow/rdc_top.tcl $(FLOW_COMMON) \
-	    $(call sdc_files,rdc_top) $(rdc_top_LIBS) $(rdc_top_LEFS) $(TOP_VIEWS) $(TOP_FAST_LIBS) -- $(PNR_VERSION) $(PNR_OPTS)
-$(TOP)/$(1).odb: $(TOP)/$(1).sha256
-	@mkdir -p $(TOP)/logs $(TOP)/reports
-	$$(call run_pnr,rdc_top,$(1),$(2))
+$(BUILD)/$(1)/$(2).sha256: $(4) FORCE
+	@scripts/stamp.sh $$@ $(4) flow/$(3).tcl flow/trunk_lib.tcl flow/$(1).tcl $($(1)_FLOW_MORE) $(FLOW_COMMON) \
+	    $(call sdc_files,$(1)) $($(1)_LIBS) $($(1)_LEFS) $(call top_views,$(call block_levels,$(1))) $(TOP_FAST_LIBS) -- $(PNR_VERSION) $(PNR_OPTS)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$$(call run_pnr,$(1),$(2),$(3))
 endef
-$(eval $(call top_clock_stage,3_4_trunk,trunk,$(TOP)/placed.odb))
-$(eval $(call top_clock_stage,4_1_cts,trees,$(TOP)/3_4_trunk.odb))
-$(eval $(call top_clock_stage,5_1_grt,global_route,$(TOP)/4_1_cts.odb))
 
 # The trunk report on a layout (TRUNK_LAYOUT, with TRUNK_SPEF once it is
-# extracted): through flat timing where the routed partition exists, else
-# through its slow view.
-TRUNK_LAYOUT ?= $(TOP)/4_1_cts.odb
+# extracted; the tree stage's layout by default): through flat timing where
+# the routed partition exists, else through its slow view.
+TRUNK_LAYOUT ?=
 TRUNK_SPEF   ?=
-TRUNK_BLOCK   = $(if $(wildcard $(TOP_PARTITION)/final.v),$(if $(wildcard $(TOP_PARTITION)/6_final.slow.spef),\
-                  --block $(TOP_PARTITION)/final.v $(TOP_PARTITION)/6_final.slow.spef))
+# $(call trunk_block,PARTITION LEVEL)
+trunk_block   = $(if $(wildcard $(BUILD)/$(1)/final.v),$(if $(wildcard $(BUILD)/$(1)/6_final.slow.spef),\
+                  --block $(BUILD)/$(1)/final.v $(BUILD)/$(1)/6_final.slow.spef))
+TRUNK_BLOCK   = $(call trunk_block,rdc_channel)
+# $(call trunk_report,LAYOUT,WORK FOLDER,MORE OPTIONS[,PARTITION LEVEL])
 trunk_report = scripts/trunk_report --odb $(1) --pnr '$(PNR) $(PNR_OPTS)' --threads $(THREADS) \
-    --view $(TOP_PARTITION)/rdc_channel_slow_1p08V_125C.lib $(if $(TRUNK_SPEF),--spef $(TRUNK_SPEF)) --work $(2) $(3)
-
-# setup and hold by clock on the global routes (the tree stage writes its own)
-$(TOP)/reports/5_1_grt.clocks.txt: $(TOP)/5_1_grt.odb flow/clock_slacks.tcl flow/trunk_lib.tcl
-	RDC_STAGE=5_1_grt $(call run_pnr,rdc_top,5_1_grt_clocks,clock_slacks)
-
-.PHONY: trunk-rdc_top global-route-rdc_top trunk-report-rdc_top test-trunk-report-bad
-trunk-rdc_top: $(TOP)/4_1_cts.odb
-global-route-rdc_top: $(TOP)/5_1_grt.odb $(TOP)/reports/5_1_grt.clocks.txt
-trunk-report-rdc_top: $(TRUNK_LAYOUT)
-	@mkdir -p $(TOP)/reports
-	$(call trunk_report,$(TRUNK_LAYOUT),$(TOP)/trunk_report,$(TRUNK_BLOCK)) | tee $(TOP)/reports/trunk_report.txt
-
-# The report must fail on its case: a trunk branch made late and a register
-# cut from its clock, in a copy of the layout in memory.
-test-trunk-report-bad: $(TOP)/4_1_cts.odb
-	@$(call expect_failure,tests/cases/trunk_report_bad,$(TOP)/trunk_report_bad.out,$(call trunk_report,$(TOP)/4_1_cts.odb,$(TOP)/trunk_report_bad,--edit tests/cases/trunk_report_bad/edit.tcl))
+    --view $(BUILD)/$(or $(4),rdc_channel)/$(or $(4),rdc_channel)_slow_1p08V_125C.lib $(if $(TRUNK_SPEF),--spef $(TRUNK_SPEF)) --work $(2) $(3)
 
 # ---------------------------------------------------------------- rdc_top: routed to GDS
 # The top from its global route to the routed layout, its GDS and picture,
@@ -487,48 +489,79 @@ test-trunk-report-bad: $(TOP)/4_1_cts.odb
 # hashed into the stamp, but not a prerequisite, like its views.
 SRAM_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 
-# The route, and the ECO stage on it where the extracted layout misses.
-$(TOP)/5_2_route.sha256: $(TOP)/5_1_grt.odb FORCE
-	@scripts/stamp.sh $@ $(TOP)/5_1_grt.odb flow/edge_route.tcl flow/eco.tcl flow/edge_antennas.tcl \
-	    flow/trunk_lib.tcl flow/rdc_top.tcl \
-	    $(FLOW_COMMON) $(call sdc_files,rdc_top) $(rdc_top_LIBS) $(rdc_top_LEFS) $(TOP_VIEWS) $(TOP_FAST_LIBS) $(RCX_RULES) \
-	    -- $(PNR_VERSION) $(PNR_OPTS)
-$(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha256
-	@mkdir -p $(TOP)/logs $(TOP)/reports
-	$(call run_pnr,rdc_top,5_2_route,edge_route)
-	$(call run_pnr,rdc_top,5_2_eco,eco)
-$(eval $(call hold_rules,rdc_top,$(TOP_VIEWS) $(TOP_FAST_LIBS) flow/trunk_lib.tcl flow/edge_antennas.tcl))
-$(eval $(call top_clock_stage,6_final,final,$(TOP)/5_3_hold.odb $(RCX_RULES)))
-
-$(TOP)/final.odb: $(TOP)/6_final.odb
-	cp $(TOP)/6_final.def $(TOP)/final.def
-	cp $(TOP)/6_final.v $(TOP)/final.v
-	cp $< $@
-$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
-
 # The DEF reader takes LEFs by absolute path (a relative one counts from the
 # DEF's folder).
-TOP_GDS_LEFS  := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(abspath $(TOP_PARTITION)/rdc_channel.lef)
-TOP_GDS_CELLS := $(CELL_GDS) $(abspath $(TOP_PARTITION)/final.gds) $(SRAM_GDS)
-$(TOP)/gds.sha256: $(TOP)/final.odb FORCE
-	@scripts/stamp.sh $@ $(TOP)/final.def flow/merge_gds.py $(TOP_GDS_LEFS) $(TOP_GDS_CELLS) \
-	    $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map -- $(shell klayout -v)
-$(TOP)/final.gds: $(TOP)/gds.sha256
-	python3 flow/merge_gds.py --def $(TOP)/final.def --top rdc_top \
+top_gds_lefs  = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(abspath $(BUILD)/$(1)/$(1).lef)
+top_gds_cells = $(CELL_GDS) $(abspath $(BUILD)/$(1)/final.gds) $(SRAM_GDS)
+TOP_GDS_LEFS  := $(call top_gds_lefs,rdc_channel)
+TOP_GDS_CELLS := $(call top_gds_cells,rdc_channel)
+
+# $(call top_rules,LEVEL,PARTITION LEVEL): a top's level from placed.odb to GDS
+define top_rules
+$(call top_clock_stage,$(1),3_4_trunk,trunk,$(BUILD)/$(1)/placed.odb)
+$(call top_clock_stage,$(1),4_1_cts,trees,$(BUILD)/$(1)/3_4_trunk.odb)
+$(call top_clock_stage,$(1),5_1_grt,global_route,$(BUILD)/$(1)/4_1_cts.odb)
+
+# setup and hold by clock on the global routes (the tree stage writes its own)
+$(BUILD)/$(1)/reports/5_1_grt.clocks.txt: $(BUILD)/$(1)/5_1_grt.odb flow/clock_slacks.tcl flow/trunk_lib.tcl
+	RDC_STAGE=5_1_grt $$(call run_pnr,$(1),5_1_grt_clocks,clock_slacks)
+
+.PHONY: trunk-$(1) global-route-$(1) trunk-report-$(1)
+trunk-$(1): $(BUILD)/$(1)/4_1_cts.odb
+global-route-$(1): $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/reports/5_1_grt.clocks.txt
+trunk-report-$(1): $$(or $$(TRUNK_LAYOUT),$(BUILD)/$(1)/4_1_cts.odb)
+	@mkdir -p $(BUILD)/$(1)/reports
+	$$(call trunk_report,$$(or $$(TRUNK_LAYOUT),$(BUILD)/$(1)/4_1_cts.odb),$(BUILD)/$(1)/trunk_report,$$(call trunk_block,$(2)),$(2)) \
+	    | tee $(BUILD)/$(1)/reports/trunk_report.txt
+
+# The route, and the ECO stage on it where the extracted layout misses.
+$(BUILD)/$(1)/5_2_route.sha256: $(BUILD)/$(1)/5_1_grt.odb FORCE
+	@scripts/stamp.sh $$@ $(BUILD)/$(1)/5_1_grt.odb flow/edge_route.tcl flow/eco.tcl flow/edge_antennas.tcl \
+	    flow/trunk_lib.tcl flow/$(1).tcl $($(1)_FLOW_MORE) \
+	    $(FLOW_COMMON) $(call sdc_files,$(1)) $($(1)_LIBS) $($(1)_LEFS) $(call top_views,$(2)) $(TOP_FAST_LIBS) $(RCX_RULES) \
+	    -- $(PNR_VERSION) $(PNR_OPTS)
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.sha256
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$$(call run_pnr,$(1),5_2_route,edge_route)
+	$$(call run_pnr,$(1),5_2_eco,eco)
+$(call hold_rules,$(1),$(call top_views,$(2)) $(TOP_FAST_LIBS) flow/trunk_lib.tcl flow/edge_antennas.tcl)
+$(call top_clock_stage,$(1),6_final,final,$(BUILD)/$(1)/5_3_hold.odb $(RCX_RULES))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_final.odb
+	cp $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/final.def
+	cp $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/final.v
+	cp $$< $$@
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/gds.sha256: $(BUILD)/$(1)/final.odb FORCE
+	@scripts/stamp.sh $$@ $(BUILD)/$(1)/final.def flow/merge_gds.py $(call top_gds_lefs,$(2)) $(call top_gds_cells,$(2)) \
+	    $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map -- $$(shell klayout -v)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sha256
+	python3 flow/merge_gds.py --def $(BUILD)/$(1)/final.def --top $(call level_module,$(1)) \
 	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
-	    $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) --out $@.tmp 2>&1 | tee $(TOP)/logs/gds.log
-	mv $@.tmp $@
+	    $(addprefix --lef ,$(call top_gds_lefs,$(2))) $(addprefix --gds ,$(call top_gds_cells,$(2))) --out $$@.tmp 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+	mv $$@.tmp $$@
 
-$(TOP)/final.png: $(TOP)/final.odb scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_GDS_LEFS)" PICTURE_DEF=$(TOP)/final.def \
-	    PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
-	    2>&1 | tee $(TOP)/logs/picture.log
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call top_gds_lefs,$(2))" PICTURE_DEF=$(BUILD)/$(1)/final.def \
+	    PICTURE_PNG=$$@ $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
+	    2>&1 | tee $(BUILD)/$(1)/logs/picture.log
 
-$(TOP)/final_spares.png: $(TOP)/final.odb scripts/spare_picture.py
-	python3 scripts/spare_picture.py --def $(TOP)/final.def $(addprefix --lef ,$(TOP_GDS_LEFS)) --out $@
+$(BUILD)/$(1)/final_spares.png: $(BUILD)/$(1)/final.odb scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def $(BUILD)/$(1)/final.def $(addprefix --lef ,$(call top_gds_lefs,$(2))) --out $$@
 
-.PHONY: route-rdc_top
-route-rdc_top: global-route-rdc_top $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png $(TOP)/final_spares.png
+.PHONY: route-$(1)
+route-$(1): global-route-$(1) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png $(BUILD)/$(1)/final_spares.png
+endef
+
+$(eval $(call top_rules,rdc_top,rdc_channel))
+$(foreach level,$(GRADE_TOPS),$(eval $(call top_rules,$(level),$(call block_levels,$(level)))))
+
+# The report must fail on its case: a trunk branch made late and a register
+# cut from its clock, in a copy of the layout in memory.
+.PHONY: test-trunk-report-bad
+test-trunk-report-bad: $(TOP)/4_1_cts.odb
+	@$(call expect_failure,tests/cases/trunk_report_bad,$(TOP)/trunk_report_bad.out,$(call trunk_report,$(TOP)/4_1_cts.odb,$(TOP)/trunk_report_bad,--edit tests/cases/trunk_report_bad/edit.tcl))
 
 # The trunk report on the routed top takes TRUNK_LAYOUT=$(TOP)/final.odb and
 # sign-off's slow parasitics as TRUNK_SPEF. Sign-off's own layout/final.odb

@@ -3,7 +3,8 @@ rdc::begin 2_1_floorplan
 
 rdc::read_libraries
 read_verilog $rdc::build/synth.v
-link_design $rdc::design
+# a level that builds another's module (a grade) names it in cfg(module)
+link_design [expr {[info exists cfg(module)] ? $cfg(module) : $rdc::design}]
 rdc::setup_layers
 rdc::read_constraints func
 rdc::check_constraints func
@@ -45,11 +46,15 @@ if {[info commands ::cfg_die_area] ne ""} {
     set rows [expr {int(floor(($die_h - $cfg(core_margin_y) - ceil($cfg(core_margin_y) / $kit::row_height - 1e-9) * $kit::row_height) / $kit::row_height))}]
     set sites [expr {int(floor(($die_w - 2 * $cfg(core_margin_x)) / $kit::site_width))}]
 } else {
-    # a strip of the given height, as wide as the cells need at the utilization
+    # a strip of the given height, as wide as the cells need at the utilization,
+    # or as wide as cfg(die_width) where a grade keeps a released outline
     set die_h $cfg(die_height)
     set rows [expr {int(floor(($die_h - $cfg(core_margin_y) - ceil($cfg(core_margin_y) / $kit::row_height - 1e-9) * $kit::row_height) / $kit::row_height))}]
     set core_h [expr {$rows * $kit::row_height}]
     set sites [expr {int(ceil($planned_area / $cfg(utilization) / $core_h / $kit::site_width))}]
+    if {[info exists cfg(die_width)]} {
+        set sites [expr {int(round($cfg(die_width) / $kit::site_width)) - 2 * int(ceil($cfg(core_margin_x) / $kit::site_width - 1e-9))}]
+    }
     set die_w [expr {$sites * $kit::site_width + 2 * ceil($cfg(core_margin_x) / $kit::site_width - 1e-9) * $kit::site_width}]
 }
 # on the manufacturing grid

@@ -1,0 +1,56 @@
+# ---------------------------------------------------------------- the 128 MHz grade
+# Release 1.4 closes the block at a 128 MHz sample clock as levels of its own,
+# rdc_channel_fast and rdc_top_fast, beside release 1.3's and at its outline,
+# pins and places. Their RTL and testbench are a copy under build/fast/src
+# with release 1.3.1's patches (eco/) and then the grade's own (fast/)
+# applied; the main line's rtl/ and tb/ stay as locked. Each level's settings
+# and constraints source release 1.3's and change the clock, the outline and
+# the pins, so that the grades differ in nothing else.
+GRADE_PARTITIONS := rdc_channel_fast
+GRADE_TOPS       := rdc_top_fast
+GRADE_LEVELS     := $(GRADE_PARTITIONS) $(GRADE_TOPS)
+
+FAST_SRC     := $(BUILD)/fast/src
+FAST_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard fast/*.patch))
+
+$(BUILD)/fast/sources.sha256: FORCE
+	@mkdir -p $(BUILD)/fast
+	@scripts/stamp.sh $@ $(wildcard rtl/*.sv) $(wildcard tb/*) $(FAST_PATCHES)
+$(FAST_SRC)/applied: $(BUILD)/fast/sources.sha256
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)
+	cp -r rtl tb $(FAST_SRC)/
+	for patch in $(FAST_PATCHES); do patch -p1 --batch --no-backup-if-mismatch -d $(FAST_SRC) < $$patch; done
+	cp $< $@
+
+.PHONY: fast-sources
+fast-sources: $(FAST_SRC)/applied
+
+# ---- rdc_channel_fast
+rdc_channel_fast_MODULE      := rdc_channel
+rdc_channel_fast_SOURCES     := $(FAST_SRC)/applied
+rdc_channel_fast_RTL          = $(shell python3 scripts/rtl_files.py --dir $(FAST_SRC)/rtl rdc_channel)
+rdc_channel_fast_LIBS        := $(CELL_LIB)
+rdc_channel_fast_LEFS        := $(TECH_LEF) $(CELL_LEF)
+rdc_channel_fast_BLACKBOXES  :=
+rdc_channel_fast_RESETS      := sclk_rst_n rclk_rst_n
+rdc_channel_fast_MACRO_VIEWS :=
+rdc_channel_fast_PIN_PLACES  := flow/rdc_channel_fast.pins.tcl
+rdc_channel_fast_FLOW_MORE   := flow/rdc_channel.tcl flow/rdc_channel_fast.pins.tcl
+rdc_channel_fast_SDC_MORE    := constraints/sclk_fast.sdc $(foreach mode,$(MODES),constraints/rdc_channel.$(mode).sdc)
+
+# ---- rdc_top_fast
+rdc_top_fast_MODULE       := rdc_top
+rdc_top_fast_SOURCES      := $(FAST_SRC)/applied
+rdc_top_fast_RTL           = $(shell python3 scripts/rtl_files.py --dir $(FAST_SRC)/rtl --stop rdc_channel rdc_top)
+rdc_top_fast_LIBS         := $(CELL_LIB) $(SRAM_LIB)
+rdc_top_fast_LEFS         := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+rdc_top_fast_BLACKBOXES   := rdc_channel
+rdc_top_fast_BLOCK_LEVELS := rdc_channel_fast
+rdc_top_fast_RESETS       := sclk_rst_n dclk_rst_n rclk_rst_n
+rdc_top_fast_MACRO_VIEWS  := $(BUILD)/rdc_channel_fast/rdc_channel_fast.lef $(BUILD)/rdc_channel_fast/rdc_channel_fast_slow_1p08V_125C.lib
+rdc_top_fast_PIN_PLACES   := $(rdc_top_PIN_PLACES)
+rdc_top_fast_FLOW_MORE    := flow/rdc_top.tcl
+rdc_top_fast_SDC_MORE     := constraints/sclk_fast.sdc $(foreach mode,$(MODES),constraints/rdc_top.$(mode).sdc)
+rdc_top_fast_MODELS        = $(rdc_top_MODELS)
+rdc_channel_fast_MODELS    = $(rdc_channel_MODELS)

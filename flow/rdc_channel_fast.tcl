@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------ every stage
+# The 128 MHz grade of the partition: release 1.3's settings, with the grade's
+# constraints, and release 1.3's outline and pins, so that both grades share
+# one footprint.
+source flow/rdc_channel.tcl
+set cfg(module)      rdc_channel
+set cfg(sdc_func)    constraints/rdc_channel_fast.func.sdc
+set cfg(sdc_shift)   constraints/rdc_channel_fast.shift.sdc
+set cfg(sdc_capture) constraints/rdc_channel_fast.capture.sdc
+
+# ------------------------------------------------------------------ floorplan
+set cfg(die_width)  1708.8
+set cfg(pin_places) flow/rdc_channel_fast.pins.tcl
