@@ -1,23 +1,8 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/rdc_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rdc_top.shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/rdc_top.capture.sdc"]
+# The settings that every configuration of the top shares. Its modes' constraints
+# and the partition's views follow the grade and stand in each configuration.
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "rdc_channel"
-lef = "build/rdc_channel/rdc_channel.lef"
-gds = "build/rdc_channel/final.gds"
-lib = { slow = "build/rdc_channel/rdc_channel_slow_1p08V_125C.lib", typical = "build/rdc_channel/rdc_channel_typ_1p20V_25C.lib", fast = "build/rdc_channel/rdc_channel_fast_1p32V_m40C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -30,3 +30,23 @@ min = 0.99
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
+
+# MODES AND PARTITION
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rdc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdc_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rdc_top.capture.sdc"]
+
+[[macro]]
+name = "rdc_channel"
+lef = "build/rdc_channel/rdc_channel.lef"
+gds = "build/rdc_channel/final.gds"
+lib = { slow = "build/rdc_channel/rdc_channel_slow_1p08V_125C.lib", typical = "build/rdc_channel/rdc_channel_typ_1p20V_25C.lib", fast = "build/rdc_channel/rdc_channel_fast_1p32V_m40C.lib" }
