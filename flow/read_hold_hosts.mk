@@ -1,0 +1,44 @@
+# ---------------------------------------------------------------- read_hold behind every other test
+# The release's bench runs read_hold once, behind reset_all. These targets
+# run it behind each other test of the bench's dispatcher, with that test's
+# seed from release 1.3.1's bench, as one sign-off bench run of a generated
+# configuration under build/read_hold_hosts/NAME/. The table of hosts goes
+# to hosts.rst there, and a target fails when any host fails. Release
+# 1.3.1's target is expected to fail on ring, crosstalk and phase.
+READ_HOLD_HOSTS := $(BUILD)/read_hold_hosts
+READ_HOLD_HOSTS_RUN = python3 scripts/read_hold_hosts.py --work $(READ_HOLD_HOSTS) --signoff '$(SIGNOFF)' \
+    --jobs $(THREADS) --seeds designs/rdc_top_metal.json
+
+.PHONY: read-hold-hosts-rdc_top_metal read-hold-hosts-rdc_top_fast test-read-hold-hosts-bad
+
+# RELEASE 1.3.1
+read-hold-hosts-rdc_top_metal: $(BUILD)/eco/src/applied
+	$(READ_HOLD_HOSTS_RUN) --name rdc_top_metal --design designs/rdc_top_metal.json \
+	    --include signoff/rdc_top.limits.toml --include signoff/rdc_top.common.toml
+
+# 128 MHZ GRADE
+read-hold-hosts-rdc_top_fast: $(FAST_SRC)/applied
+	$(READ_HOLD_HOSTS_RUN) --name rdc_top_fast --design designs/rdc_top_fast.json \
+	    --include signoff/rdc_top_fast.limits.toml --include signoff/rdc_top.common.toml
+
+# BAD CASES
+# Each case under tests/cases/read_hold_after_*/ names a host on which
+# release 1.3.1's bench fails read_hold. All cases go into one run, which
+# must fail with every finding that each case's expect lists.
+READ_HOLD_CASES := $(sort $(wildcard tests/cases/read_hold_after_*))
+
+test-read-hold-hosts-bad: $(BUILD)/eco/src/applied
+	@mkdir -p $(READ_HOLD_HOSTS)
+	@out=$(READ_HOLD_HOSTS)/cases.out; \
+	test -n "$(READ_HOLD_CASES)" || { echo "FAIL: no case under tests/cases/read_hold_after_*"; exit 1; }; \
+	if $(READ_HOLD_HOSTS_RUN) --name cases_rdc_top_metal --design designs/rdc_top_metal.json \
+	        --include signoff/rdc_top.limits.toml --include signoff/rdc_top.common.toml \
+	        $(addprefix --case ,$(READ_HOLD_CASES)) > $$out 2>&1; then \
+	    echo "FAIL: release 1.3.1 passed read_hold on every case"; cat $$out; exit 1; \
+	fi; \
+	for case in $(READ_HOLD_CASES); do \
+	    while read -r finding; do \
+	        grep -qF -- "$$finding" $$out || { echo "FAIL: $$case: the run missed '$$finding'"; cat $$out; exit 1; }; \
+	    done < $$case/expect; \
+	    echo "ok: $$case fails as it should"; \
+	done
