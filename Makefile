@@ -572,8 +572,8 @@ test-trunk-report-bad: $(TOP)/4_1_cts.odb
 # over the free core of the floorplan.
 GROWTH_STAGES := placed:3_3_place cts:4_1_cts grt:5_1_grt routed:6_final
 growth_core = $$(awk '/^free_core_um2/ {print $$2}' $(BUILD)/$(1)/reports/floorplan.txt)
-.PHONY: $(addprefix growth-report-,$(LEVELS))
-$(addprefix growth-report-,$(LEVELS)): growth-report-%: $(BUILD)/%/final.odb
+.PHONY: $(addprefix growth-report-,$(LEVELS) $(GRADE_LEVELS))
+$(addprefix growth-report-,$(LEVELS) $(GRADE_LEVELS)): growth-report-%: $(BUILD)/%/final.odb
 	python3 scripts/growth_report.py --start $(BUILD)/$*/2_1_floorplan.def --placement $(BUILD)/$*/3_1_gpl.def \
 	    $(foreach stage,$(GROWTH_STAGES),--stage $(word 1,$(subst :, ,$(stage))) $(BUILD)/$*/$(word 2,$(subst :, ,$(stage))).def) \
 	    $(addprefix --lef ,$(SRAM_LEF) $(filter %.lef,$($*_MACRO_VIEWS))) --core $(call growth_core,$*) \
@@ -666,8 +666,8 @@ test-flat-timing-bad:
 spare_report = python3 scripts/spare_report.py --def $(call final_def,$(1)) \
     $(addprefix --lef ,$($(1)_LEFS) $(filter %.lef,$($(1)_MACRO_VIEWS)))
 
-.PHONY: $(addprefix spare-report-,$(LEVELS)) test-spare-report-bad
-$(addprefix spare-report-,$(LEVELS)): spare-report-%: $(BUILD)/%/placed.odb
+.PHONY: $(addprefix spare-report-,$(LEVELS) $(GRADE_LEVELS)) test-spare-report-bad
+$(addprefix spare-report-,$(LEVELS) $(GRADE_LEVELS)): spare-report-%: $(BUILD)/%/placed.odb
 	@mkdir -p $(BUILD)/$*/reports
 	$(call spare_report,$*) --map $(BUILD)/$*/reports/spare_map.csv | tee $(BUILD)/$*/reports/spare_report.txt
 
@@ -728,8 +728,8 @@ $(addprefix compare-extraction-,$(LEVELS)): compare-extraction-%:
 # $(call hold_pairs,LEVEL,MORE VARIABLES)
 hold_pairs = $(call pnr_env,$(1)) $(2) $(PNR) $(PNR_OPTS) scripts/hold_pairs.tcl
 
-.PHONY: $(addprefix hold-pairs-,$(LEVELS)) test-hold-pairs-bad
-$(addprefix hold-pairs-,$(LEVELS)): hold-pairs-%:
+.PHONY: $(addprefix hold-pairs-,$(LEVELS) $(GRADE_LEVELS)) test-hold-pairs-bad
+$(addprefix hold-pairs-,$(LEVELS) $(GRADE_LEVELS)): hold-pairs-%:
 	$(call hold_pairs,$*) 2>&1 | grep -v '^\[WARNING'
 
 HOLD_PAIRS_BAD := tests/cases/hold_pairs_bad
@@ -824,4 +824,6 @@ endif
 ifneq ($(wildcard eco/*.patch),)
 include flow/metal_eco.mk
 endif
+include flow/grade_signoff.mk
+include flow/read_hold_hosts.mk
 include flow/handoff.mk

@@ -5,26 +5,14 @@
 # with release 1.3.1's patches (eco/) and then the grade's own (fast/)
 # applied; the main line's rtl/ and tb/ stay as locked. Each level's settings
 # and constraints source release 1.3's and change the clock, the outline and
-# the pins, so that the grades differ in nothing else.
+# the pins, so that the grades differ in nothing else. The levels' variables
+# stand here, ahead of the rules that every level gets; the grade's own rules
+# are in flow/grade_signoff.mk.
 GRADE_PARTITIONS := rdc_channel_fast
 GRADE_TOPS       := rdc_top_fast
 GRADE_LEVELS     := $(GRADE_PARTITIONS) $(GRADE_TOPS)
 
 FAST_SRC     := $(BUILD)/fast/src
-FAST_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard fast/*.patch))
-
-$(BUILD)/fast/sources.sha256: FORCE
-	@mkdir -p $(BUILD)/fast
-	@scripts/stamp.sh $@ $(wildcard rtl/*.sv) $(wildcard tb/*) $(FAST_PATCHES)
-$(FAST_SRC)/applied: $(BUILD)/fast/sources.sha256
-	rm -rf $(FAST_SRC)
-	mkdir -p $(FAST_SRC)
-	cp -r rtl tb $(FAST_SRC)/
-	for patch in $(FAST_PATCHES); do patch -p1 --batch --no-backup-if-mismatch -d $(FAST_SRC) < $$patch; done
-	cp $< $@
-
-.PHONY: fast-sources
-fast-sources: $(FAST_SRC)/applied
 
 # ---- rdc_channel_fast
 rdc_channel_fast_MODULE      := rdc_channel

@@ -3,7 +3,7 @@
 
     check_floorplan.py --design NAME --def PLACED.def --settings flow/NAME.tcl
                        [--start-def SCAN.def] [--lef FILE ..] [--limits signoff/NAME.limits.toml] [--report FILE]
-                       [--connections CONNECTIONS.csv]
+                       [--connections CONNECTIONS.csv] [--released RELEASED.def]
 
 It reads the DEF, the LEF of the kit's cells (its platform in $FLOW_HOME) and of any
 other LEF named, and the level's settings (the Tcl file of flow/, read by
@@ -22,6 +22,12 @@ tclsh), and checks:
                flops, and a chain through another spare flip-flop fails)
   layers       pins within the signal layers, the supply pins on their layer,
                both as the locked limits say
+  footprint    with --released, a second grade of a released layout: the
+               die, each signal pin (layer, shape, place, so also its edge
+               and order), each macro (master, place, orientation) and the
+               hard placement blockages equal to the released DEF's; the
+               utilization band then belongs to the released outline's
+               derivation, and the starting utilization is reported only
 
 Each finding is a line 'FAIL: ...'; the exit code is 1 if there is any.
 """
@@ -237,7 +243,45 @@ def cell_box(comp, lef, units):
     return comp["x"], comp["y"], comp["x"] + w, comp["y"] + h
 
 
-def check_utilization(chk, design, lef, cfg, units):
+def check_footprint(chk, design, released, lef):
+    if design["units"] != released["units"]:
+        chk.fail(f"footprint: units {design['units']} against the released {released['units']}")
+        return
+    if design["die"] != released["die"]:
+        chk.fail(f"footprint: die {design['die']} against the released {released['die']}")
+    signal = {name: pin for name, pin in released["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    ours = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name in sorted(set(signal) | set(ours)):
+        if name not in ours:
+            chk.fail(f"footprint: pin {name} is missing")
+        elif name not in signal:
+            chk.fail(f"footprint: pin {name} is not in the released layout")
+        else:
+            keys = ("layer", "rect", "x", "y")
+            if tuple(ours[name][k] for k in keys) != tuple(signal[name][k] for k in keys):
+                chk.fail(f"footprint: pin {name} at {ours[name]['layer']} ({ours[name]['x']} {ours[name]['y']}) "
+                         f"against the released {signal[name]['layer']} ({signal[name]['x']} {signal[name]['y']})")
+    def macros(layout):
+        return {name: (c["master"], c["x"], c["y"], c["orient"]) for name, c in layout["components"].items()
+                if c["master"] in lef and lef[c["master"]][2] == "BLOCK"}
+    old, new = macros(released), macros(design)
+    for name in sorted(set(old) | set(new)):
+        if name not in new:
+            chk.fail(f"footprint: macro {name} is missing")
+        elif name not in old:
+            chk.fail(f"footprint: macro {name} is not in the released layout")
+        elif old[name] != new[name]:
+            chk.fail(f"footprint: macro {name} {new[name][1:]} against the released {old[name][1:]}")
+    hard_old = sorted(b[:4] for b in released["blockages"] if not b[4])
+    hard_new = sorted(b[:4] for b in design["blockages"] if not b[4])
+    if hard_old != hard_new:
+        chk.fail(f"footprint: {len(hard_new)} hard placement blockages against the released {len(hard_old)}, "
+                 f"{len(set(hard_old) ^ set(hard_new))} differing")
+    chk.note(f"footprint: die, {len(signal)} signal pins, {len(old)} macros and {len(hard_old)} keep-outs "
+             f"compared with the released layout")
+
+
+def check_utilization(chk, design, lef, cfg, units, report_only=False):
     """Cells over the free core: the rows less the hard placement blockages on them."""
     rows = design["rows"]
     if not rows:
@@ -276,6 +320,11 @@ def check_utilization(chk, design, lef, cfg, units):
     tol = 0.02
     chk.note(f"starting utilization {util:.3f} of the free core ({cell_area:.0f} of {free:.0f} um2 of rows; "
              f"target {target} within {tol})")
+    if report_only:
+        if not target - tol <= util <= target + tol:
+            chk.note(f"utilization: {util:.3f} is outside the released band {target - tol:.3f} to "
+                     f"{target + tol:.3f}, which belongs to the released outline's derivation")
+        return
     if util > target + tol:
         chk.fail(f"utilization: {util:.3f} is over {target + tol:.3f} (target {target})")
     if util < target - tol:
@@ -575,6 +624,7 @@ def main():
     parser.add_argument("--limits")
     parser.add_argument("--report")
     parser.add_argument("--connections", help="connection list of a metal-only change")
+    parser.add_argument("--released", help="the released layout whose footprint a second grade keeps")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -603,7 +653,9 @@ def main():
         chk.fail("the DEF has no die area")
     else:
         start = read_def(args.start_def) if args.start_def else design
-        check_utilization(chk, start, lef, cfg, start["units"])
+        check_utilization(chk, start, lef, cfg, start["units"], report_only=bool(args.released))
+        if args.released:
+            check_footprint(chk, design, read_def(args.released), lef)
         check_macros(chk, design, lef, cfg, units)
         check_pins(chk, design, cfg)
         check_scan(chk, design, lef, cfg, used)
