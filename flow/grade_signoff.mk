@@ -110,3 +110,31 @@ $(addprefix unit-paths-,$(LEVELS) $(GRADE_LEVELS)): unit-paths-%:
 	python3 scripts/path_picture.py --def $(BUILD)/$*/$(UNIT_STAGE).def $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) \
 	    $(SRAM_LEF) $(filter %.lef,$($*_MACRO_VIEWS))) --cells $(BUILD)/$*/reports/unit_paths.$(UNIT_STAGE).cells.tsv \
 	    $(addprefix --unit ,$(UNIT_PICTURE)) --out $(BUILD)/$*/reports/unit_paths.$(UNIT_STAGE).png
+
+# ---------------------------------------------------------------- the 128 MHz grade: CI
+# The grade's lock, design and bench checks on its patched copy (the
+# partition's bench is the top's, so its run takes lock and design alone),
+# and the early sign-off of the placed partition and the synthesized top.
+.PHONY: ci-function-rdc_top_fast ci-function-rdc_channel_fast ci-early-rdc_channel_fast ci-early-rdc_top_fast
+ci-function-rdc_top_fast: fast-sources
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF) run signoff/rdc_top_fast.toml --only lock,design,bench --out $(CI_DIR)/bench_rdc_top_fast -j $(THREADS) \
+	    2>&1 | tee $(CI_DIR)/bench_rdc_top_fast.log
+	@grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/bench_rdc_top_fast.log
+
+ci-function-rdc_channel_fast: fast-sources
+	@mkdir -p $(CI_DIR)
+	$(SIGNOFF) run signoff/rdc_channel_fast.toml --only lock,design --out $(CI_DIR)/design_rdc_channel_fast -j $(THREADS) \
+	    2>&1 | tee $(CI_DIR)/design_rdc_channel_fast.log
+	@grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/design_rdc_channel_fast.log
+
+ci-early-rdc_channel_fast: $(FAST_CHANNEL)/placed.odb
+	@mkdir -p $(CI_DIR)
+	$(call ci_early,rdc_channel_fast,$(FAST_CHANNEL)/placed.def)
+
+ci-early-rdc_top_fast: $(FAST_TOP)/synth.v
+	@mkdir -p $(CI_DIR)
+	$(call ci_early,rdc_top_fast,$(FAST_TOP)/synth.v)
+
+CI_PARTS += function-rdc_top_fast function-rdc_channel_fast early-rdc_channel_fast early-rdc_top_fast
+ci-test-checks: test-read-hold-hosts-bad
