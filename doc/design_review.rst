@@ -363,6 +363,46 @@ Found while release 1.3.1 was built:
 
 * Held to Metal2 to Metal4, the router took a net that keeps shapes on Metal5 off them whole: the fourth partition's net of ring data bit 4 and dclk's level-3 net at the read port lost their Metal5 wires. Left free, the router added their new branches on Metal5. A net with shapes on the held layers is now passed by where another serves (a leaf with no such shape; the data bit's inverted copy at the ring output stage, through a spare inverter), and a changed net that keeps such shapes is left unheld and judged by the stage's check of the held layers, which fails on any change.
 * A tie net whose every load the change took (the two flip-flops' high tie) is removed, and its tie cell stays with its output open, as a free spare's outputs are.
-* The sign-off command allows twelve bench runs, and release 1.3's bench has twelve, so the ``read_hold`` test cannot be a thirteenth run. The patched bench takes ``+then=TEST``, which runs a second test after the first, behind all three resets, and the ECO configuration runs ``read_hold`` after ``reset_all``. Behind the ``ring``, ``phase`` and ``crosstalk`` tests the ``read_hold`` test failed on segment data (up to 73 decision errors in 292), and behind ``bursts``, ``overflow``, ``reset_rclk``, ``reset_all`` and ``drain_edge`` it passed. Those three tests change the channels' settings over the ring, and the cause of the failure after them was not isolated; a weakness of the bench's model of settings across a reset of every domain may stand behind it.
+* The sign-off command allows twelve bench runs, and release 1.3's bench has twelve, so the ``read_hold`` test cannot be a thirteenth run. The patched bench takes ``+then=TEST``, which runs a second test after the first, behind all three resets, and the ECO configuration runs ``read_hold`` after ``reset_all``. Behind the ``ring``, ``phase`` and ``crosstalk`` tests the ``read_hold`` test failed on segment data (up to 73 decision errors in 292), and behind ``bursts``, ``overflow``, ``reset_rclk``, ``reset_all`` and ``drain_edge`` it passed. Those three tests change the channels' settings over the ring, and the cause of the failure after them was not isolated; a weakness of the bench's model of settings across a reset of every domain may stand behind it. The cause was found later, in the bench's stimulus and not in the design (see "Release 1.4 review").
 * Mutants: sign-off's draw for the ECO configuration held no mutant in the new logic. Of 31 mutants drawn by hand on it, the ``read_hold`` test catches 26. The five survivors are a synchronizer stage with its reset lost or set to 1 (four) and a one-stage synchronizer. After a dclk reset the buffers' own full-flag synchronizers restart as well, so no segment can be selected before both hold stages have taken the master's value, and a reset value of the stages cannot show at the ports; a one-stage synchronizer stays within the 3-cycle window, and only the crossing check judges the stages.
 * ``CTRL.read_hold`` shares ``CTRL`` with the head enables, so a write of the enables alone releases a hold; the interface note asks for read, modify and write. The bench's ring model reads ``CTRL`` with five bits in the patched testbench, since the package that holds the mask is not patched.
+
+Release 1.4 review
+------------------
+
+These findings concern release 1.4, the 128 MHz grade built beside release 1.3.1 in release 1.3's footprint. Each fix is carried into the specification ("Release 1.4"). The covering runs are named here, and their results go into the grade's release run (``runs/``) and the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The power goal left less room than rebuilds of the same RTL vary. A goal of 105.9 mW, release 1.3's goal per sample at 128 MHz, left 0.74 mW over release 1.3.1's 94.66 mW scaled to 105.2 mW. Builds of release 1.3's unchanged RTL at one clock gave 94.64, 94.79, 94.85 and 95.73 mW (r22, r19, r21, r20), and r20 scaled to 128 MHz is 106.4 mW, over that goal before any sizing. The partitions carry 86% of the top's power.
+     - medium
+     - The goal is at most 107.1 mW, the released goal per sample with the observed spread of 1.2 mW at 128 MHz. The release run records each level's own power against its release 1.3.1 figure scaled to 128 MHz, and the cost of the sizing.
+     - The ``power_mw`` goal in ``rdc_top_fast``'s sign-off configuration, and the release run's record of each level's own power against its release 1.3.1 figure scaled to 128 MHz.
+   * - K2
+     - A correction of the ``read_hold`` patch in ``eco/`` would break release 1.3.1's rebuild. It changes the reference RTL of ``rdc_top_metal``, whose metal-only netlist then fails equivalence and the corrected test, so ``make signoff`` no longer passes release 1.3.1. A correction of the bench alone moves its recorded ``read_hold`` figures past the record check's 2%.
+     - medium
+     - ``eco/`` stays as release 1.3.1 built it. A correction that the grade needs goes into a patch set of the grade's own (``fast/``), applied after ``eco/`` to the grade's copy, and the RTL with both applied is the grade's equivalence reference. The integration notes name any functional difference between the grades.
+     - ``rdc_top_metal`` SIGNOFF PASS with its recorded figures unchanged in the release run. ``make read-hold-hosts-rdc_top_fast``, which runs ``read_hold`` behind every other test of the bench on the grade's design, with ``make test-read-hold-hosts-bad``, on which release 1.3.1's bench must fail behind ``ring``, ``phase`` and ``crosstalk``.
+   * - K3
+     - The top's starting utilization had 0.3 points left in its band. Release 1.3's top starts at 0.537 against the band's upper end of 0.54 (1,358 um2 of room). The grade synthesizes the read hold from the RTL and the whole top again at a 10% shorter period, and release 1.3's first release run already read 0.541 with its tie cells.
+     - low
+     - The outline is not derived again. The grade's floorplan check holds the die, the signal pins, the macros and the keep-outs to release 1.3's final DEF and reports the starting utilization, which the specification states after the grade's first synthesis, with the reason that the band belongs to the outline's derivation at RTL freeze.
+     - The grade's floorplan check on both levels, which must fail on ``tests/cases/floorplan_fast_bad``, and the frozen ``outline``, ``pins`` and ``pin_order`` of both grade configurations.
+   * - K4
+     - The released layouts had no recorded digests. A script shared with the grade could move release 1.3's layout, and release 1.3.1's frozen check and mask report would still pass, since both compare against the rebuilt release 1.3.
+     - low
+     - The SHA-256 digests of release 1.3's two final DEFs and release 1.3.1's final DEF, from a build of the main line as released (run r23), are committed, and ``make signoff`` fails when a rebuild differs. The grade's changes are settings of its own levels, apart from three rearrangements of shared files (sclk's period from one clock file per grade, the floorplan stage's named module and fixed partition width, the sign-off settings common to both grades), which leave the released levels' build commands and written constraints unchanged; a rebuild after them gave the recorded digests.
+     - ``make check-released-digests`` in every ``make signoff`` (``runs/released_layouts.sha256``), and its case ``tests/cases/released_digests_bad``, on which it must fail.
+
+Found while release 1.4 was built (``runs/read_hold_hosts.rst``):
+
+* The ``read_hold`` failures behind ``ring``, ``phase`` and ``crosstalk`` ("Release 1.3.1 review") come from the testbench. Its sample driver keeps its state across the resets between the two tests of a chained run, and those three tests leave each head's stimulus phase away from 0 (0.3 on every head after ``ring``). The resets return each timing loop to tau = 2.0, and the bench's 1100 preamble does not acquire that phase, since the detector has a false lock near 0.3 sample on that pattern. The first bursts of ``read_hold`` then fail on segment data, and so do bursts after the test's own sclk reset.
+* The grade's testbench patch (``fast/rdc_top_tb.sv.patch``) restarts the stimulus and the reader after the resets of a chained run. With it, ``read_hold`` passes behind all twelve other tests of the bench on the grade's RTL, and without it the grade's bench fails behind the same three tests as release 1.3.1's. The bench's dispatcher accepts thirteen tests, so ``read_hold`` has twelve hosts, ``reset_all`` among them.
+* Release 1.3.1's RTL and layout need no change. Its own bench patch in ``eco/`` keeps the weakness, which its sign-off does not meet, since it runs ``read_hold`` behind ``reset_all`` only. Counted over every failed segment, its worst is 125 decision errors in 292, where the 73 given in "Release 1.3.1 review" is the worst first failure.

@@ -576,12 +576,17 @@ What changed, from run r23 (``runs/r23_release_1_3_1.rst``):
      - 9.9% (9.98 mW against 100.81 mW)
      - 9.9%
 
+Release 1.4
+-----------
+
+Release 1.4 is a second grade of the block for a 128 MHz sample clock, built beside release 1.3.1 (specification, "Release 1.4"). Its function is release 1.3.1's, ``CTRL.read_hold`` included, and its levels ``rdc_channel_fast`` and ``rdc_top_fast`` keep release 1.3's outline, pins with their places, layers and order, and partition and SRAM places, so either grade fits the same footprint. The one difference at the ports is the period of ``sclk``, 7.8125 ns (128 MHz) in place of 8.68 ns, with a setup uncertainty of 0.235 ns. The top's port budgets stay as released in nanoseconds, and every count that the registers hold stays in sclk cycles. The grade's timing, power and hand-off files will be given here from its release run.
+
 Known limitations
 -----------------
 
 **Read rate.** In release 1.0 the read port keeps at most three words in flight between its SRAM address registers and the port. A word is transferred 4 cycles after its address is issued, and the count of words in flight drops only on the edge after the transfer, so each of the three places serves one word every 5 cycles. With ``rd_ready`` held at 1 the port therefore delivers 3 words in every 5 dclk cycles (1.92 Gb/s). A simulation of ``rdc_read_port`` alone with two full segments queued gave exactly this pattern and 854 dclk cycles from the end of one segment to the end of the next. This is 4.2 times the 460.8 Mb/s written with all four heads on tape. Release 1.1 allows five words in flight, one for each cycle of that loop, and issues a word in every cycle while ``rd_ready`` is 1. It still spends two idle cycles between segments on selection and the descriptor load, and its rate is derived in the specification under "Throughput".
 
-**Segment loss.** A closed segment holds its buffer until the reader has read it, and a head whose two buffers are both waiting when its next segment starts drops that segment and counts it in ``SNAP_OVERFLOW[h]``. In release 1.0 a full segment of 512 words holds the read port for 854 dclk cycles (8.54 us, about 984 sclk cycles), and in release 1.1 for 514 dclk cycles (about 592 sclk cycles). The head's own segment and the hand-over add a few cycles more. A head that closes segments more often than one full segment's read can therefore lose one while another head's full segment is read. If each of the three other heads has a full segment ahead of it in the round-robin, the interval triples. On tape a head closes a full segment no more often than every 16,384 sclk cycles and opens one window per head-switch period. It can lose a segment this way only if its windows repeat within about 600 to 1,800 sclk cycles in release 1.1, or about 1,000 to 3,000 in release 1.0. Holding ``rd_ready`` low stops the reads altogether, and every head then loses segments once both of its buffers wait; so does ``CTRL.read_hold`` from release 1.3.1, at a segment boundary.
+**Segment loss.** A closed segment holds its buffer until the reader has read it, and a head whose two buffers are both waiting when its next segment starts drops that segment and counts it in ``SNAP_OVERFLOW[h]``. In release 1.0 a full segment of 512 words holds the read port for 854 dclk cycles (8.54 us, about 984 sclk cycles), and in release 1.1 for 514 dclk cycles (about 592 sclk cycles, and about 658 at release 1.4's 128 MHz). The head's own segment and the hand-over add a few cycles more. A head that closes segments more often than one full segment's read can therefore lose one while another head's full segment is read. If each of the three other heads has a full segment ahead of it in the round-robin, the interval triples. On tape a head closes a full segment no more often than every 16,384 sclk cycles and opens one window per head-switch period. It can lose a segment this way only if its windows repeat within about 600 to 1,800 sclk cycles in release 1.1, about 660 to 2,000 in release 1.4, or about 1,000 to 3,000 in release 1.0. The drum period and the windows are the same counts of sclk cycles in both grades, while dclk stays at 100 MHz, so a segment's read takes more of those cycles at 128 MHz. Holding ``rd_ready`` low stops the reads altogether, and every head then loses segments once both of its buffers wait; so does ``CTRL.read_hold`` from release 1.3.1, at a segment boundary.
 
 **Equivalence.** The equivalence check proves the placed partition against its RTL in ``func`` only. Both clocks run, ``scan_en`` and ``test_mode`` are held at 0, and the scan outputs are left out because the RTL ties them to 0. The check does not judge glitches or crossings. The routed partition and the top are compared with the RTL only by the sign-off command's own check, which also holds ``scan_en`` and ``test_mode`` at 0 and leaves some compare points to random simulation. The scan paths are covered by a gate-level flush of every chain on the layout's netlist, not by a comparison.
 
@@ -598,6 +603,8 @@ Known limitations
 **Clock skew at the top.** sclk's skew over all sinks is 0.375 ns nominal and 0.498 ns with the 5% derate on the uncommon path, against 0.6 ns (run r22). Up to 0.2 ns of it is the SRAM write clocks' lead on their leaves, which saves hold cells at the SRAM inputs. dclk's skew is 0.217 ns against 0.5 ns. Release 1.3's first build (r21) had 0.685 ns (derated) and 0.581 ns; ``runs/r22_release_1_3.rst`` gives the causes and the fixes.
 
 **Read hold.** ``CTRL.read_hold`` shares ``CTRL`` with the head enables, so a write of the enables alone releases a hold: software must read, modify and write ``CTRL``. An rclk reset clears the hold and disables every head. The synchronizer's reset value cannot show at the ports, since the buffers' own full flags restart with it after a dclk reset, and the test of the bit cannot tell a one-stage synchronizer from a two-stage one inside the 3-cycle window; sign-off's crossing check judges the stages.
+
+**Read hold test.** Release 1.3.1's testbench runs the ``read_hold`` test once, behind ``reset_all``, where it passes. Behind ``ring``, ``phase`` or ``crosstalk`` the same test fails on segment data, because the bench carries the first test's stimulus phase across the resets, and the timing loops, back at tau = 2.0, do not acquire it on the test's 1100 preamble. The fault is in the bench, and release 1.3.1's RTL and layout stay as released. Release 1.4's testbench patch restarts the stimulus for a chained test, and ``read_hold`` then passes behind each of the twelve other tests on the grade's RTL (``runs/read_hold_hosts.rst``). Release 1.3.1's own bench keeps the weakness, which its sign-off does not meet (design review, "Release 1.4 review").
 
 **Not run.** The kit's density rules were not run, since the block has no fill. The stricter antenna deck found no marker on the top's GDS with the partitions and SRAMs merged (r14); its runs on release 1.2's and 1.3's GDS are recorded in r18 and r22.
 

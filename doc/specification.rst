@@ -631,3 +631,205 @@ Each used flip-flop is reset by its own domain's synchronized reset in place of 
 Each used flip-flop is clocked from an ungated leaf net of its domain, and never from a net below one of the read port's word gates. Those gates open only when their word is loaded. With the port held no word is loaded, so a synchronizer below such a gate would hold still and the port would never resume. Both synchronizer stages share one leaf, because two leaves of the tree can differ in arrival by more than the stages' clock-to-output, and the net between the stages takes no hold cell. The leaves are built to eight loads. The stage picks a leaf with room for both stages within 100 um of them, or else a spare leaf driver on a tree net with room, of the polarity that the leaves give (an inverter on dclk's tree, whose leaf drivers invert), and reports its arrival against the dclk skew limit.
 
 The reference model's read port (``RdcReadPort``) takes the bit, with the cycle at which a write takes effect given by the caller within the window. ``scripts/model_compare.py --read-hold`` plays the cases ``tests/cases/*.hold`` against it, and must fail on ``tests/cases/read_hold_bad``.
+
+Release 1.4
+-----------
+
+Release 1.4 is a second grade of the block for a deck whose tape runs 11% faster and reads the same format at a 128 MHz sample clock. The channel bits per track do not change, so the drum period, the windows and every count that the registers hold stay the same in sclk cycles, and each cycle is shorter. The grade has the function of release 1.3.1 (the partition's RTL as locked, the top's RTL with the patches of ``eco/``) and release 1.3's outline, pins, pin order, partition places and SRAM places, so chip integration can place either grade in the same footprint. It stands beside release 1.3.1 and does not replace it. ``make signoff`` builds and signs off both grades, and releases 1.3 and 1.3.1 keep building as released. The findings on the grade are in *Kinoite-RDC design review*, "Release 1.4 review" (K1 to K4).
+
+Levels and clocks
+~~~~~~~~~~~~~~~~~
+
+The grade's levels are ``rdc_channel_fast`` and ``rdc_top_fast``, and their modules stay ``rdc_channel`` and ``rdc_top``. Their flow settings (``flow/rdc_channel_fast.tcl``, ``flow/rdc_top_fast.tcl``) source release 1.3's and change only the constraints, the partition's width (fixed at 1,708.8 um) and the pin places, which are generated from release 1.3's partition floorplan. The RTL and testbench are a copy under ``build/fast/src`` with release 1.3.1's patches and then the grade's own (``fast/``) applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.4
+     - Release 1.3.1
+   * - ``sclk``
+     - 7.8125 ns (128 MHz), setup uncertainty 0.235 ns, hold 50 ps
+     - 8.680 ns (115.2 MHz), setup uncertainty 0.261 ns, hold 50 ps
+   * - ``dclk``, ``rclk``, ``tck``
+     - as released
+     - 10.0 ns, 40.0 ns, 40.0 ns
+
+sclk's period and setup uncertainty come from the grade's clock file (``constraints/sclk_fast.sdc``), and the uncertainty stays at 3% of the period. The modes, the resets and every port name are as released. The counts that the specification gives in sclk cycles keep their values, and their durations shrink with the period. These include the drum period, the window delay and length (in units of 16 sclk cycles), the 72-cycle drain, the segment of 16,384 decisions, the reset length of 4 cycles (31.25 ns for ``sclk_rst_n``) and the hand-over windows of `Resets of one domain`_.
+
+Port budgets of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets stay as released, in nanoseconds, because the front end's and the servo's launch and the board's flight do not scale with the block's period. The time left inside the block at sclk shrinks with the period and the uncertainty. For the samples it is 7.8125 - 4.3 - 0.235 = 3.28 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - ``func`` budget
+     - Left inside, release 1.4
+     - Left inside, as released
+   * - samples
+     - ``sclk``
+     - input 4.3 ns
+     - 3.28 ns
+     - 4.12 ns
+   * - head switch
+     - ``sclk``
+     - input 4.6 ns
+     - 2.98 ns
+     - 3.82 ns
+   * - scan, sclk chains
+     - ``sclk``
+     - 1.736 ns each way
+     - 5.84 ns
+     - 6.68 ns
+   * - read port, ``rd_ready``
+     - ``dclk``
+     - input 4.0 ns
+     - 5.7 ns
+     - 5.7 ns
+   * - read port, outputs
+     - ``dclk``
+     - output 4.5 ns
+     - 5.2 ns
+     - 5.2 ns
+   * - register ring
+     - ``rclk``
+     - 16.0 ns each way
+     - 22.8 ns
+     - 22.8 ns
+
+The sclk chains' scan ports keep release 1.3's 1.736 ns and are not set to 20% of the new period. Every budget in ``shift`` and ``capture`` is 8.0 ns on ``tck``, as released.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's own budgets are derived again at 7.8125 ns. They are set in the grade's constraints through its clock file and checked by the partition's sign-off configuration (``signoff/rdc_channel_fast.toml``). The samples keep 5.0 ns, the top's 4.3 ns from the board and 0.7 ns of the top's port buffer and route, which do not scale either. The top's own sclk paths (``on_tape``, the reset, the neighbour buses and the decisions) take the same share of the period as at 8.68 ns, so each released budget is scaled by 7.8125 / 8.68 and rounded to 0.01 ns. The rclk side is unchanged. With P - U = 7.5775 ns the partition keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - ``func`` budget, release 1.4
+     - Inside, release 1.4
+     - ``func`` budget and inside, as released
+   * - ``sample_data``, ``sample_valid``
+     - in
+     - ``sclk``
+     - 5.0 ns
+     - 2.58 ns
+     - 5.0 ns, 3.42 ns
+   * - ``on_tape``
+     - in
+     - ``sclk``
+     - 3.15 ns
+     - 4.43 ns
+     - 3.5 ns, 4.92 ns
+   * - ``sclk_rst_n``
+     - in
+     - ``sclk``
+     - 3.60 ns
+     - 3.98 ns
+     - 4.0 ns, 4.42 ns
+   * - ``nbr_n_in_*``, ``nbr_s_in_*``
+     - in
+     - ``sclk``
+     - 5.40 ns
+     - 2.18 ns
+     - 6.0 ns, 2.42 ns
+   * - ``nbr_n_out_*``, ``nbr_s_out_*``
+     - out
+     - ``sclk``
+     - 5.40 ns
+     - 2.18 ns
+     - 6.0 ns, 2.42 ns
+   * - ``dec_data``, ``dec_valid``
+     - out
+     - ``sclk``
+     - 3.60 ns
+     - 3.98 ns
+     - 4.0 ns, 4.42 ns
+   * - ``ring_in_*``, ``ring_out_*``, ``cfg_pending``, ``rclk_rst_n``, ``node_id``
+     - in, out
+     - ``rclk``
+     - 20.0 ns
+     - 18.8 ns
+     - 20.0 ns, 18.8 ns
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - in, out
+     - ``sclk``
+     - 1.736 ns
+     - 5.84 ns
+     - 1.736 ns, 6.68 ns
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - in, out
+     - ``rclk``
+     - 8.0 ns
+     - 30.8 ns
+     - 8.0 ns, 30.8 ns
+
+In ``shift`` and ``capture`` every port keeps 8.0 ns on ``tck``. A neighbour bus leaves 5.40 + 5.40 - 7.58 = 3.22 ns for the wire across the channel if both ends use their whole share (3.58 ns as released).
+
+Clock trunk, crossings and the SRAM write port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The enable path to each regional gate (see `Clock trunk`_) keeps 7.8125 - 0.235 - (4.2 - 1.8) - 0.2, about 5.0 ns, for the enable register's clock-to-output and its short wire. The sclk targets do not move: insertion at most 4.6 ns and skew at most 0.6 ns, both nominal and with the 5% derate on the uncommon path.
+
+Each crossing keeps a bound of one period of the faster clock of its pair, so sclk's crossings with dclk and with rclk are bounded by 7.8125 ns at both levels, and dclk's with rclk by 10 ns as released. The bound from ``sclk_rst_n`` to its synchronizer is one sclk period, 7.8125 ns.
+
+The SRAMs' write port runs on the write region's sclk. Its Liberty sets no minimum period beyond a pulse width of 0.4 ns, and hold at its inputs does not depend on the period. The read side stays on dclk at 100 MHz.
+
+Power and hold
+~~~~~~~~~~~~~~
+
+Full-load power scales with the clock. Release 1.3.1's 94.66 mW (run r23) becomes about 105.2 mW at 128 MHz before any upsizing, and release 1.3's power goal per sample (95.33 mW at 115.2 MHz) becomes 105.9 mW. Builds of release 1.3's unchanged RTL at one clock have spread over 1.09 mW, from 94.64 mW in r22 to 95.73 mW in r20, which is 1.2 mW at 128 MHz (K1). The grade's goal for power on the workload is therefore at most 107.1 mW, the released goal per sample with that spread and no more. The four partitions carry about 86% of the top's power, so the release run records each level's own power against its release 1.3.1 figure scaled to 128 MHz. Idle power is at most 15% of full load, both measured at 128 MHz.
+
+Hold slack is at least 0.05 ns in every mode at both corners at both levels, as in release 1.3 (see `Hold at sign-off`_). Each level carries spare groups on release 1.3's grid (see `Spare cells`_), so the grade can take a metal-only change too.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is not derived again. The grade's floorplan check holds each level's die, signal pins, macros and keep-outs to release 1.3's final DEF of that level and reports the starting utilization (K3). After the grade's first synthesis the synthesized cells with their scan flip-flops take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells with scan flip-flops
+     - Free core
+     - Start, release 1.4
+     - Release 1.3
+   * - partition
+     - 317,105 um2
+     - 545,953 um2
+     - 0.581
+     - 316,607 um2, 0.580
+   * - top
+     - 209,870 um2
+     - 390,850 um2
+     - 0.537
+     - 209,701 um2, 0.537
+
+The top grows by 169 um2, the read hold's synchronizer and gates, which the grade synthesizes from the RTL where release 1.3.1 wired spare cells. The top's band of 0.52 within 0.02 belongs to the outline's derivation at RTL freeze (see `Outline`_), and the grade keeps that outline, so its floorplan check reports the figure and does not fail on the band. Here both levels stay inside their bands.
+
+Testbench
+~~~~~~~~~
+
+The locked testbench and release 1.3.1's patched tests run at the grade's period, since the sign-off bench applies each clock's period. The workload writes 4 bits per sclk cycle into the buffers, 512 Mb/s at 128 MHz, and gives the activity for power at that clock. At one read word per dclk cycle a full segment holds the read port for 514 dclk cycles, which is about 658 sclk cycles at 128 MHz against 592 at 115.2 MHz. The overflow limitation of *Kinoite-RDC integration notes*, "Known limitations", is restated in those cycles.
+
+The grade's patch set holds one patch, of the top's testbench (``fast/rdc_top_tb.sv.patch``), and changes no RTL. In release 1.3.1's bench a test chained with ``+then`` inherited the first test's stimulus phase across the resets, while the resets returned each timing loop to tau = 2.0, and the 1100 preamble does not acquire such a phase (see `Timing recovery (chan_timing)`_). The ``read_hold`` test therefore failed behind ``ring``, ``phase`` and ``crosstalk``. The patch restarts the stimulus and the reader after the resets of a chained run, so the second test starts as in a run of its own. The first test of a run and every run without ``+then`` are unchanged.
+
+The grade's function is therefore release 1.3.1's. Its equivalence reference is the RTL with release 1.3.1's patches and the grade's applied. The grade's patch changes no RTL, so that reference equals release 1.3.1's patched RTL. The patches in ``eco/`` stay as release 1.3.1 built them, because ``rdc_top_metal``'s equivalence and bench compare the metal-only layout with them (K2).
+
+Sign-off
+~~~~~~~~
+
+Each grade level has its own sign-off configuration (``signoff/rdc_channel_fast.toml``, ``signoff/rdc_top_fast.toml``) with the locked limits of its name and its own design file at the grade's clock. Its ``[frozen]`` table starts from release 1.3's final DEF of the same level and keeps ``ports``, ``pins``, ``pin_order`` and ``outline``, which proves the shared footprint. The project's checks run on the grade's layouts as on release 1.3.1's: the trunk report, idle power, flat timing in three modes at both corners, scan shift, the four-state reset check, the floorplan check and the spare report.
+
+Release 1.3.1's ECO starts from release 1.3's routed top as ``make`` rebuilds it, so no change made for the grade may move release 1.3's layout. The grade's changes are settings of its own levels, with three rearrangements that the released levels share: sclk's period and uncertainty come from one clock file per grade, the floorplan stage links a level's named module and takes a fixed partition width, and the sign-off settings that both grades share stand in common files. With them the released levels' build commands and their constraints as the layout tool writes them out are unchanged, and a rebuild gave release 1.3's and 1.3.1's final DEFs byte for byte. Every ``make signoff`` also checks the SHA-256 digests of release 1.3's two final DEFs and release 1.3.1's final DEF against those from run r23 (``runs/released_layouts.sha256``), and fails when a rebuild differs (K4).
+
+Targets of release 1.4, in each grade level's own sign-off configuration beside the locked limits: hold slack of at least 0.05 ns at both levels, and at the top power on the workload of at most 107.1 mW and a read rate of at least 0.99 words per dclk cycle.
