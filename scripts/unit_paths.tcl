@@ -48,10 +48,15 @@ set module [expr {[info exists cfg(module)] ? $cfg(module) : $rdc::design}]
 if {![info exists units($module)]} { rdc::fail "no units named for $module" }
 rdc::stop_on_failures
 
-# register data pins by instance name, once
+# register D pins by instance name, once; the asynchronous resets' recovery
+# paths are a class of their own
 set register_pins {}
+set reset_pins {}
 foreach pin [all_registers -data_pins] {
-    lappend register_pins [list [get_full_name [$pin instance]] $pin]
+    switch [get_property $pin lib_pin_name] {
+        D       { lappend register_pins [list [get_full_name [$pin instance]] $pin] }
+        RESET_B { lappend reset_pins $pin }
+    }
 }
 proc data_pins {pattern} {
     set pins {}
@@ -79,13 +84,17 @@ proc path_cells {path_end} {
 }
 
 set lines [list "Worst setup path by unit of $rdc::design at $stage, func, slow corner, $wires" ""]
-lappend lines [format "%-13s %8s %6s %6s  %-45s %s" unit slack levels bufs startpoint endpoint]
+# logic levels: the cells after the startpoint that are not buffers, inverters
+# or delay cells, which stand apart
+lappend lines [format "%-13s %8s %6s %7s  %-45s %s" unit slack logic buffers startpoint endpoint]
 set cell_lines {}
+set data_ends [lmap entry $register_pins { lindex $entry 1 }]
 set classes $units($module)
-lappend classes inputs {} outputs {}
+lappend classes resets {} inputs {} outputs {}
 foreach {unit pattern} $classes {
     switch $unit {
-        inputs  { set ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1] }
+        resets  { set ends [find_timing_paths -to $reset_pins -path_delay max -group_path_count 1] }
+        inputs  { set ends [find_timing_paths -from [all_inputs -no_clocks] -to [get_pins $::data_ends] -path_delay max -group_path_count 1] }
         outputs { set ends [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1] }
         gate_enables {
             # the regional gates' enables, through the trunk to each gate
@@ -115,7 +124,7 @@ foreach {unit pattern} $classes {
         if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} { incr buffers }
         lappend cell_lines "$unit\t$name\t$master"
     }
-    lappend lines [format "%-13s %8.3f %6d %6d  %-45s %s" $unit [sta::time_sta_ui [$worst slack]] $levels $buffers \
+    lappend lines [format "%-13s %8.3f %6d %7d  %-45s %s" $unit [sta::time_sta_ui [$worst slack]] [expr {$levels - $buffers}] $buffers \
         $start [get_full_name [$worst endpoint]]]
 }
 foreach line $lines { rdc::log $line }
