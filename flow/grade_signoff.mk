@@ -95,6 +95,11 @@ test-layout-checks-bad-fast: signoff-rdc_top_fast
 	@$(call expect_failure,$(FLOORPLAN_FAST_BAD),$(BUILD)/floorplan_fast_bad.out,python3 scripts/check_floorplan.py \
 	    --design rdc_top_fast --def $(BUILD)/floorplan_fast_bad/final.def --start-def $(FAST_TOP)/2_2_scan.def \
 	    --settings flow/rdc_top_fast.tcl $(addprefix --lef ,$(rdc_top_fast_MACRO_VIEWS)) --released $(TOP)/final.def)
+	@mkdir -p $(BUILD)/lef_footprint_bad
+	@sed -f $(LEF_FOOTPRINT_BAD)/edit.sed $(FAST_CHANNEL)/rdc_channel_fast.lef > $(BUILD)/lef_footprint_bad/rdc_channel.lef
+	@$(call expect_failure,$(LEF_FOOTPRINT_BAD),$(BUILD)/lef_footprint_bad.out,python3 scripts/compare_lef.py \
+	    --released $(CHANNEL)/rdc_channel.lef --lef $(BUILD)/lef_footprint_bad/rdc_channel.lef --macro rdc_channel)
+LEF_FOOTPRINT_BAD := tests/cases/lef_footprint_bad
 test-layout-checks-bad: test-layout-checks-bad-fast
 
 # ---------------------------------------------------------------- worst paths by unit

@@ -279,7 +279,16 @@ handoff_files = $(foreach level,$(2),$($(level)_HANDOFF)) $(1)/reports/trunk_rep
     $(1)/reports/idle_power.txt $(1)/reports/power_workload.txt $(1)/reports/power_idle.txt \
     $(foreach level,$(2),$(1)/spares/$(call level_module,$(level)).csv $(1)/reports/$(call level_module,$(level)).spare_report.txt)
 HANDOFF_FILES      := $(call handoff_files,$(HANDOFF),$(LEVELS)) $(HANDOFF_ECO)
-HANDOFF_FAST_FILES := $(call handoff_files,$(HANDOFF_FAST),$(GRADE_LEVELS))
+HANDOFF_FAST_FILES := $(call handoff_files,$(HANDOFF_FAST),$(GRADE_LEVELS)) \
+    $(foreach level,$(GRADE_LEVELS),$(HANDOFF_FAST)/reports/$(call level_module,$(level)).footprint.txt)
+
+# The grade's abstracts keep release 1.3.1's footprint: class, size and every
+# pin's shapes.
+$(HANDOFF_FAST)/reports/%.footprint.txt: $(HANDOFF_FAST)/lef/%.lef $(HANDOFF)/lef/%.lef scripts/compare_lef.py
+	@mkdir -p $(@D)
+	python3 scripts/compare_lef.py --released $(HANDOFF)/lef/$*.lef --lef $< --macro $* | tee $@.tmp || true
+	@grep -q '^\(PASS\|FAIL\): footprint' $@.tmp || { echo "FAIL: the footprint comparison of $* stopped before its verdict"; exit 1; }
+	mv $@.tmp $@
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > SHA256SUMS.tmp
 	mv $@.tmp $@
