@@ -134,7 +134,7 @@ working tree, from the gated build's placement or floorplan):
   dropped buffers had carried their hold delay); routed 265,791 um2, power
   93.81 mW, setup +0.645 ns, hold +0.115 ns;
 * setup repair that spends slack on area at placement and the trees
-  (laypnr's own setting): hold missed at the tree stage by 0.104 ns;
+  (the layout tool's own setting): hold missed at the tree stage by 0.104 ns;
 * repair that gives spare slack to power and area at the tree stage: no cell
   changed;
 * the placement's repair planning every net anew (``-pre_placement``):
