@@ -394,7 +394,7 @@ These findings concern release 1.4, the 128 MHz grade built beside release 1.3.1
      - The top's starting utilization had 0.3 points left in its band. Release 1.3's top starts at 0.537 against the band's upper end of 0.54 (1,358 um2 of room). The grade synthesizes the read hold from the RTL and the whole top again at a 10% shorter period, and release 1.3's first release run already read 0.541 with its tie cells.
      - low
      - The outline is not derived again. The grade's floorplan check holds the die, the signal pins, the macros and the keep-outs to release 1.3's final DEF and reports the starting utilization, which the specification states after the grade's first synthesis, with the reason that the band belongs to the outline's derivation at RTL freeze.
-     - The grade's floorplan check on both levels, which must fail on ``tests/cases/floorplan_fast_bad``, and the frozen ``outline``, ``pins`` and ``pin_order`` of both grade configurations.
+     - The grade's floorplan check on both levels, which must fail on ``tests/cases/footprint_fast_bad``, and the frozen ``outline``, ``pins`` and ``pin_order`` of both grade configurations.
    * - K4
      - The released layouts had no recorded digests. A script shared with the grade could move release 1.3's layout, and release 1.3.1's frozen check and mask report would still pass, since both compare against the rebuilt release 1.3.
      - low

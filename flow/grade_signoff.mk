@@ -78,7 +78,7 @@ signoff: signoff-rdc_channel_fast signoff-rdc_top_fast signoff-checks-fast
 # ---------------------------------------------------------------- the 128 MHz grade: checks on their cases
 # Each check that reads a layout must fail on its case with the grade's
 # layouts too.
-FLOORPLAN_FAST_BAD := tests/cases/floorplan_fast_bad
+FLOORPLAN_FAST_BAD := tests/cases/footprint_fast_bad
 .PHONY: test-layout-checks-bad-fast
 test-layout-checks-bad-fast: signoff-rdc_top_fast
 	@$(call expect_failure,tests/cases/trunk_report_bad,$(FAST_TOP)/trunk_report_bad.out,$(call trunk_report,$(FAST_TOP)/4_1_cts.odb,$(FAST_TOP)/trunk_report_bad,--edit tests/cases/trunk_report_bad/edit.tcl,rdc_channel_fast))
@@ -89,11 +89,11 @@ test-layout-checks-bad-fast: signoff-rdc_top_fast
 	@$(call expect_failure,$(FLAT_HOLD_BAD),$(FLAT_DIR)/flat_timing_fast_hold_margin.out,$(call flat_timing,$(FLAT_DIR)/flat_timing_fast_hold_margin,fast,$(FAST_FLAT) --mode func --hold-margin $$(cat $(FLAT_HOLD_BAD)/margin)))
 	@$(call expect_failure,$(SCAN_ENABLE_BAD),$(BUILD)/scan_enable_slack_fast_bad.out,$(call scan_enable_slack,rdc_channel_fast,slow,RDC_ENABLE_PINS=$(SCAN_ENABLE_BAD)/pins.tcl))
 	@$(call expect_failure,$(HOLD_PAIRS_BAD),$(BUILD)/hold_pairs_fast_bad.out,$(call hold_pairs,rdc_channel_fast,RDC_SIGNOFF_PARASITICS=$(HOLD_PAIRS_BAD)/parasitics))
-	@mkdir -p $(BUILD)/floorplan_fast_bad
-	@sed -f $(FLOORPLAN_FAST_BAD)/edit.sed $(FAST_TOP)/final.def > $(BUILD)/floorplan_fast_bad/final.def
-	@! cmp -s $(FAST_TOP)/final.def $(BUILD)/floorplan_fast_bad/final.def || { echo "FAIL: $(FLOORPLAN_FAST_BAD)/edit.sed changed nothing"; exit 1; }
-	@$(call expect_failure,$(FLOORPLAN_FAST_BAD),$(BUILD)/floorplan_fast_bad.out,python3 scripts/check_floorplan.py \
-	    --design rdc_top_fast --def $(BUILD)/floorplan_fast_bad/final.def --start-def $(FAST_TOP)/2_2_scan.def \
+	@mkdir -p $(BUILD)/footprint_fast_bad
+	@sed -f $(FLOORPLAN_FAST_BAD)/edit.sed $(FAST_TOP)/final.def > $(BUILD)/footprint_fast_bad/final.def
+	@! cmp -s $(FAST_TOP)/final.def $(BUILD)/footprint_fast_bad/final.def || { echo "FAIL: $(FLOORPLAN_FAST_BAD)/edit.sed changed nothing"; exit 1; }
+	@$(call expect_failure,$(FLOORPLAN_FAST_BAD),$(BUILD)/footprint_fast_bad.out,python3 scripts/check_floorplan.py \
+	    --design rdc_top_fast --def $(BUILD)/footprint_fast_bad/final.def --start-def $(FAST_TOP)/2_2_scan.def \
 	    --settings flow/rdc_top_fast.tcl $(addprefix --lef ,$(rdc_top_fast_MACRO_VIEWS)) --released $(TOP)/final.def)
 	@mkdir -p $(BUILD)/lef_footprint_bad
 	@sed -f $(LEF_FOOTPRINT_BAD)/edit.sed $(FAST_CHANNEL)/rdc_channel_fast.lef > $(BUILD)/lef_footprint_bad/rdc_channel.lef
