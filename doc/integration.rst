@@ -579,7 +579,45 @@ What changed, from run r23 (``runs/r23_release_1_3_1.rst``):
 Release 1.4
 -----------
 
-Release 1.4 is a second grade of the block for a 128 MHz sample clock, built beside release 1.3.1 (specification, "Release 1.4"). Its function is release 1.3.1's, ``CTRL.read_hold`` included, and its levels ``rdc_channel_fast`` and ``rdc_top_fast`` keep release 1.3's outline, pins with their places, layers and order, and partition and SRAM places, so either grade fits the same footprint. The one difference at the ports is the period of ``sclk``, 7.8125 ns (128 MHz) in place of 8.68 ns, with a setup uncertainty of 0.235 ns. The top's port budgets stay as released in nanoseconds, and every count that the registers hold stays in sclk cycles. The grade's timing, power and hand-off files will be given here from its release run.
+Release 1.4 is a second grade of the block for a 128 MHz sample clock, built beside release 1.3.1 (specification, "Release 1.4"). Its function is release 1.3.1's, ``CTRL.read_hold`` included, and its levels ``rdc_channel_fast`` and ``rdc_top_fast`` keep release 1.3's outline, pins with their places, layers and order, and partition and SRAM places, so either grade fits the same footprint. The one difference at the ports is the period of ``sclk``, 7.8125 ns (128 MHz) in place of 8.68 ns, with a setup uncertainty of 0.235 ns. The top's port budgets stay as released in nanoseconds, and every count that the registers hold stays in sclk cycles, so a full segment holds the read port for about 658 sclk cycles at 128 MHz (see "Segment loss" below). Release 1.3.1's metal-only change has no counterpart here: the grade synthesizes ``CTRL.read_hold`` and its synchronizer from the patched RTL.
+
+Figures of run r25 (``runs/r25_release_1_4.rst``), at 128 MHz for release 1.4 and at 115.2 MHz for release 1.3.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (r25)
+     - Release 1.3.1 (r23)
+   * - setup slack, slow corner (partition; top)
+     - +0.589 ns; +0.865 ns
+     - +0.811 ns; +1.484 ns
+   * - hold slack, fast corner, worst mode (partition; top)
+     - +0.085 ns; +0.083 ns
+     - +0.095 ns; +0.080 ns
+   * - flat timing, worst setup; worst hold
+     - +0.498 ns (sclk, slow); +0.088 ns (fast)
+     - +0.708 ns; +0.081 ns
+   * - top power on the workload (four times the partition's own figure)
+     - 105.48 mW (4 x 22.57 mW)
+     - 94.66 mW (4 x 20.36 mW)
+   * - idle power against full load, standard cells, typical corner
+     - 9.4% (10.60 mW against 112.78 mW)
+     - 9.9% (9.98 mW against 100.81 mW)
+   * - sclk insertion; skew nominal (derated)
+     - 2.797 ns; 0.232 ns (0.464 ns)
+     - 2.773 ns; 0.375 ns (0.498 ns)
+   * - dclk skew
+     - 0.281 ns over 776 sinks
+     - 0.217 ns over 776 sinks
+   * - cell area, routed (partition; top)
+     - 365,796 um2; 278,989 um2
+     - 366,413 um2; 274,600 um2
+   * - top scan chains 8, 9, 10; partition chains 0, 1
+     - 1,239, 768, 332; 2,342, 535
+     - 1,239, 768, 332; 2,342, 535
+
+The grade's hand-off is a folder of its own, ``build/handoff_fast/``, with the same files as release 1.3.1's under the same names (the partition's as ``rdc_channel``, the top's as ``rdc_top``). Its Liberty views are at the grade's clock, and its abstracts equal release 1.3.1's in class, size and every pin (``reports/LEVEL.footprint.txt``). It has no connection list or mask report. Its constraints set sclk's period in the Tcl variable ``sclk_period`` ahead of the level's own, which read it, and release 1.3.1's set it only where it is not yet set: a timing session that reads one grade's constraints and then the other's keeps the first period, so each grade is read in a session of its own.
 
 Known limitations
 -----------------
@@ -613,7 +651,7 @@ Hand-off files
 
 ``make handoff`` builds the views of both levels into ``build/handoff/`` after ``make signoff``, from the final databases and committed files alone, with a ``SHA256SUMS`` of every file. Each abstract is held to its netlist and DEF by ``scripts/check_abstract.py``, and the target fails if any report holds a failure.
 
-Release 1.1 handed off the partition's views as in release 1.0 and the top's views from the ECO layout. Release 1.2 hands off the partition's views as before and the top's from its own layout, with the top's views of ``func`` and ``shift`` at the three corners. Release 1.3.1 hands off the partition's views as release 1.3 and the top's from the metal-only change's layout, with its connection list and mask report (50 files).
+Release 1.1 handed off the partition's views as in release 1.0 and the top's views from the ECO layout. Release 1.2 hands off the partition's views as before and the top's from its own layout, with the top's views of ``func`` and ``shift`` at the three corners. Release 1.3.1 hands off the partition's views as release 1.3 and the top's from the metal-only change's layout, with its connection list and mask report (50 files). Release 1.4 hands off the grade's two levels into ``build/handoff_fast/`` with the same names, its views at the grade's clock and the footprint reports in place of the connection list and mask report (50 files).
 
 .. list-table::
    :header-rows: 1
@@ -666,6 +704,9 @@ Release 1.1 handed off the partition's views as in release 1.0 and the top's vie
    * - ``reports/idle_power.txt``, ``power_workload.txt``, ``power_idle.txt``
      - idle and full-load power of the standard cells and their ratio
      - ``scripts/idle_power``
+   * - ``reports/LEVEL.footprint.txt``
+     - release 1.4, under ``build/handoff_fast/`` only: the grade's abstract against release 1.3.1's, class, size and every pin's direction, use and shapes
+     - ``scripts/compare_lef.py``
    * - ``eco/rdc_top_metal.connections.csv``
      - release 1.3.1: every pin that the metal-only change connected or disconnected, with net, instance, cell and place
      - ``flow/metal_eco.tcl``

@@ -16,6 +16,25 @@ rdc_channel,setup_slack_ns,0.810956
 rdc_channel,synth_cells,16300
 rdc_channel,timed_endpoints,28476
 rdc_channel,wire_length_um,780211
+rdc_channel_fast,bench_buffer_bits_per_cycle,4
+rdc_channel_fast,bench_read_hold_held_ns,24798.4
+rdc_channel_fast,bench_read_hold_resume_ns,79.3
+rdc_channel_fast,bench_read_words_per_cycle,0.9966
+rdc_channel_fast,bench_workload_end_ns,289997
+rdc_channel_fast,bench_workload_start_ns,18014.5
+rdc_channel_fast,cell_area_um2,365796
+rdc_channel_fast,core_area_um2,545953
+rdc_channel_fast,die_area_um2,563904
+rdc_channel_fast,excepted_endpoints,480
+rdc_channel_fast,exceptions,9
+rdc_channel_fast,hold_slack_ns,0.084612
+rdc_channel_fast,max_delays_ns,7.8125
+rdc_channel_fast,period_ns,7.8125
+rdc_channel_fast,power_mw,22.5716
+rdc_channel_fast,setup_slack_ns,0.588879
+rdc_channel_fast,synth_cells,16383
+rdc_channel_fast,timed_endpoints,28476
+rdc_channel_fast,wire_length_um,768315
 rdc_top,bench_buffer_bits_per_cycle,4
 rdc_top,bench_read_words_per_cycle,0.9966
 rdc_top,bench_workload_end_ns,321195
@@ -33,6 +52,25 @@ rdc_top,setup_slack_ns,1.48386
 rdc_top,synth_cells,9009
 rdc_top,timed_endpoints,22316
 rdc_top,wire_length_um,1.48618e+06
+rdc_top_fast,bench_buffer_bits_per_cycle,4
+rdc_top_fast,bench_read_hold_held_ns,24798.4
+rdc_top_fast,bench_read_hold_resume_ns,79.3
+rdc_top_fast,bench_read_words_per_cycle,0.9966
+rdc_top_fast,bench_workload_end_ns,289997
+rdc_top_fast,bench_workload_start_ns,18014.5
+rdc_top_fast,cell_area_um2,278989
+rdc_top_fast,core_area_um2,4.29365e+06
+rdc_top_fast,die_area_um2,4.33018e+06
+rdc_top_fast,excepted_endpoints,792
+rdc_top_fast,exceptions,13
+rdc_top_fast,hold_slack_ns,0.082733
+rdc_top_fast,max_delays_ns,57.8125
+rdc_top_fast,period_ns,7.8125
+rdc_top_fast,power_mw,105.484
+rdc_top_fast,setup_slack_ns,0.86536
+rdc_top_fast,synth_cells,8987
+rdc_top_fast,timed_endpoints,22345
+rdc_top_fast,wire_length_um,1.53076e+06
 rdc_top_metal,bench_buffer_bits_per_cycle,4
 rdc_top_metal,bench_read_hold_held_ns,26896.9
 rdc_top_metal,bench_read_hold_resume_ns,79.3
