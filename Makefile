@@ -749,23 +749,32 @@ SIGNOFF_SPEF := $(SIGNOFF_DIR)/rdc_top/parasitics/slow_1p08V_125C.spef
 .PHONY: signoff signoff-rdc_channel signoff-rdc_top signoff-checks
 signoff: signoff-rdc_channel signoff-rdc_top signoff-checks
 
-# The released levels' final DEFs against the digests that runs/ records from
-# release 1.3.1's run: a change for another grade must leave them as built.
-# released-digests writes the file again from the build; the check must also
-# be seen to fail on its case, a copy of the top with one cell moved.
+# The released layouts against the digests that runs/ records: the final
+# DEFs of release 1.3, 1.3.1 and 1.4, and the released partition's abstract,
+# timing views and GDS, which a derivative top reads. A change for another
+# part must leave them as built. released-digests writes the file again from
+# the build (RELEASED_SOURCE names it); the check must also be seen to fail on
+# its case, a copy of the top with one cell moved.
 RELEASED_DIGESTS := runs/released_layouts.sha256
-RELEASED_LEVELS  := rdc_channel rdc_top $(if $(wildcard eco/*.patch),rdc_top_metal)
+RELEASED_LEVELS  := rdc_channel rdc_top $(if $(wildcard eco/*.patch),rdc_top_metal) $(GRADE_LEVELS)
+RELEASED_FILES   := $(addsuffix /final.def,$(RELEASED_LEVELS)) rdc_channel/rdc_channel.lef \
+    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,rdc_channel/rdc_channel_$(corner).lib) rdc_channel/final.gds
+RELEASED_SOURCE  ?=
 .PHONY: check-released-digests released-digests test-released-digests-bad
-check-released-digests: $(foreach level,$(RELEASED_LEVELS),$(BUILD)/$(level)/final.odb)
+check-released-digests released-digests test-released-digests-bad: \
+    $(foreach level,$(RELEASED_LEVELS),$(BUILD)/$(level)/final.odb) $(addprefix $(BUILD)/,$(RELEASED_FILES))
+check-released-digests:
 	python3 scripts/check_digests.py --digests $(RELEASED_DIGESTS) --build $(BUILD) | tee $(BUILD)/released_digests.txt
-released-digests: $(foreach level,$(RELEASED_LEVELS),$(BUILD)/$(level)/final.odb)
-	python3 scripts/check_digests.py --digests $(RELEASED_DIGESTS) --build $(BUILD) --write $(RELEASED_LEVELS)
+released-digests:
+	python3 scripts/check_digests.py --digests $(RELEASED_DIGESTS) --build $(BUILD) --write $(RELEASED_FILES) \
+	    --source '$(RELEASED_SOURCE)'
 DIGESTS_BAD := tests/cases/released_digests_bad
-test-released-digests-bad: $(foreach level,$(RELEASED_LEVELS),$(BUILD)/$(level)/final.odb)
+test-released-digests-bad:
 	@rm -rf $(BUILD)/digests_bad
-	@for level in $(RELEASED_LEVELS); do mkdir -p $(BUILD)/digests_bad/$$level; \
-	    cp $(BUILD)/$$level/final.def $(BUILD)/digests_bad/$$level/; done
-	@sed -i -f $(DIGESTS_BAD)/edit.sed $(BUILD)/digests_bad/rdc_top/final.def
+	@for path in $(RELEASED_FILES); do mkdir -p $(BUILD)/digests_bad/$$(dirname $$path); \
+	    ln -s $(abspath $(BUILD))/$$path $(BUILD)/digests_bad/$$path; done
+	@rm $(BUILD)/digests_bad/rdc_top/final.def
+	@sed -f $(DIGESTS_BAD)/edit.sed $(BUILD)/rdc_top/final.def > $(BUILD)/digests_bad/rdc_top/final.def
 	@! cmp -s $(BUILD)/rdc_top/final.def $(BUILD)/digests_bad/rdc_top/final.def || { echo "FAIL: $(DIGESTS_BAD)/edit.sed changed nothing"; exit 1; }
 	@$(call expect_failure,$(DIGESTS_BAD),$(BUILD)/released_digests_bad.out,python3 scripts/check_digests.py \
 	    --digests $(RELEASED_DIGESTS) --build $(BUILD)/digests_bad)

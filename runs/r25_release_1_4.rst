@@ -114,8 +114,10 @@ uses 1.86 ns of it. The regional gates' enables keep 4.39 ns of slack.
 Power
 -----
 
-Sign-off's power on the workload at the slow corner, each level's own
-figure, against release 1.3.1's (r23) scaled by 128 / 115.2:
+Sign-off's power on the workload at the typical corner, each level's own
+figure (the configurations set no ``[power]`` corner, and each report.json's
+``power`` item reads "corner typ_1p20V_25C"; an earlier text of this record
+called it the slow corner's), against release 1.3.1's (r23) scaled by 128 / 115.2:
 
 .. code-block:: text
 
