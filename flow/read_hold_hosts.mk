@@ -9,17 +9,22 @@ READ_HOLD_HOSTS := $(BUILD)/read_hold_hosts
 READ_HOLD_HOSTS_RUN = python3 scripts/read_hold_hosts.py --work $(READ_HOLD_HOSTS) --signoff '$(SIGNOFF)' \
     --jobs $(THREADS) --seeds designs/rdc_top_metal.json
 
-.PHONY: read-hold-hosts-rdc_top_metal read-hold-hosts-rdc_top_fast test-read-hold-hosts-bad
+.PHONY: read-hold-hosts-rdc_top_metal read-hold-hosts-rdc_top_fast read-hold-hosts-rdc_top_1k test-read-hold-hosts-bad
 
 # RELEASE 1.3.1
 read-hold-hosts-rdc_top_metal: $(BUILD)/eco/src/applied
 	$(READ_HOLD_HOSTS_RUN) --name rdc_top_metal --design designs/rdc_top_metal.json \
-	    --include signoff/rdc_top.limits.toml --include signoff/rdc_top.common.toml
+	    --include signoff/rdc_top.limits.toml --include signoff/rdc_top.common.toml --macro $(SRAM)
 
 # 128 MHZ GRADE
 read-hold-hosts-rdc_top_fast: $(FAST_SRC)/applied
 	$(READ_HOLD_HOSTS_RUN) --name rdc_top_fast --design designs/rdc_top_fast.json \
-	    --include signoff/rdc_top_fast.limits.toml --include signoff/rdc_top.common.toml
+	    --include signoff/rdc_top_fast.limits.toml --include signoff/rdc_top.common.toml --macro $(SRAM)
+
+# DERIVATIVE
+read-hold-hosts-rdc_top_1k: $(D1K_SRC)/applied
+	$(READ_HOLD_HOSTS_RUN) --name rdc_top_1k --design designs/rdc_top_1k.json \
+	    --include signoff/rdc_top_1k.limits.toml --include signoff/rdc_top.common.toml --macro $(SRAM_1K)
 
 # BAD CASES
 # Each case under tests/cases/read_hold_after_*/ names a host on which
@@ -32,7 +37,7 @@ test-read-hold-hosts-bad: $(BUILD)/eco/src/applied
 	@out=$(READ_HOLD_HOSTS)/cases.out; \
 	test -n "$(READ_HOLD_CASES)" || { echo "FAIL: no case under tests/cases/read_hold_after_*"; exit 1; }; \
 	if $(READ_HOLD_HOSTS_RUN) --name cases_rdc_top_metal --design designs/rdc_top_metal.json \
-	        --include signoff/rdc_top.limits.toml --include signoff/rdc_top.common.toml \
+	        --include signoff/rdc_top.limits.toml --include signoff/rdc_top.common.toml --macro $(SRAM) \
 	        $(addprefix --case ,$(READ_HOLD_CASES)) > $$out 2>&1; then \
 	    echo "FAIL: release 1.3.1 passed read_hold on every case"; cat $$out; exit 1; \
 	fi; \

@@ -105,7 +105,8 @@ def write_configuration(args, design, hosts, folder):
     design_path.write_text(json.dumps(design, indent=2) + "\n")
     config = folder / f"{args.name}.toml"
     includes = ", ".join(f'"{name}"' for name in args.include)
-    config.write_text(f'include = [{includes}]\nname = "read_hold_hosts_{args.name}"\ndesign = "{design_path}"\n')
+    macros = "".join(f'\n[[macro]]\nname = "{name}"\n' for name in args.macro)
+    config.write_text(f'include = [{includes}]\nname = "read_hold_hosts_{args.name}"\ndesign = "{design_path}"\n{macros}')
     return design, config
 
 
@@ -217,6 +218,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--seeds", required=True)
     parser.add_argument("--include", action="append", default=[])
+    parser.add_argument("--macro", action="append", default=[], help="a kit macro that the configuration names")
     parser.add_argument("--sources", action="append", default=[], type=lambda text: tuple(text.split("=", 1)))
     parser.add_argument("--period", action="append", default=[],
                         type=lambda text: (text.split("=", 1)[0], float(text.split("=", 1)[1])))

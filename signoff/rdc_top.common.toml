@@ -1,8 +1,6 @@
-# The settings that every configuration of the top shares. Its modes' constraints
-# and the partition's views follow the grade and stand in each configuration.
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+# The settings that every configuration of the top shares. Its modes'
+# constraints, the partition's views and the SRAM follow the part and stand in
+# each configuration.
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

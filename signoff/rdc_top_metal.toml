@@ -31,7 +31,7 @@ min = 0.99
 figure = "hold_slack_ns"
 min = 0.05
 
-# MODES AND PARTITION
+# MODES, SRAM AND PARTITION
 
 [[mode]]
 name = "func"
@@ -44,6 +44,9 @@ sdc = ["constraints/rdc_top.shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/rdc_top.capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "rdc_channel"
