@@ -30,6 +30,11 @@ CELL_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM     := RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 SRAM_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+# a top level's SRAM and its views: release 1.3's unless the level names its own
+level_sram = $(or $($(1)_SRAM),$(SRAM))
+sram_lef   = $(KIT)/sg13g2_sram/lef/$(call level_sram,$(1)).lef
+sram_gds   = $(KIT)/sg13g2_sram/gds/$(call level_sram,$(1)).gds
+sram_lib   = $(KIT)/sg13g2_sram/lib/$(call level_sram,$(1))_$(2).lib
 # wire values of the kit's OpenROAD platform, for synthesis and layout alike
 WIRE_RC  := $(PLATFORM)/setRC.tcl
 
@@ -69,6 +74,8 @@ block_levels = $(or $($(1)_BLOCK_LEVELS),$($(1)_BLACKBOXES))
 
 # The 128 MHz grade (flow/grade.mk) builds the same modules as levels of its own.
 include flow/grade.mk
+# The derivative rdc_top_1k (flow/derivative.mk) is a top of its own around the same partition.
+include flow/derivative.mk
 
 # ---------------------------------------------------------------- layout stages
 # Each stage is one script in flow/ and saves build/LEVEL/STAGE.odb and .def:
@@ -145,7 +152,7 @@ $(call stage_rule,$(1),3_2_stitch,scan_stitch,$(BUILD)/$(1)/3_1_spares.odb)
 $(call stage_rule,$(1),3_3_place,place,$(BUILD)/$(1)/3_2_stitch.odb)
 endef
 
-$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call level_rules,$(level)))$(eval $(call layout_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS),$(eval $(call level_rules,$(level)))$(eval $(call layout_rules,$(level))))
 
 # ---------------------------------------------------------------- CI
 .PHONY: flow-ci test-checks test-flow-checks
@@ -219,7 +226,7 @@ scan-shift-$(1): $(BUILD)/$(1)/placed.odb $(foreach block,$(call block_levels,$(
 four-state-$(1): $(BUILD)/$(1)/synth.v $(foreach block,$(call block_levels,$(1)),$(BUILD)/$(block)/synth.v)
 	$$(call four_state,$(1),$(BUILD)/reset/$(1))
 endef
-$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call check_rules,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS),$(eval $(call check_rules,$(level))))
 
 # $(call expect_failure,CASE,OUTPUT,COMMAND): the command must fail with
 # every finding that the case's expect lists
@@ -239,13 +246,20 @@ test-reset-bad: $(BUILD)/rdc_channel/synth.v
 # ---------------------------------------------------------------- continuous integration
 # make ci runs the parts below one after the other, each on THREADS threads at
 # most, and times them. A part that fails does not stop the later ones, but
-# ci fails at the end. The times go to build/ci/times.txt.
+# ci fails at the end. The times go to build/ci/times.txt. The function and
+# early parts of the 128 MHz grade and of the derivative run as two streams
+# side by side (ci-side-by-side), each with CI_SIDE_JOBS jobs of the sign-off
+# command, and each of their parts is timed as well.
 include tools/equiv.mk
 
 CI_DIR := $(BUILD)/ci
 # Without mutants (CI_FUNCTION_CHECKS=lock,design,bench) if they outgrow the time.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PARTS := function-rdc_top function-rdc_channel loop flow equiv early-rdc_channel early-rdc_top model test-checks
+# the sign-off command's jobs in a CI part, fewer where two streams share the machine
+CI_SIGNOFF_JOBS ?= $(THREADS)
+CI_SIDE_JOBS    := 3
+CI_STREAMS      :=
 
 # The partition's equivalence: every clock, the test inputs held as in func,
 # and the scan outputs, which the RTL ties to 0 and the flow stitches.
@@ -253,23 +267,29 @@ rdc_channel_CLOCKS    := sclk rclk
 rdc_channel_TEST_HOLD := scan_en=0 test_mode=0
 rdc_channel_SCAN_OUT  := scan_out
 
+# $(call ci_loop,PARTS,LABEL): each part in turn, timed into times.txt; fails
+# at the end if any part failed
+ci_loop = failed=0; \
+    for part in $(1); do \
+        echo "==== ci-$$part"; \
+        start=$$(date +%s); \
+        if $(MAKE) --no-print-directory ci-$$part; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+        printf '%-30s %-4s %6d s\n' "$(2)ci-$$part" $$result $$(($$(date +%s) - start)) | tee -a $(CI_DIR)/times.txt; \
+    done
+
 .PHONY: ci $(addprefix ci-,$(CI_PARTS))
 ci:
 	@mkdir -p $(CI_DIR)
 	@: > $(CI_DIR)/times.txt
-	@failed=0; \
-	begin=$$(date +%s); \
-	for part in $(CI_PARTS); do \
-	    echo "==== ci-$$part"; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory ci-$$part; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
-	    printf '%-22s %-4s %6d s\n' ci-$$part $$result $$(($$(date +%s) - start)) | tee -a $(CI_DIR)/times.txt; \
-	done; \
+	+@begin=$$(date +%s); \
+	$(call ci_loop,$(CI_PARTS),); \
 	echo "==== summary"; \
 	cat $(CI_DIR)/times.txt; \
-	printf '%-27s %6d s\n' total $$(($$(date +%s) - begin)); \
+	printf '%-35s %6d s\n' total $$(($$(date +%s) - begin)); \
 	echo "$$(($(words $(CI_PARTS)) - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+CI_PARTS += side-by-side
 
 .PHONY: ci-tools
 ci-tools:
@@ -293,7 +313,7 @@ ci-equiv: $(BUILD)/rdc_channel/placed.odb
 # CONSTRAINTS
 # The best verdict of an early run is SIGNOFF PARTIAL, and nothing less passes.
 # The top is synthesized but not placed here.
-ci_early = $(SIGNOFF) run signoff/$(1).toml --early $(2) --out $(CI_DIR)/early_$(1) -j $(THREADS) 2>&1 | tee $(CI_DIR)/early_$(1).log; \
+ci_early = $(SIGNOFF) run signoff/$(1).toml --early $(2) --out $(CI_DIR)/early_$(1) -j $(CI_SIGNOFF_JOBS) 2>&1 | tee $(CI_DIR)/early_$(1).log; \
     grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/early_$(1).log
 
 ci-early-rdc_channel: $(BUILD)/rdc_channel/placed.odb
@@ -353,6 +373,8 @@ $(BUILD)/$(1)/5_3_hold.sha256: $(BUILD)/$(1)/route_parasitics.ok FORCE
 $(BUILD)/$(1)/5_3_hold.odb: $(BUILD)/$(1)/5_3_hold.sha256
 	RDC_SIGNOFF_PARASITICS=$(BUILD)/$(1)/route_parasitics/parasitics RDC_SIGNOFF='$(SIGNOFF)' \
 	    $$(call run_pnr,$(1),5_3_hold,hold)
+	@# a stage that keeps the route writes the same database, which need not be newer than its stamp
+	@touch $$@
 endef
 
 # ---------------------------------------------------------------- rdc_channel: placed to routed
@@ -449,13 +471,14 @@ TOP            := $(BUILD)/rdc_top
 TOP_PARTITION  := $(BUILD)/rdc_channel
 top_views       = $(BUILD)/$(1)/$(1).lef $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BUILD)/$(1)/$(1)_$(corner).lib)
 TOP_VIEWS      := $(call top_views,rdc_channel)
-TOP_FAST_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+top_fast_libs   = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call sram_lib,$(1),fast_1p32V_m55C)
+TOP_FAST_LIBS  := $(call top_fast_libs,rdc_top)
 
 # $(call top_clock_stage,LEVEL,STAGE,SCRIPT,INPUTS)
 define top_clock_stage
 $(BUILD)/$(1)/$(2).sha256: $(4) FORCE
 	@scripts/stamp.sh $$@ $(4) flow/$(3).tcl flow/trunk_lib.tcl flow/$(1).tcl $($(1)_FLOW_MORE) $(FLOW_COMMON) \
-	    $(call sdc_files,$(1)) $($(1)_LIBS) $($(1)_LEFS) $(call top_views,$(call block_levels,$(1))) $(TOP_FAST_LIBS) -- $(PNR_VERSION) $(PNR_OPTS)
+	    $(call sdc_files,$(1)) $($(1)_LIBS) $($(1)_LEFS) $(call top_views,$(call block_levels,$(1))) $(call top_fast_libs,$(1)) -- $(PNR_VERSION) $(PNR_OPTS)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	$$(call run_pnr,$(1),$(2),$(3))
@@ -470,6 +493,8 @@ TRUNK_SPEF   ?=
 trunk_block   = $(if $(wildcard $(BUILD)/$(1)/final.v),$(if $(wildcard $(BUILD)/$(1)/6_final.slow.spef),\
                   --block $(BUILD)/$(1)/final.v $(BUILD)/$(1)/6_final.slow.spef))
 TRUNK_BLOCK   = $(call trunk_block,rdc_channel)
+# the settings that a top's trunk report reads, release 1.3's top's unless its module has its own
+trunk_design  = $(if $(filter rdc_top,$(call level_module,$(1))),,--design $(call level_module,$(1)))
 # $(call trunk_report,LAYOUT,WORK FOLDER,MORE OPTIONS[,PARTITION LEVEL])
 trunk_report = scripts/trunk_report --odb $(1) --pnr '$(PNR) $(PNR_OPTS)' --threads $(THREADS) \
     --view $(BUILD)/$(or $(4),rdc_channel)/$(or $(4),rdc_channel)_slow_1p08V_125C.lib $(if $(TRUNK_SPEF),--spef $(TRUNK_SPEF)) --work $(2) $(3)
@@ -491,8 +516,9 @@ SRAM_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
 
 # The DEF reader takes LEFs by absolute path (a relative one counts from the
 # DEF's folder).
-top_gds_lefs  = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(abspath $(BUILD)/$(1)/$(1).lef)
-top_gds_cells = $(CELL_GDS) $(abspath $(BUILD)/$(1)/final.gds) $(SRAM_GDS)
+# $(call top_gds_lefs,PARTITION LEVEL[,TOP LEVEL]), and the same for the cells' GDS
+top_gds_lefs  = $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(2)) $(abspath $(BUILD)/$(1)/$(1).lef)
+top_gds_cells = $(CELL_GDS) $(abspath $(BUILD)/$(1)/final.gds) $(call sram_gds,$(2))
 TOP_GDS_LEFS  := $(call top_gds_lefs,rdc_channel)
 TOP_GDS_CELLS := $(call top_gds_cells,rdc_channel)
 
@@ -511,20 +537,20 @@ trunk-$(1): $(BUILD)/$(1)/4_1_cts.odb
 global-route-$(1): $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/reports/5_1_grt.clocks.txt
 trunk-report-$(1): $$(or $$(TRUNK_LAYOUT),$(BUILD)/$(1)/4_1_cts.odb)
 	@mkdir -p $(BUILD)/$(1)/reports
-	$$(call trunk_report,$$(or $$(TRUNK_LAYOUT),$(BUILD)/$(1)/4_1_cts.odb),$(BUILD)/$(1)/trunk_report,$$(call trunk_block,$(2)),$(2)) \
+	$$(call trunk_report,$$(or $$(TRUNK_LAYOUT),$(BUILD)/$(1)/4_1_cts.odb),$(BUILD)/$(1)/trunk_report,$(call trunk_design,$(1)) $$(call trunk_block,$(2)),$(2)) \
 	    | tee $(BUILD)/$(1)/reports/trunk_report.txt
 
 # The route, and the ECO stage on it where the extracted layout misses.
 $(BUILD)/$(1)/5_2_route.sha256: $(BUILD)/$(1)/5_1_grt.odb FORCE
 	@scripts/stamp.sh $$@ $(BUILD)/$(1)/5_1_grt.odb flow/edge_route.tcl flow/eco.tcl flow/edge_antennas.tcl \
 	    flow/trunk_lib.tcl flow/$(1).tcl $($(1)_FLOW_MORE) \
-	    $(FLOW_COMMON) $(call sdc_files,$(1)) $($(1)_LIBS) $($(1)_LEFS) $(call top_views,$(2)) $(TOP_FAST_LIBS) $(RCX_RULES) \
+	    $(FLOW_COMMON) $(call sdc_files,$(1)) $($(1)_LIBS) $($(1)_LEFS) $(call top_views,$(2)) $(call top_fast_libs,$(1)) $(RCX_RULES) \
 	    -- $(PNR_VERSION) $(PNR_OPTS)
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.sha256
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	$$(call run_pnr,$(1),5_2_route,edge_route)
 	$$(call run_pnr,$(1),5_2_eco,eco)
-$(call hold_rules,$(1),$(call top_views,$(2)) $(TOP_FAST_LIBS) flow/trunk_lib.tcl flow/edge_antennas.tcl)
+$(call hold_rules,$(1),$(call top_views,$(2)) $(call top_fast_libs,$(1)) flow/trunk_lib.tcl flow/edge_antennas.tcl)
 $(call top_clock_stage,$(1),6_final,final,$(BUILD)/$(1)/5_3_hold.odb $(RCX_RULES))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_final.odb
@@ -534,28 +560,28 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_final.odb
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 
 $(BUILD)/$(1)/gds.sha256: $(BUILD)/$(1)/final.odb FORCE
-	@scripts/stamp.sh $$@ $(BUILD)/$(1)/final.def flow/merge_gds.py $(call top_gds_lefs,$(2)) $(call top_gds_cells,$(2)) \
+	@scripts/stamp.sh $$@ $(BUILD)/$(1)/final.def flow/merge_gds.py $(call top_gds_lefs,$(2),$(1)) $(call top_gds_cells,$(2),$(1)) \
 	    $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map -- $$(shell klayout -v)
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sha256
 	python3 flow/merge_gds.py --def $(BUILD)/$(1)/final.def --top $(call level_module,$(1)) \
 	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
-	    $(addprefix --lef ,$(call top_gds_lefs,$(2))) $(addprefix --gds ,$(call top_gds_cells,$(2))) --out $$@.tmp 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+	    $(addprefix --lef ,$(call top_gds_lefs,$(2),$(1))) $(addprefix --gds ,$(call top_gds_cells,$(2),$(1))) --out $$@.tmp 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
 	mv $$@.tmp $$@
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call top_gds_lefs,$(2))" PICTURE_DEF=$(BUILD)/$(1)/final.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(call top_gds_lefs,$(2),$(1))" PICTURE_DEF=$(BUILD)/$(1)/final.def \
 	    PICTURE_PNG=$$@ $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
 	    2>&1 | tee $(BUILD)/$(1)/logs/picture.log
 
 $(BUILD)/$(1)/final_spares.png: $(BUILD)/$(1)/final.odb scripts/spare_picture.py
-	python3 scripts/spare_picture.py --def $(BUILD)/$(1)/final.def $(addprefix --lef ,$(call top_gds_lefs,$(2))) --out $$@
+	python3 scripts/spare_picture.py --def $(BUILD)/$(1)/final.def $(addprefix --lef ,$(call top_gds_lefs,$(2),$(1))) --out $$@
 
 .PHONY: route-$(1)
 route-$(1): global-route-$(1) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png $(BUILD)/$(1)/final_spares.png
 endef
 
 $(eval $(call top_rules,rdc_top,rdc_channel))
-$(foreach level,$(GRADE_TOPS),$(eval $(call top_rules,$(level),$(call block_levels,$(level)))))
+$(foreach level,$(GRADE_TOPS) $(DERIVATIVE_TOPS),$(eval $(call top_rules,$(level),$(call block_levels,$(level)))))
 
 # The report must fail on its case: a trunk branch made late and a register
 # cut from its clock, in a copy of the layout in memory.
@@ -572,11 +598,11 @@ test-trunk-report-bad: $(TOP)/4_1_cts.odb
 # over the free core of the floorplan.
 GROWTH_STAGES := placed:3_3_place cts:4_1_cts grt:5_1_grt routed:6_final
 growth_core = $$(awk '/^free_core_um2/ {print $$2}' $(BUILD)/$(1)/reports/floorplan.txt)
-.PHONY: $(addprefix growth-report-,$(LEVELS) $(GRADE_LEVELS))
-$(addprefix growth-report-,$(LEVELS) $(GRADE_LEVELS)): growth-report-%: $(BUILD)/%/final.odb
+.PHONY: $(addprefix growth-report-,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS))
+$(addprefix growth-report-,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS)): growth-report-%: $(BUILD)/%/final.odb
 	python3 scripts/growth_report.py --start $(BUILD)/$*/2_1_floorplan.def --placement $(BUILD)/$*/3_1_gpl.def \
 	    $(foreach stage,$(GROWTH_STAGES),--stage $(word 1,$(subst :, ,$(stage))) $(BUILD)/$*/$(word 2,$(subst :, ,$(stage))).def) \
-	    $(addprefix --lef ,$(SRAM_LEF) $(filter %.lef,$($*_MACRO_VIEWS))) --core $(call growth_core,$*) \
+	    $(addprefix --lef ,$(call sram_lef,$*) $(filter %.lef,$($*_MACRO_VIEWS))) --core $(call growth_core,$*) \
 	    | tee $(BUILD)/$*/reports/growth.txt
 
 # ---------------------------------------------------------------- sizing of the repair classes
@@ -618,19 +644,22 @@ FLAT_DIR     := $(BUILD)/flat
 FLAT_CORNERS ?= slow fast
 PARTITIONS   := u_channel_0 u_channel_1 u_channel_2 u_channel_3
 TOP_SRAMS    := 8    # two a head, left out of the power
-TYP_LIBS     := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+# a top level's standard cells and SRAM at the typical corner
+typ_libs      = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call sram_lib,$(1),typ_1p20V_25C)
+TYP_LIBS     := $(call typ_libs,rdc_top)
 # The kit's fast SRAM view is characterized at -55 C, the cells' at -40 C.
-FLAT_LIBS    := --lib slow=$(CELL_LIB) --lib slow=$(SRAM_LIB) \
+flat_libs     = --lib slow=$(CELL_LIB) --lib slow=$(call sram_lib,$(1),slow_1p08V_125C) \
                 --lib fast=$(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                --lib fast=$(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+                --lib fast=$(call sram_lib,$(1),fast_1p32V_m55C)
+FLAT_LIBS    := $(call flat_libs,rdc_top)
 
-# $(call idle_power,WORK FOLDER,MORE OPTIONS)
-idle_power = scripts/idle_power --work $(1) $(addprefix --instance ,$(PARTITIONS)) --macros $(TOP_SRAMS) \
-    $(addprefix --model ,$(rdc_top_MODELS)) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) \
-    $(addprefix --lib ,$(TYP_LIBS)) --sdc constraints/rdc_top.func.sdc --sim '$(GATE_SIM_POWER)' \
+# $(call idle_power,WORK FOLDER,MORE OPTIONS[,TOP LEVEL]), release 1.3's top's SRAMs and models by default
+idle_power = scripts/idle_power --work $(1) $(addprefix --instance ,$(PARTITIONS)) --macros $(or $($(3)_SRAM_COUNT),$(TOP_SRAMS)) \
+    $(addprefix --model ,$($(or $(3),rdc_top)_MODELS)) $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(3))) \
+    $(addprefix --lib ,$(call typ_libs,$(3))) --sdc constraints/rdc_top.func.sdc --sim '$(GATE_SIM_POWER)' \
     --openroad '$(OPENROAD) -exit -no_splash -threads $(THREADS)' $(2)
-# $(call flat_timing,WORK FOLDER,CORNERS,MORE OPTIONS)
-flat_timing = scripts/flat_timing --work $(1) $(addprefix --instance ,$(PARTITIONS)) $(FLAT_LIBS) \
+# $(call flat_timing,WORK FOLDER,CORNERS,MORE OPTIONS[,TOP LEVEL])
+flat_timing = scripts/flat_timing --work $(1) $(addprefix --instance ,$(PARTITIONS)) $(call flat_libs,$(4)) \
     $(addprefix --corner ,$(2)) --sta '$(STA) -no_splash -exit -threads $(THREADS)' \
     --openroad '$(OPENROAD) -exit -no_splash -threads $(THREADS)' $(3)
 
@@ -666,8 +695,8 @@ test-flat-timing-bad:
 spare_report = python3 scripts/spare_report.py --def $(call final_def,$(1)) \
     $(addprefix --lef ,$($(1)_LEFS) $(filter %.lef,$($(1)_MACRO_VIEWS)))
 
-.PHONY: $(addprefix spare-report-,$(LEVELS) $(GRADE_LEVELS)) test-spare-report-bad
-$(addprefix spare-report-,$(LEVELS) $(GRADE_LEVELS)): spare-report-%: $(BUILD)/%/placed.odb
+.PHONY: $(addprefix spare-report-,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS)) test-spare-report-bad
+$(addprefix spare-report-,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS)): spare-report-%: $(BUILD)/%/placed.odb
 	@mkdir -p $(BUILD)/$*/reports
 	$(call spare_report,$*) --map $(BUILD)/$*/reports/spare_map.csv | tee $(BUILD)/$*/reports/spare_report.txt
 
@@ -728,8 +757,8 @@ $(addprefix compare-extraction-,$(LEVELS)): compare-extraction-%:
 # $(call hold_pairs,LEVEL,MORE VARIABLES)
 hold_pairs = $(call pnr_env,$(1)) $(2) $(PNR) $(PNR_OPTS) scripts/hold_pairs.tcl
 
-.PHONY: $(addprefix hold-pairs-,$(LEVELS) $(GRADE_LEVELS)) test-hold-pairs-bad
-$(addprefix hold-pairs-,$(LEVELS) $(GRADE_LEVELS)): hold-pairs-%:
+.PHONY: $(addprefix hold-pairs-,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS)) test-hold-pairs-bad
+$(addprefix hold-pairs-,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS)): hold-pairs-%:
 	$(call hold_pairs,$*) 2>&1 | grep -v '^\[WARNING'
 
 HOLD_PAIRS_BAD := tests/cases/hold_pairs_bad
@@ -834,5 +863,19 @@ ifneq ($(wildcard eco/*.patch),)
 include flow/metal_eco.mk
 endif
 include flow/grade_signoff.mk
+include flow/derivative_signoff.mk
 include flow/read_hold_hosts.mk
 include flow/handoff.mk
+
+# ---------------------------------------------------------------- CI streams
+# The streams that the included files name (CI_STREAMS, each with its parts in
+# CI_STREAM_NAME) run side by side, each part's sign-off command on
+# CI_SIDE_JOBS jobs.
+.PHONY: ci-side-by-side $(addprefix ci-stream-,$(CI_STREAMS))
+ci-side-by-side:
+	@$(MAKE) --no-print-directory -j$(words $(CI_STREAMS)) --output-sync=recurse CI_SIGNOFF_JOBS=$(CI_SIDE_JOBS) \
+	    $(addprefix ci-stream-,$(CI_STREAMS))
+$(addprefix ci-stream-,$(CI_STREAMS)): ci-stream-%:
+	@mkdir -p $(CI_DIR)
+	+@$(call ci_loop,$(CI_STREAM_$*),  $*: ); \
+	[ $$failed -eq 0 ]

@@ -111,11 +111,12 @@ set free_area [free_area]
 
 # The top's derivation estimates the free core that the macros and halos
 # leave. The die is laid out again once with its logic channels corrected by
-# the measured shortfall, which every row of the core crosses twice, unless
-# the level keeps the width of its channels.
+# the measured shortfall, which every row of the core crosses once a channel
+# (two unless the level says), unless the level keeps the width of its channels.
 if {[info commands ::cfg_die_area] ne "" && ![info exists cfg(channel_width_kept)]} {
     set core_h [expr {$rows * $kit::row_height}]
-    set shift [expr {($planned_area / $cfg(utilization) - $free_area) / (2.0 * $core_h)}]
+    set channels [expr {[info exists cfg(logic_channels)] ? $cfg(logic_channels) : 2}]
+    set shift [expr {($planned_area / $cfg(utilization) - $free_area) / (double($channels) * $core_h)}]
     set shift [expr {round($shift / $kit::site_width) * $kit::site_width}]
     if {$shift != 0} {
         rdc::log [format "free core %.0f um2 against %.0f: channels %+.2f um" $free_area [expr {$planned_area / $cfg(utilization)}] $shift]
@@ -124,8 +125,8 @@ if {[info commands ::cfg_die_area] ne "" && ![info exists cfg(channel_width_kept
             if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
         }
         set cfg(channel_width) [expr {$cfg(channel_width) + $shift}]
-        set die_w [expr {$die_w + 2 * $shift}]
-        set sites [expr {$sites + int(round(2 * $shift / $kit::site_width))}]
+        set die_w [expr {$die_w + $channels * $shift}]
+        set sites [expr {$sites + int(round($channels * $shift / $kit::site_width))}]
         lay_out $die_w $die_h $rows $sites
         set free_area [free_area]
     }
@@ -284,8 +285,9 @@ foreach name $signal_ports {
 }
 if {[info exists cfg(pin_places)]} {
     # Every signal pin where a released floorplan put it (a generated list of
-    # place_pin commands), so that the block keeps its pins.
-    source $cfg(pin_places)
+    # place_pin commands), so that the block keeps its pins; or where the
+    # level's own procedure moves them from there.
+    if {[info commands ::cfg_place_pins] ne ""} { ::cfg_place_pins $cfg(pin_places) } else { source $cfg(pin_places) }
     foreach name $signal_ports {
         set bterm [[rdc::block] findBTerm $name]
         if {[llength [$bterm getBPins]] != 1 || [[lindex [$bterm getBPins] 0] getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {

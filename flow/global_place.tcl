@@ -31,44 +31,52 @@ proc place_pin_registers {pattern} {
             set net [$iterm getNet]
             if {$net eq "NULL"} continue
             set loads [lmap load [$net getITerms] { if {![$load isInputSignal]} continue; set load }]
-            if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
-            set register [[lindex $loads 0] getInst]
-            set width [[$register getMaster] getWidth]
+            if {![llength $loads] || [llength [lmap load $loads { if {[[$load getMTerm] getName] eq "D"} continue; set load }]]} continue
             lassign [$iterm getAvgXY] ok px py
             set east [expr {$px > $middle}]
-            # the row of the pin's height nearest the macro on the pins' side
-            set best ""
-            foreach row $rows {
-                set r [$row getBBox]
-                if {$py < [$r yMin] || $py >= [$r yMax]} continue
-                if {$east && [$r xMin] >= [$box xMax] && ($best eq "" || [$r xMin] < [[$best getBBox] xMin])} { set best $row }
-                if {!$east && [$r xMax] <= [$box xMin] && ($best eq "" || [$r xMax] > [[$best getBBox] xMax])} { set best $row }
+            # A pin that feeds several registers (one SRAM word read into the
+            # capture words of two buffers) stacks them on the rows above its
+            # own, so that they take no more of the channel's width.
+            set step 0
+            foreach load $loads {
+                set y [expr {$py + $step * [rdc::dbu_of $kit::row_height]}]
+                incr step
+                # the row of that height nearest the macro on the pins' side
+                set best ""
+                foreach row $rows {
+                    set r [$row getBBox]
+                    if {$y < [$r yMin] || $y >= [$r yMax]} continue
+                    if {$east && [$r xMin] >= [$box xMax] && ($best eq "" || [$r xMin] < [[$best getBBox] xMin])} { set best $row }
+                    if {!$east && [$r xMax] <= [$box xMin] && ($best eq "" || [$r xMax] > [[$best getBBox] xMax])} { set best $row }
+                }
+                if {$best eq ""} { rdc::fail "no row by [$macro getName]/[[$iterm getMTerm] getName]"; continue }
+                set r [$best getBBox]
+                # past the halo's hard blockage on the row
+                set low [$r xMin]
+                set high [$r xMax]
+                foreach blockage $hard {
+                    lassign $blockage bx0 by0 bx1 by1
+                    if {$by0 >= [$r yMax] || $by1 <= [$r yMin]} continue
+                    if {$east && $bx0 <= $low && $bx1 > $low} { set low $bx1 }
+                    if {!$east && $bx1 >= $high && $bx0 < $high} { set high $bx0 }
+                }
+                set low [expr {$low + (($site - ($low - [$r xMin]) % $site) % $site)}]
+                set key [list [$best getName] [$r xMin] [$r yMin] $east]
+                set register [$load getInst]
+                set width [[$register getMaster] getWidth]
+                if {$east} {
+                    set x [expr {[dict exists $next $key] ? [dict get $next $key] : $low}]
+                    dict set next $key [expr {$x + $width}]
+                } else {
+                    set x [expr {([dict exists $next $key] ? [dict get $next $key] : $high) - $width}]
+                    set x [expr {$x - ($x - [$r xMin]) % $site}]
+                    dict set next $key $x
+                }
+                $register setOrient [$best getOrient]
+                $register setLocation $x [$r yMin]
+                $register setPlacementStatus FIRM
+                incr placed
             }
-            if {$best eq ""} { rdc::fail "no row by [$macro getName]/[[$iterm getMTerm] getName]"; continue }
-            set r [$best getBBox]
-            # past the halo's hard blockage on the row
-            set low [$r xMin]
-            set high [$r xMax]
-            foreach blockage $hard {
-                lassign $blockage bx0 by0 bx1 by1
-                if {$by0 >= [$r yMax] || $by1 <= [$r yMin]} continue
-                if {$east && $bx0 <= $low && $bx1 > $low} { set low $bx1 }
-                if {!$east && $bx1 >= $high && $bx0 < $high} { set high $bx0 }
-            }
-            set low [expr {$low + (($site - ($low - [$r xMin]) % $site) % $site)}]
-            set key [list [$best getName] [$r xMin] [$r yMin] $east]
-            if {$east} {
-                set x [expr {[dict exists $next $key] ? [dict get $next $key] : $low}]
-                dict set next $key [expr {$x + $width}]
-            } else {
-                set x [expr {([dict exists $next $key] ? [dict get $next $key] : $high) - $width}]
-                set x [expr {$x - ($x - [$r xMin]) % $site}]
-                dict set next $key $x
-            }
-            $register setOrient [$best getOrient]
-            $register setLocation $x [$r yMin]
-            $register setPlacementStatus FIRM
-            incr placed
         }
     }
     return $placed

@@ -109,11 +109,11 @@ test-layout-checks-bad: test-layout-checks-bad-fast
 # what the stage left and rebuild nothing.
 UNIT_STAGE   ?= 3_3_place
 UNIT_PICTURE ?=
-.PHONY: $(addprefix unit-paths-,$(LEVELS) $(GRADE_LEVELS))
-$(addprefix unit-paths-,$(LEVELS) $(GRADE_LEVELS)): unit-paths-%:
+.PHONY: $(addprefix unit-paths-,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS))
+$(addprefix unit-paths-,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS)): unit-paths-%:
 	RDC_STAGE=$(UNIT_STAGE) $(call pnr_env,$*) $(PNR) $(PNR_OPTS) scripts/unit_paths.tcl 2>&1 | grep -v '^\[WARNING'
 	python3 scripts/path_picture.py --def $(BUILD)/$*/$(UNIT_STAGE).def $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) \
-	    $(SRAM_LEF) $(filter %.lef,$($*_MACRO_VIEWS))) --cells $(BUILD)/$*/reports/unit_paths.$(UNIT_STAGE).cells.tsv \
+	    $(call sram_lef,$*) $(filter %.lef,$($*_MACRO_VIEWS))) --cells $(BUILD)/$*/reports/unit_paths.$(UNIT_STAGE).cells.tsv \
 	    $(addprefix --unit ,$(UNIT_PICTURE)) --out $(BUILD)/$*/reports/unit_paths.$(UNIT_STAGE).png
 
 # ---------------------------------------------------------------- the 128 MHz grade: CI
@@ -123,13 +123,13 @@ $(addprefix unit-paths-,$(LEVELS) $(GRADE_LEVELS)): unit-paths-%:
 .PHONY: ci-function-rdc_top_fast ci-function-rdc_channel_fast ci-early-rdc_channel_fast ci-early-rdc_top_fast
 ci-function-rdc_top_fast: fast-sources
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF) run signoff/rdc_top_fast.toml --only lock,design,bench --out $(CI_DIR)/bench_rdc_top_fast -j $(THREADS) \
+	$(SIGNOFF) run signoff/rdc_top_fast.toml --only lock,design,bench --out $(CI_DIR)/bench_rdc_top_fast -j $(CI_SIGNOFF_JOBS) \
 	    2>&1 | tee $(CI_DIR)/bench_rdc_top_fast.log
 	@grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/bench_rdc_top_fast.log
 
 ci-function-rdc_channel_fast: fast-sources
 	@mkdir -p $(CI_DIR)
-	$(SIGNOFF) run signoff/rdc_channel_fast.toml --only lock,design --out $(CI_DIR)/design_rdc_channel_fast -j $(THREADS) \
+	$(SIGNOFF) run signoff/rdc_channel_fast.toml --only lock,design --out $(CI_DIR)/design_rdc_channel_fast -j $(CI_SIGNOFF_JOBS) \
 	    2>&1 | tee $(CI_DIR)/design_rdc_channel_fast.log
 	@grep -q '^SIGNOFF PARTIAL' $(CI_DIR)/design_rdc_channel_fast.log
 
@@ -141,5 +141,6 @@ ci-early-rdc_top_fast: $(FAST_TOP)/synth.v
 	@mkdir -p $(CI_DIR)
 	$(call ci_early,rdc_top_fast,$(FAST_TOP)/synth.v)
 
-CI_PARTS += function-rdc_top_fast function-rdc_channel_fast early-rdc_channel_fast early-rdc_top_fast
+CI_STREAMS += grade
+CI_STREAM_grade := function-rdc_top_fast function-rdc_channel_fast early-rdc_channel_fast early-rdc_top_fast
 ci-test-checks: test-read-hold-hosts-bad

@@ -303,9 +303,11 @@ proc cfg_place_macros {} {
     set srams {}
     foreach m [rdc::macros] {
         if {[[$m getMaster] getName] ne $cfg(sram)} continue
-        if {![regexp {u_sram_(\d+)_(\d+)} [$m getName] -> head buffer]} {
+        # u_sram_<head>_<buffer>, or u_sram_<head> where one SRAM holds both buffers
+        if {![regexp {u_sram_(\d+)(?:_(\d+))?\.} [$m getName] -> head buffer]} {
             rdc::fail "SRAM [$m getName] is named for no head and buffer"; continue
         }
+        if {$buffer eq ""} { set buffer 0 }
         dict set srams $head $buffer $m
     }
     # column edges: across a logic channel (0 to 1, 2 to 3) or back to back (1 to 2)

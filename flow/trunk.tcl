@@ -172,6 +172,52 @@ note "test clock $cfg(test_clock) to the mux:"
 set path [list [list $test_x $test_y] [list $test_x $south_y] [list $west_x $south_y] [list $west_x [expr {$mux_y - $kit::row_height}]]]
 $test_input connect [lindex [chain $cfg(test_clock)_repeater $cfg(test_clock_buffer) $path $cfg(test_clock_step) [$test_port getNet]] end]
 
+# A cell to be fixed where it stands must not cover a fixed one (a spare
+# cell): it moves along its row, and to the rows beside it, to the nearest
+# place that is clear.
+proc clear_of_fixed {inst} {
+    set block [rdc::block]
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set reach [rdc::dbu_of 60.0]
+    set fixed {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [$other getPlacementStatus] ni {FIRM FIXED LOCKED}} continue
+        set b [$other getBBox]
+        if {[$b xMax] < [$box xMin] - $reach || [$b xMin] > [$box xMax] + $reach ||
+            [$b yMax] < [$box yMin] - $reach || [$b yMin] > [$box yMax] + $reach} continue
+        lappend fixed [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
+    set site [rdc::dbu_of $kit::site_width]
+    set best ""
+    foreach dy [list 0 $height [expr {-$height}] [expr {2 * $height}] [expr {-2 * $height}]] {
+        for {set k 0} {$k <= 100} {incr k} {
+            foreach dx [list [expr {$k * $site}] [expr {-$k * $site}]] {
+                set x0 [expr {[$box xMin] + $dx}]
+                set y0 [expr {[$box yMin] + $dy}]
+                set clear 1
+                foreach b $fixed {
+                    lassign $b bx0 by0 bx1 by1
+                    if {$x0 < $bx1 && $x0 + $width > $bx0 && $y0 < $by1 && $y0 + $height > $by0} { set clear 0; break }
+                }
+                if {!$clear} continue
+                set cost [expr {abs($dx) + abs($dy)}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x0 $y0 $dy] }
+                break
+            }
+            if {$best ne "" && [lindex $best 0] <= abs($dy) + $k * $site} break
+        }
+    }
+    if {$best eq ""} { rdc::fail "no clear place near [$inst getName]"; return }
+    lassign $best cost x0 y0 dy
+    if {$cost == 0} return
+    # a row above or below flips the orientation with the rails
+    if {($dy / $height) % 2} { $inst setOrient [expr {[$inst getOrient] eq "R0" ? "MX" : "R0"}] }
+    $inst setLocation $x0 $y0
+    note [format "%s moved %.2f um clear of fixed cells" [$inst getName] [rdc::um $cost]]
+}
+
 # The other muxes get repeaters of their own, east along the middle channel
 # and on to the mux. Left to the repairs, tck reached the dclk mux through a
 # 2.5 mm wire from one small buffer, 1 ns later at the fast corner than the
@@ -198,6 +244,7 @@ foreach clock $cfg(tree_clocks) {
         lappend xs $lx; lappend ys $ly
     }
     move_to $clock_mux [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    clear_of_fixed $clock_mux
     # fixed in place, but not held against the tree stage's pads on its tck input
     $clock_mux setPlacementStatus FIRM
     lassign [centre $clock_mux] cx cy

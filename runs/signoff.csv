@@ -52,6 +52,25 @@ rdc_top,setup_slack_ns,1.48386
 rdc_top,synth_cells,9009
 rdc_top,timed_endpoints,22316
 rdc_top,wire_length_um,1.48618e+06
+rdc_top_1k,bench_buffer_bits_per_cycle,4
+rdc_top_1k,bench_read_hold_held_ns,26896.9
+rdc_top_1k,bench_read_hold_resume_ns,79.3
+rdc_top_1k,bench_read_words_per_cycle,0.9966
+rdc_top_1k,bench_workload_end_ns,321195
+rdc_top_1k,bench_workload_start_ns,18991.8
+rdc_top_1k,cell_area_um2,263335
+rdc_top_1k,core_area_um2,4.03372e+06
+rdc_top_1k,die_area_um2,4.06887e+06
+rdc_top_1k,excepted_endpoints,792
+rdc_top_1k,exceptions,13
+rdc_top_1k,hold_slack_ns,0.080081
+rdc_top_1k,max_delays_ns,58.68
+rdc_top_1k,period_ns,8.68
+rdc_top_1k,power_mw,93.551
+rdc_top_1k,setup_slack_ns,1.38304
+rdc_top_1k,synth_cells,8948
+rdc_top_1k,timed_endpoints,21777
+rdc_top_1k,wire_length_um,853504
 rdc_top_fast,bench_buffer_bits_per_cycle,4
 rdc_top_fast,bench_read_hold_held_ns,24798.4
 rdc_top_fast,bench_read_hold_resume_ns,79.3

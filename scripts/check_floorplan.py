@@ -28,6 +28,13 @@ tclsh), and checks:
                hard placement blockages equal to the released DEF's; the
                utilization band then belongs to the released outline's
                derivation, and the starting utilization is reported only
+  derived      with --derived-from, a top whose outline is derived again
+               around a released layout's partitions: the die's height, each
+               partition (master, place, orientation) and each west pin
+               (layer, shape, place) equal to the released DEF's, each east
+               pin on the east edge at its released height, layer and shape,
+               each north and south pin on its released edge over no macro,
+               and every signal pin of the released layout present
 
 Each finding is a line 'FAIL: ...'; the exit code is 1 if there is any.
 """
@@ -279,6 +286,57 @@ def check_footprint(chk, design, released, lef):
                  f"{len(set(hard_old) ^ set(hard_new))} differing")
     chk.note(f"footprint: die, {len(signal)} signal pins, {len(old)} macros and {len(hard_old)} keep-outs "
              f"compared with the released layout")
+
+
+def check_derived(chk, design, released, lef, partition):
+    if design["units"] != released["units"]:
+        chk.fail(f"derived: units {design['units']} against the released {released['units']}")
+        return
+    die, old_die = design["die"], released["die"]
+    if (die[1], die[3]) != (old_die[1], old_die[3]):
+        chk.fail(f"derived: die height {die[1]}-{die[3]} against the released {old_die[1]}-{old_die[3]}")
+    old = {name: c for name, c in released["components"].items() if c["master"] == partition}
+    if not old:
+        chk.fail(f"derived: the released layout has no {partition}")
+    for name, comp in sorted(old.items()):
+        ours = design["components"].get(name)
+        if ours is None:
+            chk.fail(f"derived: partition {name} is missing")
+        elif (ours["master"], ours["x"], ours["y"], ours["orient"]) != (comp["master"], comp["x"], comp["y"], comp["orient"]):
+            chk.fail(f"derived: partition {name} {ours['master']} ({ours['x']} {ours['y']}) {ours['orient']} against "
+                     f"the released {comp['master']} ({comp['x']} {comp['y']}) {comp['orient']}")
+    extra = [n for n, c in design["components"].items() if c["master"] == partition and n not in old]
+    for name in sorted(extra):
+        chk.fail(f"derived: partition {name} is not in the released layout")
+    macros = [cell_box(c, lef, design["units"]) for c in design["components"].values()
+              if c["master"] in lef and lef[c["master"]][2] == "BLOCK" and c["x"] is not None]
+    counts = {"left": 0, "right": 0, "top": 0, "bottom": 0}
+    for name, pin in sorted(released["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        edge = pin_edge(released, pin)
+        ours = design["pins"].get(name)
+        if ours is None or ours["x"] is None:
+            chk.fail(f"derived: pin {name} is missing or not placed")
+            continue
+        here = pin_edge(design, ours)
+        if here != edge:
+            chk.fail(f"derived: pin {name} is on the {here} edge, the released on the {edge}")
+            continue
+        if ours["layer"] != pin["layer"] or ours["rect"] != pin["rect"]:
+            chk.fail(f"derived: pin {name} is {ours['layer']} {ours['rect']}, the released {pin['layer']} {pin['rect']}")
+            continue
+        if edge == "left" and (ours["x"], ours["y"]) != (pin["x"], pin["y"]):
+            chk.fail(f"derived: west pin {name} at ({ours['x']} {ours['y']}) against the released ({pin['x']} {pin['y']})")
+        elif edge == "right" and (ours["y"] != pin["y"] or die[2] - ours["x"] != old_die[2] - pin["x"]):
+            chk.fail(f"derived: east pin {name} at ({ours['x']} {ours['y']}), the released at height {pin['y']} "
+                     f"and {old_die[2] - pin['x']} from the east edge")
+        elif edge in ("top", "bottom") and any(box[0] <= ours["x"] <= box[2] for box in macros):
+            chk.fail(f"derived: {edge} pin {name} at x {ours['x']} stands over a macro, not over a logic channel")
+        else:
+            counts[edge] += 1
+    chk.note(f"derived: die height, {len(old)} partitions, and {counts['left']} west, {counts['right']} east, "
+             f"{counts['top']} north and {counts['bottom']} south pins held to the released layout")
 
 
 def check_utilization(chk, design, lef, cfg, units, report_only=False):
@@ -625,6 +683,8 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--connections", help="connection list of a metal-only change")
     parser.add_argument("--released", help="the released layout whose footprint a second grade keeps")
+    parser.add_argument("--derived-from", help="the released layout whose partitions and west and east pins a "
+                        "top with an outline derived again keeps")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -656,6 +716,8 @@ def main():
         check_utilization(chk, start, lef, cfg, start["units"], report_only=bool(args.released))
         if args.released:
             check_footprint(chk, design, read_def(args.released), lef)
+        if args.derived_from:
+            check_derived(chk, design, read_def(args.derived_from), lef, cfg.get("partition", ""))
         check_macros(chk, design, lef, cfg, units)
         check_pins(chk, design, cfg)
         check_scan(chk, design, lef, cfg, used)

@@ -41,6 +41,7 @@ UNITS = {
                 "u_sclk_gate_2", "u_sclk_gate_3", "u_sclk_gate_wr"],
     "rdc_channel": ["u_ring_node", "u_equalizer", "u_viterbi", "u_canceller"],
 }
+UNITS["rdc_top_1k"] = UNITS["rdc_top"]
 GATE_UNIT = re.compile(r"u_sclk_gate_(\d+|wr)$")
 
 

@@ -44,6 +44,8 @@ set units(rdc_top) {
     reset_sync    u_*_rst_sync.*
     gate_enables  u_sclk_gate_*
 }
+# the derivative's units are release 1.3's top's
+set units(rdc_top_1k) $units(rdc_top)
 set module [expr {[info exists cfg(module)] ? $cfg(module) : $rdc::design}]
 if {![info exists units($module)]} { rdc::fail "no units named for $module" }
 rdc::stop_on_failures

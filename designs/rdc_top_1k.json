@@ -1,0 +1,116 @@
+{
+  "top": "rdc_top_1k",
+  "files": [
+    "build/1k/src/rtl/rdc_sync.sv",
+    "build/1k/src/rtl/rdc_reset_sync.sv",
+    "build/1k/src/rtl/rdc_clock_gate.sv",
+    "build/1k/src/rtl/rdc_clock_mux.sv",
+    "build/1k/src/rtl/rdc_sram_2p_1k.sv",
+    "build/1k/src/rtl/chan_gain.sv",
+    "build/1k/src/rtl/chan_interp.sv",
+    "build/1k/src/rtl/chan_equalizer.sv",
+    "build/1k/src/rtl/chan_timing.sv",
+    "build/1k/src/rtl/chan_prelim.sv",
+    "build/1k/src/rtl/chan_canceller.sv",
+    "build/1k/src/rtl/chan_viterbi.sv",
+    "build/1k/src/rtl/chan_ring_node.sv",
+    "build/1k/src/rtl/rdc_channel.sv",
+    "build/1k/src/rtl/rdc_burst.sv",
+    "build/1k/src/rtl/rdc_packer.sv",
+    "build/1k/src/rtl/rdc_segment_ctrl.sv",
+    "build/1k/src/rtl/rdc_read_port.sv",
+    "build/1k/src/rtl/rdc_ring_node.sv",
+    "build/1k/src/rtl/rdc_top_1k.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "sclk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "dclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "rclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "tck",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "sclk_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "dclk_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rclk_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rdc_top_tb",
+    "files": [
+      "build/1k/src/tb/rdc_tb_pkg.sv",
+      "build/1k/src/tb/rdc_top_tb.sv"
+    ],
+    "inc": [
+      "build/1k/src/tb"
+    ],
+    "data": [
+      "tests/cases/golden/stimulus.hex",
+      "tests/cases/golden/expected.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=bursts +seed=3",
+      "+test=crosstalk +seed=4",
+      "+test=ring +seed=5",
+      "+test=overflow +seed=6",
+      "+test=reset_sclk +seed=7",
+      "+test=reset_dclk +seed=8",
+      "+test=reset_rclk +seed=9",
+      "+test=reset_all +seed=10 +then=read_hold",
+      "+test=drain_edge +seed=11",
+      "+test=phase +seed=12"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rdc_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "rdc_channel"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/rdc_top_1k.tcl",
+    "sdc": [
+      "constraints/rdc_top_1k.func.sdc",
+      "constraints/rdc_top_1k.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_buffer_bits_per_cycle",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1 @@
+s/sram_wr_seg <= target;/sram_wr_seg <= ~target;/
