@@ -2,18 +2,22 @@
 # Nothing here remakes a layout or writes into a level's build folder:
 # build/LEVEL/final.odb is copied into build/handoff_work/ when its content
 # changes, and every session works on that copy. Release 1.3.1's files go
-# into build/handoff/ and the 128 MHz grade's into build/handoff_fast/, each
-# named by its module.
+# into build/handoff/, the 128 MHz grade's into build/handoff_fast/ and the
+# derivative's into build/handoff_1k/, each named by its module. The
+# derivative's partition is release 1.3.1's, whose files are in build/handoff/.
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_FAST := $(BUILD)/handoff_fast
+HANDOFF_1K   := $(BUILD)/handoff_1k
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_OUT_rdc_channel      := $(HANDOFF)
 HANDOFF_OUT_rdc_top          := $(HANDOFF)
 HANDOFF_OUT_rdc_channel_fast := $(HANDOFF_FAST)
 HANDOFF_OUT_rdc_top_fast     := $(HANDOFF_FAST)
+HANDOFF_OUT_rdc_top_1k       := $(HANDOFF_1K)
 # each top's partition level
 HANDOFF_PARTITION_rdc_top      := rdc_channel
 HANDOFF_PARTITION_rdc_top_fast := rdc_channel_fast
+HANDOFF_PARTITION_rdc_top_1k   := rdc_channel
 
 # corner names of the sessions and of their Liberty
 HANDOFF_slow := slow_1p08V_125C
@@ -26,7 +30,7 @@ HANDOFF_RC   := slow nominal fast
 # $(call handoff_libs,LEVEL,CORNER): the Liberty that a session at the corner
 # reads. The kit's fast SRAM view is characterized at -55 C, the cells' at -40 C.
 handoff_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_$(2)).lib \
-    $(if $(HANDOFF_PARTITION_$(1)),$(KIT)/sg13g2_sram/lib/$(SRAM)_$(subst m40C,m55C,$(HANDOFF_$(2))).lib \
+    $(if $(HANDOFF_PARTITION_$(1)),$(call sram_lib,$(1),$(subst m40C,m55C,$(HANDOFF_$(2)))) \
         $(BUILD)/$(HANDOFF_PARTITION_$(1))/$(HANDOFF_PARTITION_$(1))_$(HANDOFF_$(2)).lib)
 
 # $(call handoff_pnr,LEVEL,LOG NAME,SCRIPT): a flow script on the copy
@@ -53,6 +57,8 @@ HANDOFF_FROM_rdc_channel_fast   := $(BUILD)/rdc_channel_fast
 HANDOFF_CONFIG_rdc_channel_fast := signoff/rdc_channel_fast.toml
 HANDOFF_FROM_rdc_top_fast       := $(BUILD)/rdc_top_fast
 HANDOFF_CONFIG_rdc_top_fast     := signoff/rdc_top_fast.toml
+HANDOFF_FROM_rdc_top_1k         := $(BUILD)/rdc_top_1k
+HANDOFF_CONFIG_rdc_top_1k       := signoff/rdc_top_1k.toml
 
 # $(call handoff_sdc,LEVEL,MODE,MORE OPTIONS,OUTPUT)
 handoff_sdc = python3 scripts/handoff_sdc.py --config $(HANDOFF_CONFIG_$(1)) --mode $(2) $(3) --out $(4)
@@ -126,6 +132,8 @@ HANDOFF_MODES_rdc_top          := shift capture
 HANDOFF_VIEWS_rdc_channel_fast := views
 HANDOFF_VIEWS_rdc_top_fast     := mode_views
 HANDOFF_MODES_rdc_top_fast     := shift capture
+HANDOFF_VIEWS_rdc_top_1k       := mode_views
+HANDOFF_MODES_rdc_top_1k       := shift capture
 define handoff_view
 $(HANDOFF_WORK)/$(1)/views_$(2).sha256: $(HANDOFF_WORK)/$(1)/6_final.odb $(if $(HANDOFF_PARTITION_$(1)),handoff-partition-views-$(HANDOFF_PARTITION_$(1))) FORCE
 	@scripts/stamp.sh $$@ $$< flow/$(HANDOFF_VIEWS_$(1)).tcl flow/$(1).tcl $(FLOW_COMMON) $(call sdc_files,$(1)) \
@@ -146,7 +154,7 @@ endef
 
 HANDOFF_CHANNEL := $(HANDOFF_WORK)/rdc_channel
 HANDOFF_TOP     := $(HANDOFF_WORK)/rdc_top
-$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call handoff_level,$(level),$(call level_module,$(level)))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS),$(eval $(call handoff_level,$(level),$(call level_module,$(level)))))
 
 # $(call handoff_partition,LEVEL): the top's sessions read the partition's
 # abstract and views where the flow left them (flow/rdc_top.tcl), so those
@@ -189,8 +197,8 @@ handoff-partition-views: handoff-partition-views-rdc_channel
 # parasitics under the flow's file names in a build folder; the hand-off's
 # own stand under those names in the top's levels folder.
 define handoff_top
-HANDOFF_TOP_LEFS_$(1)  := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(abspath $(HANDOFF_WORK)/$(2)/$(2).lef)
-HANDOFF_TOP_CELLS_$(1) := $(CELL_GDS) $(abspath $(HANDOFF_OUT_$(2))/gds/$(call level_module,$(2)).gds) $(SRAM_GDS)
+HANDOFF_TOP_LEFS_$(1)  := $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(1)) $(abspath $(HANDOFF_WORK)/$(2)/$(2).lef)
+HANDOFF_TOP_CELLS_$(1) := $(CELL_GDS) $(abspath $(HANDOFF_OUT_$(2))/gds/$(call level_module,$(2)).gds) $(call sram_gds,$(1))
 $(HANDOFF_WORK)/$(1)/gds.sha256: $(HANDOFF_WORK)/$(1)/$(1).def $(HANDOFF_WORK)/$(2)/$(2).lef $(HANDOFF_OUT_$(2))/gds/$(call level_module,$(2)).gds FORCE
 	@scripts/stamp.sh $$@ $(HANDOFF_WORK)/$(1)/$(1).def flow/merge_gds.py $$(HANDOFF_TOP_LEFS_$(1)) $$(HANDOFF_TOP_CELLS_$(1)) \
 	    $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map -- $$(shell klayout -v)
@@ -219,7 +227,7 @@ $(HANDOFF_WORK)/$(1)/power.sha256: $(foreach level,$(1) $(2),$(HANDOFF_WORK)/$(l
 	@scripts/stamp.sh $$@ $(foreach level,$(1) $(2),$(HANDOFF_WORK)/$(level)/6_final.odb $(HANDOFF_WORK)/$(level)/$(level).v \
 	    $(HANDOFF_WORK)/$(level)/$(level).def $(HANDOFF_WORK)/$(level)/handoff.nominal.spef) \
 	    $(wildcard scripts/idle_power*) scripts/flat_timing_levels.py $(3) $$(HANDOFF_POWER_BENCH_$(1)) \
-	    $(rdc_top_MODELS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TYP_LIBS) $(call sdc_files,$(1)) -- $(GATE_SIM_POWER)
+	    $($(1)_MODELS) $(TECH_LEF) $(CELL_LEF) $(call sram_lef,$(1)) $(call typ_libs,$(1)) $(call sdc_files,$(1)) -- $(GATE_SIM_POWER)
 $(HANDOFF_OUT_$(1))/reports/idle_power.txt $(HANDOFF_OUT_$(1))/reports/power_workload.txt $(HANDOFF_OUT_$(1))/reports/power_idle.txt &: \
     $(HANDOFF_WORK)/$(1)/power.sha256
 	@mkdir -p $(HANDOFF_OUT_$(1))/reports $(HANDOFF_WORK)/$(1)/power
@@ -229,7 +237,7 @@ $(HANDOFF_OUT_$(1))/reports/idle_power.txt $(HANDOFF_OUT_$(1))/reports/power_wor
 	    ln -sf $$$$from/$$$$level.v $$$$to/final.v; ln -sf $$$$from/$$$$level.v $$$$to/6_final.v; \
 	    ln -sf $$$$from/handoff.nominal.spef $$$$to/6_final.nominal.spef; \
 	done
-	$$(call idle_power,$(HANDOFF_WORK)/$(1)/power,--build $(HANDOFF_WORK)/levels --design $(3) $(6)) 2>&1 \
+	$$(call idle_power,$(HANDOFF_WORK)/$(1)/power,--build $(HANDOFF_WORK)/levels --design $(3) $(6),$(1)) 2>&1 \
 	    | tee $(HANDOFF_OUT_$(1))/reports/idle_power.txt.tmp || true
 	@grep -q '^idle .* mW, full load .* mW' $(HANDOFF_OUT_$(1))/reports/idle_power.txt.tmp || \
 	    { echo "FAIL: the power check stopped before its figures (see $(HANDOFF_WORK)/$(1)/power)"; exit 1; }
@@ -241,6 +249,7 @@ $(HANDOFF_OUT_$(1))/reports/idle_power.txt $(HANDOFF_OUT_$(1))/reports/power_wor
 endef
 $(eval $(call handoff_top,rdc_top,rdc_channel,$(HANDOFF_DESIGN),$(HANDOFF_BENCH_SOURCES),$(if $(METAL),--connections $(CONNECTIONS))))
 $(eval $(call handoff_top,rdc_top_fast,rdc_channel_fast,designs/rdc_top_fast.json,$(FAST_SRC)/applied,,--top-build rdc_top_fast --block-build rdc_channel_fast --sdc constraints/rdc_top_fast.func.sdc))
+$(eval $(call handoff_top,rdc_top_1k,rdc_channel,designs/rdc_top_1k.json,$(D1K_SRC)/applied,--design rdc_top_1k,--top rdc_top_1k --top-build rdc_top_1k --block-build rdc_channel --sdc constraints/rdc_top_1k.func.sdc))
 
 # ---------------------------------------------------------------- hand-off: spare maps
 # Every spare cell of each level with its cell, place and group, from the
@@ -257,7 +266,7 @@ $(HANDOFF_OUT_$(1))/spares/$(2).csv $(HANDOFF_OUT_$(1))/reports/$(2).spare_repor
 	mv $(HANDOFF_OUT_$(1))/reports/$(2).spare_report.txt.tmp $(HANDOFF_OUT_$(1))/reports/$(2).spare_report.txt
 
 endef
-$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call handoff_spares,$(level),$(call level_module,$(level)))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS),$(eval $(call handoff_spares,$(level),$(call level_module,$(level)))))
 
 # ---------------------------------------------------------------- hand-off: the change
 # The connection list and the mask report of the metal-only change.
@@ -281,6 +290,7 @@ handoff_files = $(foreach level,$(2),$($(level)_HANDOFF)) $(1)/reports/trunk_rep
 HANDOFF_FILES      := $(call handoff_files,$(HANDOFF),$(LEVELS)) $(HANDOFF_ECO)
 HANDOFF_FAST_FILES := $(call handoff_files,$(HANDOFF_FAST),$(GRADE_LEVELS)) \
     $(foreach level,$(GRADE_LEVELS),$(HANDOFF_FAST)/reports/$(call level_module,$(level)).footprint.txt)
+HANDOFF_1K_FILES   := $(call handoff_files,$(HANDOFF_1K),$(DERIVATIVE_TOPS))
 
 # The grade's abstracts keep release 1.3.1's footprint: class, size and every
 # pin's shapes.
@@ -295,10 +305,13 @@ $(HANDOFF)/SHA256SUMS: $(HANDOFF_FILES)
 $(HANDOFF_FAST)/SHA256SUMS: $(HANDOFF_FAST_FILES)
 	cd $(HANDOFF_FAST) && sha256sum $(patsubst $(HANDOFF_FAST)/%,%,$(HANDOFF_FAST_FILES)) > SHA256SUMS.tmp
 	mv $@.tmp $@
+$(HANDOFF_1K)/SHA256SUMS: $(HANDOFF_1K_FILES)
+	cd $(HANDOFF_1K) && sha256sum $(patsubst $(HANDOFF_1K)/%,%,$(HANDOFF_1K_FILES)) > SHA256SUMS.tmp
+	mv $@.tmp $@
 
-# Release 1.3.1's hand-off, then the grade's, each failing on a report's FAIL
-# lines.
-.PHONY: handoff handoff-fast test-abstract-bad
+# Release 1.3.1's hand-off, then the grade's and the derivative's, each
+# failing on a report's FAIL lines.
+.PHONY: handoff handoff-fast handoff-1k test-abstract-bad
 handoff: $(HANDOFF)/SHA256SUMS
 	@if grep -H '^FAIL' $(HANDOFF)/reports/*.txt; then \
 	    echo "handoff: $(words $(HANDOFF_FILES)) files written, but the reports above fail"; exit 1; \
@@ -310,6 +323,12 @@ handoff-fast: $(HANDOFF_FAST)/SHA256SUMS
 	    echo "handoff-fast: $(words $(HANDOFF_FAST_FILES)) files written, but the reports above fail"; exit 1; \
 	fi
 	@echo "handoff-fast: $(words $(HANDOFF_FAST_FILES)) files written, and every report passes"
+	$(MAKE) --no-print-directory handoff-1k
+handoff-1k: $(HANDOFF_1K)/SHA256SUMS
+	@if grep -H '^FAIL' $(HANDOFF_1K)/reports/*.txt; then \
+	    echo "handoff-1k: $(words $(HANDOFF_1K_FILES)) files written, but the reports above fail"; exit 1; \
+	fi
+	@echo "handoff-1k: $(words $(HANDOFF_1K_FILES)) files written, and every report passes"
 
 # The abstract check must fail on its case: an abstract taller than its die
 # that misses a pin of the netlist.
