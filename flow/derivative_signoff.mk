@@ -89,12 +89,12 @@ FLOORPLAN_DERIVED_BAD := tests/cases/floorplan_derived_bad
 .PHONY: test-layout-checks-bad-1k
 test-layout-checks-bad-1k: signoff-rdc_top_1k
 	@$(call expect_failure,tests/cases/trunk_report_bad,$(D1K_TOP)/trunk_report_bad.out,$(call trunk_report,$(D1K_TOP)/4_1_cts.odb,$(D1K_TOP)/trunk_report_bad,--design rdc_top_1k --edit tests/cases/trunk_report_bad/edit.tcl))
-	@$(call expect_failure,tests/cases/scan_shift_bad,$(BUILD)/scan/scan_shift_1k_bad.out,$(call scan_shift,rdc_top_1k,$(BUILD)/scan/scan_shift_1k_bad,--cut $$(cat tests/cases/scan_shift_bad/register)))
-	@$(call expect_failure,tests/cases/four_state_bad,$(BUILD)/reset/four_state_1k_bad.out,$(call four_state,rdc_top_1k,$(BUILD)/reset/four_state_1k_bad,--no-reset $$(cat tests/cases/four_state_bad/register)))
+	@$(call expect_failure,tests/cases/scan_shift_1k_bad,$(BUILD)/scan/scan_shift_1k_bad.out,$(call scan_shift,rdc_top_1k,$(BUILD)/scan/scan_shift_1k_bad,--cut $$(cat tests/cases/scan_shift_1k_bad/register)))
+	@$(call expect_failure,tests/cases/four_state_1k_bad,$(BUILD)/reset/four_state_1k_bad.out,$(call four_state,rdc_top_1k,$(BUILD)/reset/four_state_1k_bad,--no-reset $$(cat tests/cases/four_state_1k_bad/register)))
 	@$(call expect_failure,$(POWER_BAD),$(POWER_DIR)/idle_power_1k_bad.out,$(call idle_power,$(POWER_DIR)/idle_power_1k_bad,$(D1K_POWER) --activity workload $(POWER_BAD)/workload.vcd $(POWER_BAD)/workload.log,rdc_top_1k))
 	@$(call expect_failure,$(FLAT_BAD),$(FLAT_DIR)/flat_timing_1k_slow.out,$(call flat_timing,$(FLAT_DIR)/flat_timing_1k_slow,slow,$(D1K_FLAT) --mode func --slow $$(cat $(FLAT_BAD)/slow),rdc_top_1k))
 	@$(call expect_failure,$(FLAT_HOLD_BAD),$(FLAT_DIR)/flat_timing_1k_hold_margin.out,$(call flat_timing,$(FLAT_DIR)/flat_timing_1k_hold_margin,fast,$(D1K_FLAT) --mode func --hold-margin $$(cat $(FLAT_HOLD_BAD)/margin),rdc_top_1k))
-	@$(call expect_failure,$(SCAN_ENABLE_BAD),$(BUILD)/scan_enable_slack_1k_bad.out,$(call scan_enable_slack,rdc_top_1k,slow,RDC_ENABLE_PINS=$(SCAN_ENABLE_BAD)/pins.tcl))
+	@$(call expect_failure,tests/cases/scan_enable_slack_1k_bad,$(BUILD)/scan_enable_slack_1k_bad.out,$(call scan_enable_slack,rdc_top_1k,slow,RDC_ENABLE_PINS=tests/cases/scan_enable_slack_1k_bad/pins.tcl))
 	@$(call expect_failure,$(HOLD_PAIRS_BAD),$(BUILD)/hold_pairs_1k_bad.out,$(call hold_pairs,rdc_top_1k,RDC_SIGNOFF_PARASITICS=$(HOLD_PAIRS_BAD)/parasitics))
 	@mkdir -p $(BUILD)/floorplan_derived_bad
 	@sed -f $(FLOORPLAN_DERIVED_BAD)/edit.sed $(D1K_TOP)/final.def > $(BUILD)/floorplan_derived_bad/final.def
