@@ -406,3 +406,44 @@ Found while release 1.4 was built (``runs/read_hold_hosts.rst``):
 * The ``read_hold`` failures behind ``ring``, ``phase`` and ``crosstalk`` ("Release 1.3.1 review") come from the testbench. Its sample driver keeps its state across the resets between the two tests of a chained run, and those three tests leave each head's stimulus phase away from 0 (0.3 on every head after ``ring``). The resets return each timing loop to tau = 2.0, and the bench's 1100 preamble does not acquire that phase, since the detector has a false lock near 0.3 sample on that pattern. The first bursts of ``read_hold`` then fail on segment data, and so do bursts after the test's own sclk reset.
 * The grade's testbench patch (``fast/rdc_top_tb.sv.patch``) restarts the stimulus and the reader after the resets of a chained run. With it, ``read_hold`` passes behind all twelve other tests of the bench on the grade's RTL, and without it the grade's bench fails behind the same three tests as release 1.3.1's. The bench's dispatcher accepts thirteen tests, so ``read_hold`` has twelve hosts, ``reset_all`` among them.
 * Release 1.3.1's RTL and layout need no change. Its own bench patch in ``eco/`` keeps the weakness, which its sign-off does not meet, since it runs ``read_hold`` behind ``reset_all`` only. Counted over every failed segment, its worst is 125 decision errors in 292, where the 73 given in "Release 1.3.1 review" is the worst first failure.
+
+Release 1.5 review
+------------------
+
+These findings concern release 1.5, the derivative top ``rdc_top_1k`` with four 1024x32 SRAMs, built beside release 1.3.1 around release 1.3's partition. Each fix is carried into the specification ("Release 1.5"). The covering runs are named here, and their results go into the derivative's release run (``runs/``) and the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The power goal priced the larger macros at the wrong corner and left out the spread between builds. The plan first added 0.26 mW from the slow corner's access energies, but sign-off measures power at the typical corner, where the 1024x32 costs 0.42 mW more at 14.4 million words a second. Release 1.3's builds of one RTL spread over 1.09 mW, so a build at r20's end of that spread would give about 96.2 mW against a goal of 95.6 mW.
+     - medium
+     - The goal is at most 96.8 mW (95.33 + 0.42 + 1.09). The release record gives the macros' power and that of the rest of the top against release 1.3.1's measured 94.66 mW. Release 1.4's record called sign-off's power a slow-corner figure, and ``runs/r25_release_1_4.rst`` now gives it as the typical corner, as the power item of each ``report.json`` reads (``corner typ_1p20V_25C``).
+     - The ``power_mw`` goal in ``rdc_top_1k``'s sign-off configuration, and the release run's split of the power.
+   * - L2
+     - A reset could steer a write into the segment being read. With one macro a head, address bit 9 alone separates the writer from the reader's segment, and it came from the packer's registers with reset. An asynchronous sclk reset shortly before an ``A_CLK`` edge could flip it while ``A_MEN`` was still high, since ``MEN`` needs up to 0.97 ns of setup at the slow corner and each pin carries about 1 ns of hold cells. The word would land in a segment that must be delivered whole. Neither the zero-delay testbench nor timing analysis sees the case.
+     - medium
+     - Every address bit of both ports, bit 9 included, comes from a register without reset that loads only with an access. Only the enables carry the reset, so a write at an sclk reset can be lost only in the writer's own segment, which that reset discards.
+     - The structural check ``scripts/check_sram_address.py`` (``make sram-address-rdc_top_1k``) on the synthesized and routed netlists, which must fail on ``tests/cases/sram_address_bad``. The RTL's assertion ``segment_owner`` at each macro's write port (``rdc_sram_2p_1k``), which every bench run carries and which must fire on ``tests/cases/segment_owner_bad`` (``make test-segment-owner-bad``).
+   * - L3
+     - CI would miss its aim of 20 minutes with no plan for it. ``make ci`` took 1,101 s with fourteen parts at release 1.4, and the derivative adds a top bench and a synthesis with early sign-off.
+     - low
+     - CI records each part's time. The grade's and the derivative's function and early parts run as two streams side by side (``ci-side-by-side``), each part's sign-off command on three jobs.
+     - The CI time in the README.
+   * - L4
+     - The derivative's sign-off configuration would carry the 512x32 macro, since it includes the common top file that named it and included files only add entries. The claim that the partition is reused as built went further than the digest check, which held release 1.3's and release 1.3.1's final DEFs only. With ``[frozen]`` keeping no pins, nothing judged the east pins' heights.
+     - low
+     - Each top's configuration names its own SRAM macro. The digest file gains release 1.4's two final DEFs and the partition's abstract, three timing views and GDS (its record dates taken as zero), each written the same in runs r22, r23, r24 and r25. The floorplan check holds the west and east pins at release 1.3's heights.
+     - The digest check in ``make signoff``, with its case ``tests/cases/released_digests_bad``, and the derivative's floorplan check with its case ``tests/cases/floorplan_derived_bad``.
+
+Found while release 1.5 was built (``runs/r26_derivative_baseline.rst``, ``runs/r27_release_1_5.rst``):
+
+* The first layout of the derived outline overflowed global routing in the 30 um channel between the first two partitions and in the die's west margin (1,704 gcell edges over their adjusted capacity by 3,274 tracks, against 151 and 153 in release 1.3's top), and one antenna on ``rclk`` stopped the stage. Global placement had put the ring node's registers that feed the first partition (``first_*``) at the west edge of the core, just outside the soft blockage over the partitions' stack, which starts at the partitions' halo; legalization moved them into the channel between the first two partitions, so the ring input ports and the ring chain crossed the stack. A soft blockage over the west margin as well kept them in the logic channel, and the next run routed with no edge over capacity. Release 1.3's top has the same registers in that channel, with less traffic beside them.
+* The read port's two capture words of a head now take one SRAM's read data, which the flow's placement of capture registers at the pins skipped for a pin with two loads. They stand at the pin one above the other. Spare groups planned beside them moved up to 20 um into the channel in a first build and broke the 100 um reach, so the derivative plans its spares with a reach of 94 um. The trunk stage fixed the dclk mux on a spare cell in one build; it now moves such a cell to the nearest clear place first. Neither change moves a released layout, which the digest check confirmed.
+* Sign-off's bench may not reach inside the design, so the ownership check is an assertion in the SRAM wrapper and not in the testbench. Sign-off's mutants run on a synthesized netlist without the RTL's assertions, and one of them survives: ``u_sram_2.wr_en`` inverted (mutant 19). The inversion makes the macro write with a cycle's delay, from the address and data registers, which hold their values between writes, and keeps writing the last word again while no write is asked for. The words read out stay correct unless two writes fall on consecutive sclk edges (a close one cycle after a word completes), which no bench test produces, and the rewrites of a taken segment's last word carry its own value. In an RTL simulation of the workload test with the inversion written into a copy of ``rdc_top_1k``, the assertion fired 676 times and failed the run, while the bench's own checks passed. No bench test for the consecutive-write case was added; it is listed as open. The other three survivors (11, 20, 25) are the partition's mutants argued under "Mutants that no test kills".
+* Sign-off reads the four 1024x32 SRAMs at 0.081 mW on the workload at the typical corner, against 0.070 mW for release 1.3's eight 512x32, far under the 1.13 and 1.54 mW that the datasheets' access energies give at 14.4 million words a second. The goal's 0.42 mW for the macros was therefore not drawn on. The cause of the difference in sign-off's macro power was not looked into.

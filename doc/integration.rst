@@ -619,6 +619,83 @@ Figures of run r25 (``runs/r25_release_1_4.rst``), at 128 MHz for release 1.4 an
 
 The grade's hand-off is a folder of its own, ``build/handoff_fast/``, with the same files as release 1.3.1's under the same names (the partition's as ``rdc_channel``, the top's as ``rdc_top``). Its Liberty views are at the grade's clock, and its abstracts equal release 1.3.1's in class, size and every pin (``reports/LEVEL.footprint.txt``). It has no connection list or mask report. Its constraints set sclk's period in the Tcl variable ``sclk_period`` ahead of the level's own, which read it, and release 1.3.1's set it only where it is not yet set: a timing session that reads one grade's constraints and then the other's keeps the first period, so each grade is read in a session of its own.
 
+Release 1.5
+-----------
+
+Release 1.5 is a second part beside release 1.3.1, the derivative top ``rdc_top_1k``, whose four 1024x32 SRAMs each hold both segments of a head (specification, "Release 1.5"). Its ports, directions, port budgets, clocks, modes, resets and function are release 1.4's at release 1.3's clock (8.68 ns), ``CTRL.read_hold`` included, and the four partitions are release 1.3's ``rdc_channel`` as built, with the same views. The module has a name of its own, so its LEF macro, GDS cell and Liberty cell can stand in one library with release 1.3.1's ``rdc_top``.
+
+The outline and the pins' coordinates differ from release 1.3.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 (``rdc_top_1k``)
+     - Release 1.3.1 (``rdc_top``)
+   * - die
+     - 2,840.16 by 1,432.62 um (4.07 mm2)
+     - 3,022.56 by 1,432.62 um (4.33 mm2)
+   * - partitions
+     - the same places and orientations
+     - x 30.24 um; y 1,092.42, 729.54, 370.44 and 11.34 um; R0, R0, MX, MX
+   * - SRAMs
+     - four 1024x32, columns at x 1,778.88 um (R90) and 2,424.48 um (R270), rows at y 737.10 um (heads 0 and 1) and 11.34 um (heads 2 and 3)
+     - eight 512x32 in four columns
+   * - west pins (39)
+     - the same places
+     - as released
+   * - east pins (46)
+     - the same heights, on the east edge (x 2,839.80 um at the pin's centre)
+     - x 3,022.20 um
+   * - north (62) and south (25) pins
+     - the same order, layers and spacing, 165.60 um farther east, over the logic channel
+     - over the first logic channel
+   * - supply pins
+     - TopMetal2 straps, as released
+     - as released
+
+Every signal pin keeps its edge, layer, shape and order on its edge, which sign-off's ``[frozen]`` table holds against release 1.3's final DEF (``ports`` and ``pin_order``), and the floorplan check holds the die's height, the partitions and the west and east pins to the same DEF.
+
+Figures of the derivative's development run r26 at 115.2 MHz (the release run's are in ``runs/r27_release_1_5.rst``), against release 1.3.1's (r23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (r26)
+     - Release 1.3.1 (r23)
+   * - setup slack, slow corner (worst: the SRAM read path into a capture register)
+     - +1.383 ns
+     - +1.484 ns
+   * - hold slack, fast corner, worst mode
+     - +0.080 ns
+     - +0.080 ns
+   * - flat timing with the partitions, worst setup; worst hold
+     - +0.708 ns (sclk, slow); +0.081 ns (fast)
+     - +0.708 ns; +0.081 ns
+   * - power on the workload, typical corner
+     - 93.55 mW: partitions 81.42 mW, SRAMs 0.081 mW, the rest 12.05 mW
+     - 94.66 mW
+   * - idle power against full load, standard cells, typical corner
+     - 9.3% (9.29 mW against 99.68 mW)
+     - 9.9% (9.98 mW against 100.81 mW)
+   * - sclk insertion; skew nominal (derated)
+     - 2.729 ns; 0.298 ns (0.494 ns)
+     - 2.773 ns; 0.375 ns (0.498 ns)
+   * - dclk skew
+     - 0.168 ns over 776 sinks
+     - 0.217 ns over 776 sinks
+   * - cell area of the top, routed
+     - 263,335 um2
+     - 274,600 um2
+   * - top scan chains 8, 9, 10
+     - 1,243, 772, 332
+     - 1,239, 768, 332
+
+The derivative's hand-off is a folder of its own, ``build/handoff_1k/``, with the top's files under the name ``rdc_top_1k`` (29 files: GDS merged with the four partitions, the four SRAMs and the cells, abstract with its check, Liberty at three corners in ``func``, ``shift`` and ``capture``, netlists, SPEF, SDC, the trunk, power and spare reports and the spare map). The partition's files are release 1.3.1's, in ``build/handoff/``.
+
+What the derivative does not change: the register map, the ring protocol, the read port's valid/ready protocol and its rate, the segment sizes and the loss rules ("Segment loss" below), the scan chains of the partitions and the test modes.
+
 Known limitations
 -----------------
 
@@ -644,6 +721,10 @@ Known limitations
 
 **Read hold test.** Release 1.3.1's testbench runs the ``read_hold`` test once, behind ``reset_all``, where it passes. Behind ``ring``, ``phase`` or ``crosstalk`` the same test fails on segment data, because the bench carries the first test's stimulus phase across the resets, and the timing loops, back at tau = 2.0, do not acquire it on the test's 1100 preamble. The fault is in the bench, and release 1.3.1's RTL and layout stay as released. Release 1.4's testbench patch restarts the stimulus for a chained test, and ``read_hold`` then passes behind each of the twelve other tests on the grade's RTL (``runs/read_hold_hosts.rst``). Release 1.3.1's own bench keeps the weakness, which its sign-off does not meet (design review, "Release 1.4 review").
 
+**Derivative: SRAM power.** Sign-off reads the derivative's four SRAMs at 0.081 mW on the workload and release 1.3's eight at 0.070 mW, far under what the datasheets' access energies give at 14.4 million words a second (1.54 and 1.13 mW). The power goals are judged on sign-off's figures. A chip-level budget that prices the SRAMs by their datasheets' access energies takes about 1.54 mW for the derivative's and 1.13 mW for release 1.3.1's in place of sign-off's figures. The cause of the difference was not looked into.
+
+**Derivative: write enable.** One of sign-off's mutants, the inversion of one SRAM's write enable, survives the bench, because the address and data registers hold their values between writes and the words read out stay correct unless two writes fall on consecutive sclk edges. The RTL's ownership assertion catches it in simulation, but sign-off's mutants run without assertions (design review, "Release 1.5 review").
+
 **Not run.** The kit's density rules were not run, since the block has no fill. The stricter antenna deck found no marker on the top's GDS with the partitions and SRAMs merged (r14); its runs on release 1.2's and 1.3's GDS are recorded in r18 and r22.
 
 Hand-off files
@@ -651,7 +732,7 @@ Hand-off files
 
 ``make handoff`` builds the views of both levels into ``build/handoff/`` after ``make signoff``, from the final databases and committed files alone, with a ``SHA256SUMS`` of every file. Each abstract is held to its netlist and DEF by ``scripts/check_abstract.py``, and the target fails if any report holds a failure.
 
-Release 1.1 handed off the partition's views as in release 1.0 and the top's views from the ECO layout. Release 1.2 hands off the partition's views as before and the top's from its own layout, with the top's views of ``func`` and ``shift`` at the three corners. Release 1.3.1 hands off the partition's views as release 1.3 and the top's from the metal-only change's layout, with its connection list and mask report (50 files). Release 1.4 hands off the grade's two levels into ``build/handoff_fast/`` with the same names, its views at the grade's clock and the footprint reports in place of the connection list and mask report (50 files).
+Release 1.1 handed off the partition's views as in release 1.0 and the top's views from the ECO layout. Release 1.2 hands off the partition's views as before and the top's from its own layout, with the top's views of ``func`` and ``shift`` at the three corners. Release 1.3.1 hands off the partition's views as release 1.3 and the top's from the metal-only change's layout, with its connection list and mask report (50 files). Release 1.4 hands off the grade's two levels into ``build/handoff_fast/`` with the same names, its views at the grade's clock and the footprint reports in place of the connection list and mask report (50 files). Release 1.5 hands off the derivative top into ``build/handoff_1k/`` under the name ``rdc_top_1k``, with its own GDS, abstract, views, netlists, parasitics, constraints and reports (29 files); its partition's files are release 1.3.1's.
 
 .. list-table::
    :header-rows: 1

@@ -833,3 +833,237 @@ Each grade level has its own sign-off configuration (``signoff/rdc_channel_fast.
 Release 1.3.1's ECO starts from release 1.3's routed top as ``make`` rebuilds it, so no change made for the grade may move release 1.3's layout. The grade's changes are settings of its own levels, with three rearrangements that the released levels share: sclk's period and uncertainty come from one clock file per grade, the floorplan stage links a level's named module and takes a fixed partition width, and the sign-off settings that both grades share stand in common files. With them the released levels' build commands and their constraints as the layout tool writes them out are unchanged, and a rebuild gave release 1.3's and 1.3.1's final DEFs byte for byte. Every ``make signoff`` also checks the SHA-256 digests of release 1.3's two final DEFs and release 1.3.1's final DEF against those from run r23 (``runs/released_layouts.sha256``), and fails when a rebuild differs (K4).
 
 Targets of release 1.4, in each grade level's own sign-off configuration beside the locked limits: hold slack of at least 0.05 ns at both levels, and at the top power on the workload of at most 107.1 mW and a read rate of at least 0.99 words per dclk cycle.
+
+Release 1.5
+-----------
+
+Release 1.5 is a derivative top, ``rdc_top_1k``, built as a level and a module of that name beside release 1.3.1's ``rdc_top``. The kit's two-port SRAM also comes as 1,024 words of 32 bits (``RM_IHPSG13_2P_1024x32_c2_bm_bist``, 685.49 by 385.37 um), and one such macro holds both 2,048-byte segments of a head. Four of them replace the eight 512x32 buffers and take 1,056,669 um2 against 1,205,201 um2, which is 12% less. The top then needs four SRAM halos instead of eight and one logic channel instead of two.
+
+The derivative is a second part beside release 1.3.1 and does not replace it. Releases 1.3, 1.3.1 and 1.4 keep building as released, and the digest check in ``make signoff`` holds their layouts. The findings on the derivative are in *Kinoite-RDC design review*, "Release 1.5 review" (L1 to L4).
+
+What is kept and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rdc_top_1k``
+     - Release 1.3.1 (``rdc_top``)
+   * - ports, directions and port budgets (ns)
+     - as release 1.3
+     - as release 1.3
+   * - clocks
+     - ``sclk`` 8.68 ns with 0.261 ns setup uncertainty, ``dclk`` 10 ns, ``rclk`` and ``tck`` 40 ns
+     - the same
+   * - modes and resets
+     - ``func``, ``shift`` and ``capture``, resets as released
+     - the same
+   * - function
+     - release 1.4's, with the patch set ``1k/``
+     - locked RTL with the patches of ``eco/``
+   * - partition
+     - ``rdc_channel`` as release 1.3 built it
+     - the same
+   * - module name
+     - ``rdc_top_1k``
+     - ``rdc_top``
+   * - segment buffers
+     - four 1024x32 SRAMs (``u_sram_<h>.u_macro``)
+     - eight 512x32 SRAMs
+   * - logic channels
+     - one
+     - two
+   * - die
+     - 2,840.16 by 1,432.62 um, derived again
+     - 3,022.56 by 1,432.62 um
+   * - pins
+     - release 1.3's, with the east edge and the north and south pins moved
+     - release 1.3's
+
+The function is release 1.4's, that is release 1.3.1's RTL (the locked RTL with the patches of ``eco/``) and the testbench with the correction of ``fast/``. The derivative's own patch set ``1k/`` is applied after them to a copy under ``build/1k/src``, and ``rtl/`` and ``tb/`` stay as locked. Because the module is named ``rdc_top_1k``, its LEF macro, GDS cell and Liberty cell never share a name with release 1.3.1's ``rdc_top``.
+
+The hardened partition is the one release 1.3 built, with the same netlist, DEF, GDS, abstract and timing views, and with the same instance names, places and orientations at the top. The digest check holds the partition's final DEF, its abstract, its three timing views and its GDS. The GDS is compared with its record dates taken as zero, because the stream writer stamps the run's time there and nothing else in the file differs from run to run.
+
+Segment buffers in one macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each head h has one macro, ``u_sram_<h>.u_macro``, inside the wrapper ``rdc_sram_2p_1k``. The wrapper ties the BIST pins, sets ``A_DLY`` and ``B_DLY`` to 1 and writes with the full bit mask. Segment b of head h lies at addresses 512·b to 512·b + 511, so address bit 9 selects the segment. Port A writes on the write region's gated sclk and port B reads on dclk, as in release 1.3.
+
+Ownership does not change. Each head keeps two segment controls (``u_segment_<h>_<b>``), one for each segment, with the released four-phase handshake of `Segment buffers and ownership (rdc_segment_ctrl)`_. A head whose next segment is still owned by the reader drops its decisions up to the next segment boundary and counts the lost segment, as under `Packers (rdc_packer)`_.
+
+The macro's two ports are independent and have no handling of a conflict between them. The ports do not meet on one segment, because the handshake hands a segment to the reader only after the writer has closed it, and back to the writer only after the reader has released it. An assertion in the wrapper (``segment_owner`` in ``rdc_sram_2p_1k``) checks on each write at the macro's port that the segment written is not one that the reader has taken and not yet read out. It stands in the RTL rather than in the testbench, because the sign-off command's bench may not reach inside the design, and every bench run fails when it fires.
+
+Address registers
+~~~~~~~~~~~~~~~~~
+
+Every address bit of both ports, bit 9 included, comes from a register without reset that loads only with an access. Only the enables carry the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pins
+     - Driven by
+     - Reset
+   * - ``A_ADDR[9]``
+     - packer's segment bit ``sram_wr_seg``
+     - none
+   * - ``A_ADDR[8:0]``
+     - packer's word address
+     - none
+   * - ``A_MEN``, ``A_WEN``
+     - OR of the packer's two segment write enables
+     - sclk domain
+   * - ``B_ADDR[9]``
+     - read port's segment bit ``sram_rd_seg``
+     - none
+   * - ``B_ADDR[8:0]``
+     - read port's word address
+     - none
+   * - ``B_MEN``, ``B_REN``
+     - OR of the read port's two segment read enables
+     - dclk domain
+
+With one macro a head, bit 9 alone keeps the writer out of the segment that the reader holds. Taken from a register with reset, the bit could flip at an asynchronous sclk reset shortly before an ``A_CLK`` edge while ``A_MEN`` is still high, since ``MEN`` needs up to 0.97 ns of setup at the slow corner. The word would then land in the segment being read, which must be delivered whole (see `Resets of one domain`_). With the rule, a word written at an sclk reset can be lost only in the writer's own segment, and that reset discards the segment anyway.
+
+A structural check on the netlist (``scripts/check_sram_address.py``, run by ``make sram-address-rdc_top_1k``) fails when any address pin is driven from a register with a reset. On the synthesized netlist all 80 address pins pass.
+
+Read path at dclk
+~~~~~~~~~~~~~~~~~
+
+The read path stays the tightest at dclk. ``B_CLK`` to ``B_DOUT`` of the 1024x32 is 7.41 to 7.71 ns at the slow corner over the slews and loads of its Liberty, against 6.56 to 6.70 ns for the 512x32. The 5% derate adds about 0.38 ns. The path then keeps about 10 - 0.3 - 7.7 - 0.38 - 0.1 ns, near 1.5 ns, for the clock skew between the macro's pin and the capture register and for the wire.
+
+The capture registers therefore stand at the pin edge, as in release 1.3. Each head has two capture words, one for each segment, which take the same read data, and the two registers of a bit stand one above the other at the ``B_DOUT`` pin. The macro's setup and hold tables equal the 512x32's at all three corners. Hold into the macro's inputs is met by delay cells at the pins, as released.
+
+Floorplan and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The die keeps release 1.3's height of 1,432.62 um, which the four partition strips of 330 um, the three 30 um channels between them and the 10 um margins set. The partitions keep their places, their orientations (R0, R0, MX, MX) and their west pins.
+
+East of the partitions stand two columns of two turned macros, each 385.37 um wide and 685.49 um tall. Column 0 is turned R90 and column 1 R270, so all four pin edges face one vertical logic channel between the columns. Heads 0 and 1 lie north and heads 2 and 3 south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Column
+     - Row
+     - Orientation
+   * - ``u_sram_0.u_macro``
+     - 0
+     - north
+     - R90
+   * - ``u_sram_1.u_macro``
+     - 1
+     - north
+     - R270
+   * - ``u_sram_2.u_macro``
+     - 0
+     - south
+     - R90
+   * - ``u_sram_3.u_macro``
+     - 1
+     - south
+     - R270
+
+The halos are 20 um at the SRAMs and 10 um at the partitions. The macros block Metal1 to Metal4, so the read port's wires cross column 1 on Metal5 to the east pins, and the decisions cross column 0 on Metal5.
+
+The outline is derived at the derivative's first synthesis, at a starting utilization of 52% of the free rows, within the floorplan check's band of 0.50 to 0.54. The fixed widths are the west margin (30 um), the partitions (1,708.8 um), the gap to column 0 (40 um), the two SRAM columns (385.37 um each) and the east margin (30 um), 2,579.54 um in all. The logic channel takes the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - synthesized cells, first synthesis
+     - 173,800 um2
+   * - added by the scan swap (2,347 flip-flops)
+     - 34,067 um2
+   * - planned cells
+     - 207,867 um2
+   * - free rows needed at 0.52
+     - 399,744 um2
+   * - logic channel, first estimate
+     - 314.9 um, whose layout left 478,006 um2 of free rows
+   * - logic channel, corrected
+     - 260.18 um (220.18 um between the halos)
+   * - die
+     - 2,840.16 by 1,432.62 um, 4,068,870 um2 (4.07 mm2), aspect 1.98
+   * - free rows
+     - 400,027 um2
+   * - starting utilization
+     - 0.520 planned, 0.523 in the floorplan check after the scan swap
+
+The fixed widths and the channel come to 2,839.72 um, which is 2,840.16 um on whole 0.48 um sites. The die is 3.1% under the locked ceiling of 4,200,000 um2. Release 1.3's top is 3,022.56 by 1,432.62 um (4.33 mm2) and starts at 0.537. From here on the channel keeps its width (``cfg(channel_width_kept)`` in ``flow/rdc_top_1k.tcl``).
+
+Pins
+~~~~
+
+Every pin of release 1.3 stands on the same edge, on the same layer and with the same shape, and each edge keeps release 1.3's order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+   * - west
+     - release 1.3's places
+   * - east
+     - release 1.3's heights on the new east edge, 182.40 um west of release 1.3's
+   * - north and south
+     - release 1.3's places moved east by 165.60 um, so the pins stand over the logic channel
+
+The north and south pins move with the logic channel by the width that the wider SRAM adds to column 0, 165.60 um on the 0.48 um track grid. The sign-off's ``[frozen]`` table keeps ``ports`` and ``pin_order`` against release 1.3's final DEF. Sign-off reads that start with the derivative's views, which lack the 512x32 SRAM, so it gets the DEF's header, die, pins and partitions alone, under the derivative's module name (``scripts/def_interface.py``). The floorplan check, run with ``--derived-from``, holds the die's height, the partitions and the west and east pins to release 1.3's final DEF, and checks that no north or south pin stands over a macro.
+
+Clock, spares and test
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trunk is built as released (see `Clock trunk`_). The sclk pin at mid-west feeds the test mux and the root, and the trunk runs to the four partition gates. The write region's gate stands at the logic channel's west edge at the middle of the die, and the ungated branch is balanced to the same leaf latency. The write region holds four ``A_CLK`` pins instead of eight. dclk reaches the four ``B_CLK`` pins, the capture registers and the read port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - sclk insertion
+     - at most 4.6 ns
+   * - sclk skew, nominal and derated
+     - at most 0.6 ns
+   * - dclk skew
+     - at most 0.5 ns
+   * - idle power
+     - at most 15% of full load
+   * - hold slack at sign-off
+     - at least 0.05 ns
+
+Spare groups stand on the derivative's own grid with the 100 um reach of `Spare cells`_. The grid is planned at 94 um, 3 um less than release 1.3's 97 um, because the channel's rows beside the pins hold two capture registers and a group planned there stands a few um inward. The top's scan chains stay one for each clock domain (``scan_in[8]`` for sclk, ``[9]`` for dclk, ``[10]`` for rclk).
+
+Power goal
+~~~~~~~~~~
+
+Sign-off measures power at the typical corner, since no ``[power]`` corner is set. There a write of the 1024x32 takes 58.92 pJ against 42.32 pJ for the 512x32, and a read 48.27 pJ against 36.01 pJ. The workload writes and reads 14.4 million words a second (four heads, one word every 32 sclk cycles), which adds 0.42 mW.
+
+The derivative is a new top from synthesis on a new floorplan, so its builds vary as release 1.3's did, by 1.09 mW between runs r22 and r20. Following the rule of release 1.4's goal, we take release 1.3.1's goal with both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Power
+   * - release 1.3.1's goal on the workload
+     - 95.33 mW
+   * - larger macros at the typical corner
+     - 0.42 mW
+   * - spread between builds
+     - 1.09 mW
+   * - goal of ``rdc_top_1k``, at most
+     - 96.8 mW
+
+The release record gives the macros' power and that of the rest of the top against release 1.3.1's measured 94.66 mW. The other goals are ``hold_slack_ns`` of at least 0.05 and ``bench_read_words_per_cycle`` of at least 0.99.
+
+Sign-off and the released builds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/rdc_top_1k.toml`` includes the locked limits of that name and the common top settings, and it takes release 1.3's partition views. The locked limits are release 1.3's top limits with a die-area ceiling of 4,200,000 um2. Each top's configuration names its own SRAM macro. The common file no longer does, because an included file's entries can only be added to and a derivative could not drop the 512x32. Equivalence compares the layout's netlist with the derivative's patched RTL synthesized again.
+
+``make signoff`` builds and signs off the derivative beside the released levels. The project's checks run on its layout as on the grade's, and each of them was seen to fail on its case. The digest check then holds releases 1.3, 1.3.1 and 1.4 and the partition as they were built.
