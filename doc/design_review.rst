@@ -439,7 +439,7 @@ These findings concern release 1.5, the derivative top ``rdc_top_1k`` with four 
      - The derivative's sign-off configuration would carry the 512x32 macro, since it includes the common top file that named it and included files only add entries. The claim that the partition is reused as built went further than the digest check, which held release 1.3's and release 1.3.1's final DEFs only. With ``[frozen]`` keeping no pins, nothing judged the east pins' heights.
      - low
      - Each top's configuration names its own SRAM macro. The digest file gains release 1.4's two final DEFs and the partition's abstract, three timing views and GDS (its record dates taken as zero), each written the same in runs r22, r23, r24 and r25. The floorplan check holds the west and east pins at release 1.3's heights.
-     - The digest check in ``make signoff``, with its case ``tests/cases/released_digests_bad``, and the derivative's floorplan check with its case ``tests/cases/floorplan_derived_bad``.
+     - The digest check in ``make signoff``, with its case ``tests/cases/released_digests_bad``, and the derivative's floorplan check with its case ``tests/cases/derived_floorplan_bad``.
 
 Found while release 1.5 was built (``runs/r26_derivative_baseline.rst``, ``runs/r27_release_1_5.rst``):
 

@@ -85,7 +85,7 @@ include flow/derivative_bench.mk
 # ---------------------------------------------------------------- the derivative: checks on their cases
 # Each check that reads a layout must fail on its case with the derivative's
 # layout too.
-FLOORPLAN_DERIVED_BAD := tests/cases/floorplan_derived_bad
+DERIVED_FLOORPLAN_BAD := tests/cases/derived_floorplan_bad
 .PHONY: test-layout-checks-bad-1k
 test-layout-checks-bad-1k: signoff-rdc_top_1k
 	@$(call expect_failure,tests/cases/trunk_report_bad,$(D1K_TOP)/trunk_report_bad.out,$(call trunk_report,$(D1K_TOP)/4_1_cts.odb,$(D1K_TOP)/trunk_report_bad,--design rdc_top_1k --edit tests/cases/trunk_report_bad/edit.tcl))
@@ -96,10 +96,10 @@ test-layout-checks-bad-1k: signoff-rdc_top_1k
 	@$(call expect_failure,$(FLAT_HOLD_BAD),$(FLAT_DIR)/flat_timing_1k_hold_margin.out,$(call flat_timing,$(FLAT_DIR)/flat_timing_1k_hold_margin,fast,$(D1K_FLAT) --mode func --hold-margin $$(cat $(FLAT_HOLD_BAD)/margin),rdc_top_1k))
 	@$(call expect_failure,tests/cases/scan_enable_slack_1k_bad,$(BUILD)/scan_enable_slack_1k_bad.out,$(call scan_enable_slack,rdc_top_1k,slow,RDC_ENABLE_PINS=tests/cases/scan_enable_slack_1k_bad/pins.tcl))
 	@$(call expect_failure,$(HOLD_PAIRS_BAD),$(BUILD)/hold_pairs_1k_bad.out,$(call hold_pairs,rdc_top_1k,RDC_SIGNOFF_PARASITICS=$(HOLD_PAIRS_BAD)/parasitics))
-	@mkdir -p $(BUILD)/floorplan_derived_bad
-	@sed -f $(FLOORPLAN_DERIVED_BAD)/edit.sed $(D1K_TOP)/final.def > $(BUILD)/floorplan_derived_bad/final.def
-	@! cmp -s $(D1K_TOP)/final.def $(BUILD)/floorplan_derived_bad/final.def || { echo "FAIL: $(FLOORPLAN_DERIVED_BAD)/edit.sed changed nothing"; exit 1; }
-	@$(call expect_failure,$(FLOORPLAN_DERIVED_BAD),$(BUILD)/floorplan_derived_bad.out,$(call floorplan_check_1k,$(BUILD)/floorplan_derived_bad/final.def))
+	@mkdir -p $(BUILD)/derived_floorplan_bad
+	@sed -f $(DERIVED_FLOORPLAN_BAD)/edit.sed $(D1K_TOP)/final.def > $(BUILD)/derived_floorplan_bad/final.def
+	@! cmp -s $(D1K_TOP)/final.def $(BUILD)/derived_floorplan_bad/final.def || { echo "FAIL: $(DERIVED_FLOORPLAN_BAD)/edit.sed changed nothing"; exit 1; }
+	@$(call expect_failure,$(DERIVED_FLOORPLAN_BAD),$(BUILD)/derived_floorplan_bad.out,$(call floorplan_check_1k,$(BUILD)/derived_floorplan_bad/final.def))
 	@$(MAKE) --no-print-directory test-sram-address-bad
 test-layout-checks-bad: test-layout-checks-bad-1k
 
