@@ -464,9 +464,10 @@ $(foreach level,rdc_channel $(GRADE_PARTITIONS),$(eval $(call partition_rules,$(
 #   4_1_cts    trees.tcl         trees below the gates, on the ungated branch,
 #                                dclk and rclk; regions balanced; repair
 #   5_1_grt    global_route.tcl
-# The partition's views at three corners are hashed into the stamps, but not
-# prerequisites: their own rules remake them. A top's level names the
-# partition's level whose views it reads in LEVEL_BLOCK_LEVELS.
+# The partition's views at three corners are hashed into the stamps, but
+# are only order-only prerequisites: their own rules remake them, and a
+# clean build makes them before the top's first clock stage. A top's level
+# names the partition's level whose views it reads in LEVEL_BLOCK_LEVELS.
 TOP            := $(BUILD)/rdc_top
 TOP_PARTITION  := $(BUILD)/rdc_channel
 top_views       = $(BUILD)/$(1)/$(1).lef $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BUILD)/$(1)/$(1)_$(corner).lib)
@@ -476,7 +477,7 @@ TOP_FAST_LIBS  := $(call top_fast_libs,rdc_top)
 
 # $(call top_clock_stage,LEVEL,STAGE,SCRIPT,INPUTS)
 define top_clock_stage
-$(BUILD)/$(1)/$(2).sha256: $(4) FORCE
+$(BUILD)/$(1)/$(2).sha256: $(4) FORCE | $(call top_views,$(call block_levels,$(1)))
 	@scripts/stamp.sh $$@ $(4) flow/$(3).tcl flow/trunk_lib.tcl flow/$(1).tcl $($(1)_FLOW_MORE) $(FLOW_COMMON) \
 	    $(call sdc_files,$(1)) $($(1)_LIBS) $($(1)_LEFS) $(call top_views,$(call block_levels,$(1))) $(call top_fast_libs,$(1)) -- $(PNR_VERSION) $(PNR_OPTS)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
@@ -807,7 +808,6 @@ test-released-digests-bad:
 	@! cmp -s $(BUILD)/rdc_top/final.def $(BUILD)/digests_bad/rdc_top/final.def || { echo "FAIL: $(DIGESTS_BAD)/edit.sed changed nothing"; exit 1; }
 	@$(call expect_failure,$(DIGESTS_BAD),$(BUILD)/released_digests_bad.out,python3 scripts/check_digests.py \
 	    --digests $(RELEASED_DIGESTS) --build $(BUILD)/digests_bad)
-signoff: check-released-digests
 
 signoff-rdc_channel: route-rdc_channel
 	@mkdir -p $(SIGNOFF_DIR)
@@ -879,3 +879,6 @@ $(addprefix ci-stream-,$(CI_STREAMS)): ci-stream-%:
 	@mkdir -p $(CI_DIR)
 	+@$(call ci_loop,$(CI_STREAM_$*),  $*: ); \
 	[ $$failed -eq 0 ]
+
+# The digests last, once every level that they hold is built and signed off.
+signoff: check-released-digests
