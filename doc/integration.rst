@@ -656,13 +656,13 @@ The outline and the pins' coordinates differ from release 1.3.1's:
 
 Every signal pin keeps its edge, layer, shape and order on its edge, which sign-off's ``[frozen]`` table holds against release 1.3's final DEF (``ports`` and ``pin_order``), and the floorplan check holds the die's height, the partitions and the west and east pins to the same DEF.
 
-Figures of the derivative's development run r26 at 115.2 MHz (the release run's are in ``runs/r27_release_1_5.rst``), against release 1.3.1's (r23):
+Figures of release 1.5's release run r27 at 115.2 MHz (``runs/r27_release_1_5.rst``; its layout equals the development run r26's byte for byte), against release 1.3.1's (r23):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.5 (r26)
+     - Release 1.5 (r27)
      - Release 1.3.1 (r23)
    * - setup slack, slow corner (worst: the SRAM read path into a capture register)
      - +1.383 ns

@@ -283,5 +283,15 @@ Every run that decided something has a record here. Figures are placed slow-corn
      - 1,704 edges (first run); 0
      - 0
      - 263,335
+   * - r27
+     - all six configurations
+     - e7147c6
+     - release 1.5 from a clean checkout with an empty build folder: releases 1.3, 1.3.1 and 1.4 rebuilt (the digests equal), the derivative built; make signoff with the record for all six configurations, the project's checks on the three parts' layouts, make handoff, --release
+     - +1.383 (release 1.5)
+     - 0.000
+     - +0.080 (release 1.5)
+     - 0
+     - 0
+     - 263,335 (release 1.5)
 
-Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ `r09, sign-off <r09_signoff.rst>`_, `r10 to r13, the outline at the starting utilization <r10_r13_outline.rst>`_ `r14, sign-off at the new outline <r14_signoff.rst>`_ `r15, release 1.0 <r15_release.rst>`_ `r16 and r17, release 1.1 <r16_release_1_1.rst>`_ `r18 and r19, release 1.2 <r18_r19_release_1_2.rst>`_ `r20 and r21, release 1.3 <r20_r21_release_1_3.rst>`_ `r22, release 1.3's second release run <r22_release_1_3.rst>`_ `r23, release 1.3.1 <r23_release_1_3_1.rst>`_, `read_hold behind every other test <read_hold_hosts.rst>`_, `r24, the 128 MHz grade's first run <r24_grade_first_run.rst>`_, `r25, release 1.4 <r25_release_1_4.rst>`_ and `r26, the derivative's first run <r26_derivative_baseline.rst>`_.
+Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ `r09, sign-off <r09_signoff.rst>`_, `r10 to r13, the outline at the starting utilization <r10_r13_outline.rst>`_ `r14, sign-off at the new outline <r14_signoff.rst>`_ `r15, release 1.0 <r15_release.rst>`_ `r16 and r17, release 1.1 <r16_release_1_1.rst>`_ `r18 and r19, release 1.2 <r18_r19_release_1_2.rst>`_ `r20 and r21, release 1.3 <r20_r21_release_1_3.rst>`_ `r22, release 1.3's second release run <r22_release_1_3.rst>`_ `r23, release 1.3.1 <r23_release_1_3_1.rst>`_, `read_hold behind every other test <read_hold_hosts.rst>`_, `r24, the 128 MHz grade's first run <r24_grade_first_run.rst>`_, `r25, release 1.4 <r25_release_1_4.rst>`_ `r26, the derivative's first run <r26_derivative_baseline.rst>`_ and `r27, release 1.5 <r27_release_1_5.rst>`_.
