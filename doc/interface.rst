@@ -272,7 +272,7 @@ Channel registers (nodes 0 to 3)
      - ``STATUS``
      - r
      - 0x0002
-     - [0] phase_sat (sticky), [1] cfg_pending (1 from reset until the first copies are done)
+     - [0] phase_sat (sticky, read live through a synchronizer, not from the snapshot), [1] cfg_pending (1 from reset until the first copies are done; registered, so a read in the frame right after a write to the same partition returns 0 before the copy has started, and it reads 1 from the second frame after the write)
    * - 0x10 + j
      - ``EQ_COEF[j]``
      - rw
@@ -346,7 +346,7 @@ Top registers (node 4)
      - ``STATUS``
      - r
      - 0
-     - [0] cfg_pending
+     - [0] cfg_pending (reads 1 in the frame right after a write to the top)
    * - 0x10 + 4h
      - ``WIN_CFG[h]``
      - rw
@@ -371,12 +371,12 @@ Top registers (node 4)
      - ``SNAP_DRUM_LO``
      - r
      - 0
-     - [15:0] drum period in sclk cycles, low half
+     - [15:0] drum period in sclk cycles, low half (0 after an sclk reset until the second rising edge of ``head_switch``)
    * - 0x45
      - ``SNAP_DRUM_HI``
      - r
      - 0
-     - [7:0] drum period, high bits
+     - [7:0] drum period, high bits (0 after an sclk reset until the second rising edge of ``head_switch``)
 
 ``CTRL.read_hold`` resets to 0 on ``rclk_rst_n`` and reads back on the ring like the other ``CTRL`` bits. It has no copy on sclk. The read port synchronizes it to dclk itself (see `Read port`_). It shares ``CTRL`` with the head enables, so a write of the enables alone also writes the hold: software must read, modify and write ``CTRL``. An rclk reset clears the hold and the head enables together.
 
@@ -413,6 +413,6 @@ Where requests meet
    * - an rclk reset with ``CTRL.read_hold`` at 1
      - the bit clears and reading resumes
    * - the first read after a dclk reset
-     - ``rd_valid`` rises no earlier than the third dclk edge after ``dclk_rst_n`` rises, with word 0 of the oldest taken segment
+     - ``rd_valid`` rises no earlier than the third dclk edge after ``dclk_rst_n`` rises, with word 0 of a taken segment, each head's oldest first
    * - the first samples after an sclk reset
      - ignored until the burst controller has its configuration back and a window opens

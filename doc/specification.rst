@@ -94,12 +94,12 @@ Pipeline
 
 The timing loop runs from the input register through gain, the wait in the delay line, interpolator, equalizer and slicer to the phase register, so its length is 1 + 1 + k + 2 + 3 + 2 = 9 + k cycles. The worst case (k = 3) is 12 cycles, which is the stability limit. The coefficient lookup for a new phase is part of the interpolator's first stage. The count includes the input register, so with its capture edge as the first, the phase register changes on the twelfth edge at k = 3. The channel loop testbench measures the count with a phase step at k = 3.
 
-The valid bit bypasses the delay line wait. A sample captured by the input register on edge 0 therefore leaves its decision on ``dec_data`` and ``dec_valid`` after edge 64 (1 + 2 + 3 + 19 + 2 + 36 + 1). The data of that decision belong to the sample that entered k cycles earlier. The first k decisions of a burst therefore hold samples from before the burst, and the last k accepted samples of a burst give no decision of their own. The count of decisions equals the count of accepted samples exactly.
+The valid bit bypasses the delay line wait. A sample captured by the input register on edge 0 therefore leaves its decision on ``dec_data`` and ``dec_valid`` after edge 64 (1 + 2 + 3 + 19 + 2 + 36 + 1). The data of that decision belong to the sample that entered k + 1 + EQ_TAPS/2 cycles earlier (6 at tau = 2.0 with 7 taps). The first k + 1 + EQ_TAPS/2 decisions of a burst therefore hold samples from before the burst, and the last k + 1 + EQ_TAPS/2 accepted samples of a burst give no decision of their own. The count of decisions equals the count of accepted samples exactly.
 
 Gain (``chan_gain``)
 ~~~~~~~~~~~~~~~~~~~~
 
-``y = sat8(round_shift(x * g, 8))``, where g is the 10-bit unsigned gain (256 is unity). The gain register is 16 bits, with the gain in its upper 10 bits. When ``CTRL.gain_adapt`` is 1 and the slicer reports a valid sample with a nonzero level d, the register moves by ``2^GAIN_MU`` against the sign of the slicer error e times the sign of d, and is then clamped to gains of 64 to 1023 (also when e is 0). A copy of the ``GAIN`` register loads the gain unclamped (its 10 bits into the upper bits, the lower 6 bits cleared). Note that a signal at half amplitude can lock the gain falsely on a preamble, because its levels of 4 land on 2.
+``y = sat8(round_shift(x * g, 8))``, where g is the 10-bit unsigned gain (256 is unity). The gain register is 16 bits, with the gain in its upper 10 bits. When ``CTRL.gain_adapt`` is 1 and the slicer reports a valid sample with a nonzero level d, the register moves by ``2^GAIN_MU`` against the sign of the slicer error e times the sign of d, and is then clamped to 0x1000 to 0xFFFF, gains of 64 to 1023 (also when e is 0). A copy of the ``GAIN`` register loads the gain unclamped (its 10 bits into the upper bits, the lower 6 bits cleared). Note that a signal at half amplitude can lock the gain falsely on a preamble, because its levels of 4 land on 2.
 
 Interpolator (``chan_interp``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,7 +136,7 @@ The second stage holds the phase accumulator P, an 18-bit unsigned number with t
 * ``I = I + ((te << 8) >>> LOOP.ki)``, a 20-bit signed integrator
 * ``P = P + ((te << 8) >>> LOOP.kp) + I``
 
-P uses the new value of I. I saturates at its 20-bit limits. P saturates at 0 and at 2^18 - 1, and a step whose unclamped sum leaves that range sets the sticky bit ``STATUS.phase_sat``. Invalid samples leave P and I unchanged, and the timing error uses the q and d of the last valid sample, held across invalid cycles and bursts. P resets to tau = 2.0 and I to 0. The reset value of ``LOOP`` (kp 4, ki 10) acquires from a phase error of 0.3 sample within 500 samples on a preamble of repeating 11110000 bits, and from 0.4 sample within about 1,000. The detector has a false lock near 0.3 sample on a preamble of repeating 1100 bits, so that pattern is not used to acquire.
+P uses the new value of I. I saturates at its 20-bit limits. P saturates at 0 and at 2^18 - 1, and a step whose unclamped sum leaves that range sets the sticky bit ``STATUS.phase_sat``. Invalid samples leave P and I unchanged, and the timing error uses the q and d of the last valid sample, held across invalid cycles and bursts. P resets to tau = 2.0 and I to 0. The reset value of ``LOOP`` (kp 4, ki 10) acquires from a phase error of 0.3 sample within 500 samples on a preamble of repeating 11110000 bits. Beyond about 0.37 sample the timing error on that preamble changes sign, and the loop settles at a false lock half a sample off. The detector has a false lock near 0.3 sample on a preamble of repeating 1100 bits, so that pattern is not used to acquire.
 
 At the start of each burst, in the cycle in which the input register first sees ``on_tape`` high, the phase is recentred. The fraction f is kept and k is set to 2 if f is below 16, or to 1 otherwise, so that tau lies between 1.5 and 2.5 samples. This avoids a phase that wanders to an end of the window over many bursts and sticks there. The recentring takes effect on the edge after that capture, in place of the loop's step of P in that cycle, and keeps P[15:0]. The integrator is kept and still steps.
 
@@ -152,7 +152,7 @@ For each neighbour side (n and s, named by the partition's R0 edges) the cancell
 
 ``r = sat8(q_delayed - round_shift(sum of tap_n[i]*b_n[i] + tap_s[i]*b_s[i], 2))``
 
-with 8-bit signed taps. With ``CTRL.cancel_en`` at 0 the output is ``q_delayed`` itself. With ``CTRL.cancel_adapt`` also set, each tap adapts by sign-error LMS: ``acc[i] += 2^CANCEL_MU * sign(e_r) * b[i]``, where ``e_r = r - 32*slice(r)`` with the slicer of ``chan_timing``, and the 14-bit accumulator holds the tap in its upper 8 bits and saturates at -8192 and 8191. The step is made in the cycle in which r is present, with the tap inputs that produced r. When no entry of a side is valid, every tap input of that side is 0, so the k used for delta (the last valid one) has no effect. A copy of ``CANCEL_N[i]`` or ``CANCEL_S[i]`` uses bits [7:0] and replaces only that tap's step. The partitions at the ends of the stack have one neighbour, and their other side reads as invalid.
+with 8-bit signed taps. With ``CTRL.cancel_en`` at 0 the output is ``q_delayed`` itself. While ``CTRL.cancel_en`` and ``CTRL.cancel_adapt`` are both 1, each tap adapts by sign-error LMS: ``acc[i] += 2^CANCEL_MU * sign(e_r) * b[i]``, where ``e_r = r - 32*slice(r)`` with the slicer of ``chan_timing``, and the 14-bit accumulator holds the tap in its upper 8 bits and saturates at -8192 and 8191. The step is made in the cycle in which r is present, with the tap inputs that produced r. When no entry of a side is valid, every tap input of that side is 0, so the k used for delta (the last valid one) has no effect. A copy of ``CANCEL_N[i]`` or ``CANCEL_S[i]`` uses bits [7:0] and replaces only that tap's step. The partitions at the ends of the stack have one neighbour, and their other side reads as invalid.
 
 Viterbi detector (``chan_viterbi``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,9 +196,9 @@ The burst controller runs on the ungated sclk branch. It registers ``head_switch
 * When the delay expires, the window opens, or stays open, and the length counter loads ``WIN_LENGTH``.
 * When the length expires, the window closes.
 
-Both counts are in units of 16 sclk cycles. ``on_tape`` of head h is its open window while ``CTRL.head_enable[h]`` is 1. With a delay of 0 and a length longer than the drum period, a head stays on tape continuously.
+Both counts are in units of 16 sclk cycles. An edge registered on sclk edge c opens the window on edge c + 1 + 16 * ``WIN_DELAY``, and it stays open for 16 * ``WIN_LENGTH`` cycles. A length of 0 opens no window. A delay that expires in the cycle in which the head's next edge reloads it still opens the window, and the edge starts a new delay. ``on_tape`` of head h is its open window while ``CTRL.head_enable[h]`` is 1. With a delay of 0 and a length longer than the drum period, a head stays on tape continuously.
 
-After ``on_tape`` falls, the controller counts the 72-cycle drain and then asks the head's packer to close its segment. The five regional gate enables are:
+After ``on_tape`` falls, the controller counts the 72-cycle drain and then asks the head's packer to close its segment. A window that opens again during the drain drops it, and the segment goes on with the new burst and closes after the drain that follows the later window. The five regional gate enables are:
 
 * partition h: ``on_tape``, its drain, or its ``cfg_pending`` (through a synchronizer)
 * write region: any head on tape or draining, a packer with a close in progress, or any buffer hand-over in progress (``full`` raised, or ``owned`` seen and not yet dropped)
@@ -230,7 +230,7 @@ A buffer is free for the writer only when its state is idle and its synchronized
 Read port (``rdc_read_port``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reader takes every full buffer as soon as it sees ``full``. It keeps the segments that it has taken in a queue for each head, oldest sequence number first, and serves the heads round-robin among those that have a taken segment, starting after the head served last. Within one head, segments leave in the order written. Order between heads is free.
+The reader takes every full buffer as soon as it sees ``full``. It keeps the segments that it has taken in a queue for each head, oldest sequence number first, and serves the heads round-robin among those that have a taken segment, starting after the head served last. Within one head, segments leave in the order written. The round-robin runs over the taken segments, and when a segment is taken depends on the synchronizers, so the order between heads is free.
 
 The words of a segment leave in address order. ``rd_first`` marks word 0, ``rd_last`` the last word, and ``rd_bits`` is 32 on every word but the last, where it gives the descriptor's bit count (1 to 32). ``rd_head`` names the head. Once ``rd_valid`` is 1 the port holds its data until ``rd_ready`` is 1, except across a dclk reset. Release 1.1 keeps the word order, these fields and the round-robin between heads.
 
