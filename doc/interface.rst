@@ -160,13 +160,13 @@ Partition ports
      -
    * - ``nbr_n_in_valid``, ``nbr_n_in_dec``, ``nbr_n_in_delay``
      - in
-     - 1, 1, 2
+     - 1, 1, 7
      - sclk
      - north
      - input 6.0 ns
    * - ``nbr_n_out_valid``, ``nbr_n_out_dec``, ``nbr_n_out_delay``
      - out
-     - 1, 1, 2
+     - 1, 1, 7
      - sclk
      - north
      - output 6.0 ns
@@ -225,7 +225,7 @@ Partition ports
      - east
      - 8 ns each way in shift
 
-``nbr_*_delay`` carries the integer delay k of the sample behind the decision. Partitions 0 and 1 stand in R0, so their north side is the previous head and their south side the next. Partitions 2 and 3 stand mirrored (MX), so their south side faces north and is the previous head. Across the middle channel the south edges of partitions 1 and 2 face each other, and the top crosses the in and out pairs there. The north side of partition 0 and the north side of partition 3 have no neighbour, and the top ties their inputs to 0.
+``nbr_*_out_delay`` carries the partition's phase register, k in bits [6:5] and f in bits [4:0], from its output register. Partitions 0 and 1 stand in R0, so their north side is the previous head and their south side the next. Partitions 2 and 3 stand mirrored (MX), so their south side faces north and is the previous head. Across the middle channel the south edges of partitions 1 and 2 face each other, and the top crosses the in and out pairs there. The north side of partition 0 and the north side of partition 3 have no neighbour, and the top ties their inputs to 0.
 
 Channel registers (nodes 0 to 3)
 --------------------------------
@@ -415,4 +415,4 @@ Where requests meet
    * - the first read after a dclk reset
      - ``rd_valid`` rises no earlier than the third dclk edge after ``dclk_rst_n`` rises, with word 0 of a taken segment, each head's oldest first
    * - the first samples after an sclk reset
-     - ignored until the burst controller has its configuration back and a window opens
+     - ignored until the burst controller and the head's partition have their configuration back and a window opens

@@ -143,16 +143,16 @@ At the start of each burst, in the cycle in which the input register first sees 
 Preliminary detector (``chan_prelim``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The preliminary detector works on the equalized sample before cancellation, so the exchange between neighbours is not a loop. It is an 8-state EPR4 detector with the same trellis and branch metrics as the main detector, and register-exchange survivors 8 deep. Its output bit is the oldest survivor bit of the state with the smallest path metric. It emits its decision, a valid and the integer delay k that travelled with the sample, 11 cycles after q. Each partition sends these to both neighbours through an output register, and the neighbour takes them through an input register.
+The preliminary detector works on the equalized sample before cancellation, so the exchange between neighbours is not a loop. It is an 8-state EPR4 detector with the same trellis and branch metrics as the main detector, and register-exchange survivors 8 deep. Its output bit is the oldest survivor bit of the state with the smallest path metric. It emits its decision and a valid 11 cycles after q. Each partition sends these to both neighbours through an output register, together with its phase register (k and f, 7 bits), and the neighbour takes them through an input register.
 
 Crosstalk canceller (``chan_canceller``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For each neighbour side (n and s, named by the partition's R0 edges) the canceller keeps a 14-entry history of the neighbour's decisions with their valid bits. Entry 0 is the boundary input register itself and entries 1 to 13 are stored, so with 13 cycles from q to entry 0 and 19 of alignment the aligned bit is entry 6 + delta. A valid decision reads as +1 for a 1 and -1 for a 0, and an invalid one as 0. The own sample q and its k are delayed by 19 cycles. Tap i (0 to 7) of a side multiplies history entry ``10 + delta - i``, where entry 0 is the newest and delta is the own sample's k minus the k of the newest valid entry of that side. Tap 0 then meets the neighbour bit 4 positions before the aligned bit and tap 7 the bit 3 positions after it, whatever integer delays the two heads use.
+For each neighbour side (n and s, named by the partition's R0 edges) the canceller keeps a 14-entry history of the neighbour's decisions with their valid bits. Entry 0 is the boundary input register itself and entries 1 to 13 are stored, so with 13 cycles from q to entry 0 and 19 of alignment the aligned bit is entry 6 + delta. A valid decision reads as +1 for a 1 and -1 for a 0, and an invalid one as 0. The own sample q is delayed by 19 cycles. Tap i (0 to 7) of a side multiplies history entry ``10 + delta - i``, where entry 0 is the newest. delta is the difference of the two heads' phases tau, own minus neighbour, rounded to the nearest whole sample (a half rounds up) and limited to -3 to 3. The tap inputs of cycle t take both phases as the phase registers held them in cycle t - 3: the own phase passes two registers, the neighbour's its output register and the boundary input register, and the offset is registered once. Tap 0 then meets the neighbour bit 4 positions before the aligned bit and tap 7 the bit 3 positions after it, and the neighbour bit stays on its tap while either phase moves by a fraction of a sample, also where k steps.
 
 ``r = sat8(q_delayed - round_shift(sum of tap_n[i]*b_n[i] + tap_s[i]*b_s[i], 2))``
 
-with 8-bit signed taps. With ``CTRL.cancel_en`` at 0 the output is ``q_delayed`` itself. While ``CTRL.cancel_en`` and ``CTRL.cancel_adapt`` are both 1, each tap adapts by sign-error LMS: ``acc[i] += 2^CANCEL_MU * sign(e_r) * b[i]``, where ``e_r = r - 32*slice(r)`` with the slicer of ``chan_timing``, and the 14-bit accumulator holds the tap in its upper 8 bits and saturates at -8192 and 8191. The step is made in the cycle in which r is present, with the tap inputs that produced r. When no entry of a side is valid, every tap input of that side is 0, so the k used for delta (the last valid one) has no effect. A copy of ``CANCEL_N[i]`` or ``CANCEL_S[i]`` uses bits [7:0] and replaces only that tap's step. The partitions at the ends of the stack have one neighbour, and their other side reads as invalid.
+with 8-bit signed taps. With ``CTRL.cancel_en`` at 0 the output is ``q_delayed`` itself. While ``CTRL.cancel_en`` and ``CTRL.cancel_adapt`` are both 1, each tap adapts by sign-error LMS: ``acc[i] += 2^CANCEL_MU * sign(e_r) * b[i]``, where ``e_r = r - 32*slice(r)`` with the slicer of ``chan_timing``, and the 14-bit accumulator holds the tap in its upper 8 bits and saturates at -8192 and 8191. The step is made in the cycle in which r is present, with the tap inputs that produced r. When no entry of a side is valid, every tap input of that side is 0. A copy of ``CANCEL_N[i]`` or ``CANCEL_S[i]`` uses bits [7:0] and replaces only that tap's step. The partitions at the ends of the stack have one neighbour, and their other side reads as invalid, with phase 0.
 
 Viterbi detector (``chan_viterbi``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,7 +176,7 @@ A node acts on a frame whose ``valid`` is 1, ``ack`` is 0 and ``node`` is its ow
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 
-Every register that the sclk side uses has its master copy in the rclk register file, with a dirty bit. A ring write sets the dirty bit. The rclk side copies the lowest-numbered dirty register across (index and data held stable under a four-phase request and acknowledge, each through a two-stage synchronizer), clearing its dirty bit when the copy starts. A write during the copy sets the bit again, so writes at the full ring rate are never lost and the last value written always arrives. Copies are made in order whenever the partition's clock runs.
+Every register that the sclk side uses has its master copy in the rclk register file, with a dirty bit. A ring write sets the dirty bit. The rclk side copies the lowest-numbered dirty register across (index and data held stable under a four-phase request and acknowledge, each through a two-stage synchronizer), clearing its dirty bit when the copy starts. Index and data have no reset, so an rclk reset cannot change them while the sclk side may still take them. A write during the copy sets the bit again, so writes at the full ring rate are never lost and the last value written always arrives. Copies are made in order whenever the partition's clock runs.
 
 * Every dirty bit resets to 1, so a reset of rclk alone copies the default values to the sclk side.
 * An sclk reset clears the sclk-side copies and raises a flag that the rclk side sees through a synchronizer. It then marks every register dirty, so the datapath gets its configuration back without software.
@@ -198,7 +198,7 @@ The burst controller runs on the ungated sclk branch. It registers ``head_switch
 
 Both counts are in units of 16 sclk cycles. An edge registered on sclk edge c opens the window on edge c + 1 + 16 * ``WIN_DELAY``, and it stays open for 16 * ``WIN_LENGTH`` cycles. A length of 0 opens no window. A delay that expires in the cycle in which the head's next edge reloads it still opens the window, and the edge starts a new delay. ``on_tape`` of head h is its open window while ``CTRL.head_enable[h]`` is 1. With a delay of 0 and a length longer than the drum period, a head stays on tape continuously.
 
-After ``on_tape`` falls, the controller counts the 72-cycle drain and then asks the head's packer to close its segment. A window that opens again during the drain drops it, and the segment goes on with the new burst and closes after the drain that follows the later window. The five regional gate enables are:
+After ``on_tape`` falls, the controller counts the 72-cycle drain and then asks the head's packer to close its segment. A window that opens again during the drain drops it, and the segment goes on with the new burst and closes after the drain that follows the later window. After an sclk reset a head's window opens only once its partition has its configuration back: the partition's ``cfg_pending``, which is 1 from the reset until its copies are done, must have been seen at 1 and then at 0 through the controller's synchronizer. A window due before then does not open, and the head's next edge starts one as usual. Copies in traffic never hold or close a window. The five regional gate enables are:
 
 * partition h: ``on_tape``, its drain, or its ``cfg_pending`` (through a synchronizer)
 * write region: any head on tape or draining, a packer with a close in progress, or any buffer hand-over in progress (``full`` raised, or ``owned`` seen and not yet dropped)
@@ -273,7 +273,7 @@ Resets of one domain
      - What it clears
      - What survives
    * - ``sclk_rst_n``
-     - the partitions' pipelines and loops, the burst controller (every head off tape), the packers, the segment being written, every closed segment that the reader has not yet taken, the overflow counters and the drum period
+     - the partitions' pipelines and loops, the burst controller (every head off tape until its partition has its configuration back), the packers, the segment being written, every closed segment that the reader has not yet taken, the overflow counters and the drum period
      - segments that the reader has taken, which are read out whole, and the rclk master registers, which are copied across again
    * - ``dclk_rst_n``
      - every segment that the reader owns, every word in flight and any transfer on the read port
@@ -390,7 +390,7 @@ The top-level testbench is self-checking and is written from this document. Its 
 The channel partition also has a cycle-based reference model with one class per unit. At every sclk edge each unit computes its next state from the register values ahead of the edge, so every register placed here has a counterpart in the same cycle. The model comparison drives ``rdc_channel`` alone in the simulator from a stimulus file with one line per cycle, runs the model on the same file and compares in every cycle:
 
 * ``dec_valid``, and ``dec_data`` where valid
-* ``nbr_n_out_*`` and ``nbr_s_out_*``, with decision and delay compared where valid
+* ``nbr_n_out_*`` and ``nbr_s_out_*``, with the phase compared in every cycle and the decision where valid
 * the equalized sample q and the cancelled sample r where valid, and the phase k and f, read from inside the partition
 
 At the end of each case a snapshot is read over the ring and compared. A ring write lands at a cycle set by the synchronizers, so the harness reports the cycle in which each copy lands and the model applies it at the next edge.
@@ -416,6 +416,8 @@ At the end of each case a snapshot is read over the ring and compared. A ring wr
      - copies of every loaded register landing while the loops adapt
    * - ``tie_rules``
      - constant samples, where the detector tie rules decide
+   * - ``phase_offsets``
+     - fixed canceller taps against neighbour phases that change in every cycle, so that delta takes every value, halves and both limits
 
 The model fixes these details, which the RTL follows:
 

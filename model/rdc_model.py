@@ -144,21 +144,17 @@ class ChanInterp:
     def __init__(self):
         self.products = [0] * 4
         self.stage1_valid = False
-        self.stage1_delay = 0
         self.z = 0
         self.valid = False
-        self.delay = 0
 
     def clock(self, window, valid, phase):
         self.z = sat8(round_shift(sum(self.products), 6))
         self.valid = self.stage1_valid
-        self.delay = self.stage1_delay
 
         k = phase >> 16 & 3
         coefficients = self.COEFFICIENTS[phase >> 11 & 31]
         self.products = [coefficients[i] * window[k + i] for i in range(4)]
         self.stage1_valid = valid
-        self.stage1_delay = k
 
 
 class ChanEqualizer:
@@ -171,14 +167,13 @@ class ChanEqualizer:
         self.total = 0
         self.q = 0
         self.valid = False
-        self.delay = 0
-        self.pipe = deque([(False, 0)] * 2, maxlen=2)  # (valid, delay) of stages 1 and 2
+        self.pipe = deque([False] * 2, maxlen=2)  # valid of stages 1 and 2
         self.windows = deque([[0] * taps] * 3, maxlen=3)  # z windows beside the pipeline
 
     def coefficient(self, index):
         return self.accumulator[index] >> 6
 
-    def clock(self, z, valid, delay, config, loads):
+    def clock(self, z, valid, config, loads):
         window = [z] + self.line
         coefficients = [self.coefficient(j) for j in range(self.taps)]
 
@@ -194,10 +189,10 @@ class ChanEqualizer:
 
         # fir pipeline
         self.q = sat8(round_shift(self.total, 7))
-        self.valid, self.delay = self.pipe[-1]
+        self.valid = self.pipe[-1]
         self.total = sum(self.products)
         self.products = [coefficients[j] * window[j] for j in range(self.taps)]
-        self.pipe.appendleft((valid, delay))
+        self.pipe.appendleft(valid)
         self.windows.appendleft(window)
         self.line = window[:-1]
 
@@ -270,17 +265,16 @@ class TrellisDetector:
         self.branch = [[0, 0] for _ in range(self.STATES)]
         self.metric = [0] * self.STATES
         self.survivor = [0] * self.STATES
-        self.pipe = deque([(False, 0)] * latency, maxlen=latency)
+        self.pipe = deque([False] * latency, maxlen=latency)
         self.decisions = deque([0] * (latency - depth - 1), maxlen=latency - depth - 1)
 
     def best_state(self):
         return min(range(self.STATES), key=lambda s: (self.metric[s], s))
 
     def output(self):
-        valid, delay = self.pipe[-1]
-        return self.decisions[-1], valid, delay
+        return self.decisions[-1], self.pipe[-1]
 
-    def clock(self, sample, valid, delay):
+    def clock(self, sample, valid):
         # decision from the state after the previous step
         self.decisions.appendleft(self.survivor[self.best_state()] >> (self.depth - 1) & 1)
 
@@ -301,7 +295,7 @@ class TrellisDetector:
         # branch metric register
         self.branch = [[(sample - self.EXPECTED[s][o]) ** 2 >> 4 if valid else 0
                         for o in (0, 1)] for s in range(self.STATES)]
-        self.pipe.appendleft((valid, delay))
+        self.pipe.appendleft(valid)
 
 
 class ChanPrelim(TrellisDetector):
@@ -318,7 +312,7 @@ class NeighbourPort:
     def __init__(self, valid=False, decision=0, delay=0):
         self.valid = bool(valid)
         self.decision = decision & 1
-        self.delay = delay & 3
+        self.delay = delay & 0x7F  # phase register, k and f
 
     def level(self):
         return (1 if self.decision else -1) if self.valid else 0
@@ -330,9 +324,9 @@ class Boundary:
         self.north_in = NeighbourPort()
         self.south_in = NeighbourPort()
 
-    def clock(self, prelim, north, south):
-        decision, valid, delay = prelim
-        self.out = NeighbourPort(valid, decision, delay)
+    def clock(self, prelim, phase, north, south):
+        decision, valid = prelim
+        self.out = NeighbourPort(valid, decision, phase)
         self.north_in = north
         self.south_in = south
 
@@ -346,32 +340,36 @@ class ChanCanceller:
         # entry 0 of each history is the boundary input register
         self.history = {side: [NeighbourPort()] * (self.HISTORY - 1) for side in "ns"}
         self.accumulator = {side: [0] * self.TAPS for side in "ns"}
-        self.aligned = deque([(0, False, 0)] * self.ALIGN, maxlen=self.ALIGN)
-        self.stage1 = (0, False, 0, {side: [0] * self.TAPS for side in "ns"}, 0)
+        self.aligned = deque([(0, False)] * self.ALIGN, maxlen=self.ALIGN)
+        self.own_phase = deque([0] * 2, maxlen=2)  # own phase register, two cycles late
+        self.delta = {side: 0 for side in "ns"}
+        self.stage1 = (0, False, {side: [0] * self.TAPS for side in "ns"}, 0)
         self.r = 0
         self.valid = False
-        self.delay = 0
-        self.levels = self.stage1[3]
+        self.levels = self.stage1[2]
 
     def tap(self, side, index):
         return self.accumulator[side][index] >> 6
 
-    def taps_used(self, side, entries, own_delay):
-        newest = next((entry for entry in entries if entry.valid), None)
-        delta = own_delay - newest.delay if newest else 0
+    @staticmethod
+    def offset(own_phase, neighbour_phase):
+        # phases in 1/32 sample, nearest whole sample with halves up
+        return max(-3, min(3, (own_phase - neighbour_phase + 16) // 32))
+
+    def taps_used(self, entries, delta):
         return [entries[10 + delta - i].level() for i in range(self.TAPS)]
 
-    def clock(self, q, valid, delay, north_in, south_in, config, loads):
+    def clock(self, q, valid, phase, north_in, south_in, config, loads):
         # subtract on the sum registered a cycle earlier
-        own, own_valid, own_delay, levels, correction = self.stage1
+        own, own_valid, levels, correction = self.stage1
         r = sat8(own - correction) if config.cancel_en else own
 
         # tap inputs and their sum, with the taps in effect in this cycle
-        aligned, aligned_valid, aligned_delay = self.aligned[-1]
+        aligned, aligned_valid = self.aligned[-1]
         entries = {"n": [north_in] + self.history["n"], "s": [south_in] + self.history["s"]}
-        used = {side: self.taps_used(side, entries[side], aligned_delay) for side in "ns"}
+        used = {side: self.taps_used(entries[side], self.delta[side]) for side in "ns"}
         total = sum(self.tap(side, i) * used[side][i] for side in "ns" for i in range(self.TAPS))
-        stage1 = (aligned, aligned_valid, aligned_delay, used, round_shift(total, 2))
+        stage1 = (aligned, aligned_valid, used, round_shift(total, 2))
 
         # lms step on the registered output
         if self.valid and config.cancel_en and config.cancel_adapt:
@@ -386,13 +384,17 @@ class ChanCanceller:
                     step = sign(error) * self.levels[side][i] << config.cancel_mu
                     self.accumulator[side][i] = saturate_signed(self.accumulator[side][i] + step, 14)
 
-        self.r, self.valid, self.delay, self.levels = r, own_valid, own_delay, levels
+        self.r, self.valid, self.levels = r, own_valid, levels
         self.stage1 = stage1
 
         # alignment delay and histories
-        self.aligned.appendleft((q, valid, delay))
+        self.aligned.appendleft((q, valid))
         for side in "ns":
             self.history[side] = entries[side][:self.HISTORY - 1]
+
+        # phase offsets for the next cycle
+        self.delta = {side: self.offset(self.own_phase[-1], entries[side][0].delay) for side in "ns"}
+        self.own_phase.appendleft(phase)
 
 
 class OutputRegister:
@@ -463,20 +465,20 @@ class RdcChannel:
         phase = self.timing.phase
         window = list(self.delay_line.w)
         line_valid = self.delay_line.valid
-        interp = (self.interp.z, self.interp.valid, self.interp.delay)
-        equalized = (self.equalizer.q, self.equalizer.valid, self.equalizer.delay)
+        interp = (self.interp.z, self.interp.valid)
+        equalized = (self.equalizer.q, self.equalizer.valid)
         prelim = self.prelim.output()
         north_in, south_in = self.boundary.north_in, self.boundary.south_in
-        cancelled = (self.canceller.r, self.canceller.valid, self.canceller.delay)
+        cancelled = (self.canceller.r, self.canceller.valid)
         final = self.viterbi.output()
 
         # edge
         self.output_register.clock(final[0], final[1])
         self.viterbi.clock(*cancelled)
-        self.canceller.clock(*equalized, north_in, south_in, config, cancel_loads)
-        self.boundary.clock(prelim, north, south)
+        self.canceller.clock(*equalized, phase >> 11, north_in, south_in, config, cancel_loads)
+        self.boundary.clock(prelim, phase >> 11, north, south)
         self.prelim.clock(*equalized)
-        self.timing.clock(*equalized[:2], burst_start, config, bool(loads.get(STATUS_CLEAR, 0) & 1))
+        self.timing.clock(*equalized, burst_start, config, bool(loads.get(STATUS_CLEAR, 0) & 1))
         self.equalizer.clock(*interp, config, eq_loads)
         self.interp.clock(window, line_valid, phase)
         self.delay_line.clock(gain_out, gain_valid)

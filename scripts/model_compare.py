@@ -171,13 +171,13 @@ def first_decision_mismatch(rtl, model, cycles):
 
 
 def first_port_mismatch(rtl, model, cycles):
-    """Valid must agree in every cycle, decision and delay only where valid."""
+    """Valid and the phase must agree in every cycle, the decision only where valid."""
     count = 0
     first = None
     for cycle in range(cycles):
         a = rtl.get(cycle)
         b = model.get(cycle)
-        same = a is not None and a[0] == b[0] and (not b[0] or a == b)
+        same = a is not None and a[0] == b[0] and a[2] == b[2] and (not b[0] or a[1] == b[1])
         if not same:
             count += 1
             if first is None:

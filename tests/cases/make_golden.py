@@ -186,7 +186,7 @@ class Saturation:
 
     def sample(self, model, four):
         for head, channel in enumerate(four.channels):
-            own, _, _, _, correction = channel.canceller.stage1
+            own, _, _, correction = channel.canceller.stage1
             values = {
                 "gain": model.round_shift(channel.input_register.data * channel.gain.gain, 8),
                 "interp": model.round_shift(sum(channel.interp.products), 6),

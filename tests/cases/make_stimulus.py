@@ -51,7 +51,8 @@ class Burst:
 
 
 def build(name, description, rng, bursts, cycles, phase=0.3, drift=0.0, amplitude=1.0,
-          noise=0.0, isi=None, crosstalk=None, signal_outside=False, constant=(), writes=(), timed=()):
+          noise=0.0, isi=None, crosstalk=None, signal_outside=False, constant=(), writes=(), timed=(),
+          random_phases=False):
     symbols = int(cycles * (1 + abs(drift))) + 64
     bits = np.array(preamble(240) + list(rng.integers(0, 2, symbols - 240)))
     levels = epr4_levels(bits)
@@ -60,6 +61,9 @@ def build(name, description, rng, bursts, cycles, phase=0.3, drift=0.0, amplitud
     times = phase + np.arange(cycles) * (1 + drift)
     wave = amplitude * band_limited(levels, times) + noise * rng.standard_normal(cycles)
 
+    # The neighbour bits sit on our own sample grid, so the neighbour's phase
+    # register holds its integer delay with our fraction, in every cycle.
+    fraction = round(32 * phase) % 32
     neighbours = {}
     if crosstalk is not None:
         for side, (delay, taps, offset) in crosstalk.items():
@@ -71,6 +75,9 @@ def build(name, description, rng, bursts, cycles, phase=0.3, drift=0.0, amplitud
 
     for start, end, value in constant:
         wave[start:end] = value
+
+    # neighbour phase registers drawn anew in every cycle, over their range
+    drawn = {side: rng.integers(0, 128, cycles) for side in neighbours} if random_phases else {}
 
     rows = []
     for cycle in range(cycles):
@@ -85,7 +92,8 @@ def build(name, description, rng, bursts, cycles, phase=0.3, drift=0.0, amplitud
                 source = cycle - NEIGHBOUR_LATENCY
                 valid = source >= 0 and any(b.contains(source - offset) for b in bursts)
                 bit = int(neighbour_bits[source - delay - NEIGHBOUR_DATA_DELAY] > 0) if valid else 0
-                row += [int(valid), bit, delay if valid else 0]
+                phase_register = int(drawn[side][cycle]) if side in drawn else delay << 5 | fraction
+                row += [int(valid), bit, phase_register]
             else:
                 row += [0, 0, 0]
         rows.append(row)
@@ -139,6 +147,17 @@ def main():
                  (2400, 0x24, 20), (2400, 0x2B, 0xFFF4), (2800, 0x03, 0x00CB),
                  (3200, 0x00, 0x001B), (3400, 0x04, 0x0001), (3600, 0x02, 0x00A5)])
 
+
+    # Fixed taps, all different, against neighbour phases that jump in every
+    # cycle, so delta takes every value from -3 to 3, halves and both limits,
+    # while the own phase drifts across a whole sample.
+    taps = (11, -23, 37, -41, 53, -67, 79, -97, -13, 29, -31, 43, -59, 61, -73, 89)
+    build("phase_offsets", "fixed canceller taps against neighbour phases that change in every cycle",
+          np.random.default_rng(9), [Burst(40, 7000)], 7160, drift=2.5e-4, noise=1.0,
+          crosstalk={"n": (2, [0, 0, 0, 0.5, 2.0, 1.0, 0, 0], 0),
+                     "s": (1, [0, 0, 0.5, -1.5, -1.0, 0, 0, 0], 3)},
+          writes=[(0x00, 0x000B)] + [(0x20 + i, tap & 0xFFFF) for i, tap in enumerate(taps)],
+          random_phases=True)
 
     # a sample of 0 makes many paths equal and one of 16 lies midway between
     # two levels, so in these stretches the detector tie rules decide

@@ -51,10 +51,10 @@ module rdc_channel_reset_tb;
   logic        dec_valid;
   logic        nbr_n_out_valid;
   logic        nbr_n_out_dec;
-  logic [1:0]  nbr_n_out_delay;
+  logic [6:0]  nbr_n_out_delay;
   logic        nbr_s_out_valid;
   logic        nbr_s_out_dec;
-  logic [1:0]  nbr_s_out_delay;
+  logic [6:0]  nbr_s_out_delay;
   logic        ring_out_valid;
   logic        ring_out_write;
   logic        ring_out_ack;
@@ -80,13 +80,13 @@ module rdc_channel_reset_tb;
     .dec_valid       (dec_valid),
     .nbr_n_in_valid  (1'b0),
     .nbr_n_in_dec    (1'b0),
-    .nbr_n_in_delay  (2'd0),
+    .nbr_n_in_delay  (7'd0),
     .nbr_n_out_valid (nbr_n_out_valid),
     .nbr_n_out_dec   (nbr_n_out_dec),
     .nbr_n_out_delay (nbr_n_out_delay),
     .nbr_s_in_valid  (1'b0),
     .nbr_s_in_dec    (1'b0),
-    .nbr_s_in_delay  (2'd0),
+    .nbr_s_in_delay  (7'd0),
     .nbr_s_out_valid (nbr_s_out_valid),
     .nbr_s_out_dec   (nbr_s_out_dec),
     .nbr_s_out_delay (nbr_s_out_delay),
