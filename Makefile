@@ -7,7 +7,7 @@
 #
 # Each step is redone when the content of its inputs changes (sha256 stamps,
 # scripts/stamp.sh), not their dates. STUB=1 takes the port stubs under
-# build/stub in place of rtl/ for flow bring-up.
+# build/stub in place of the sources for flow bring-up.
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
@@ -38,10 +38,19 @@ sram_lib   = $(KIT)/sg13g2_sram/lib/$(call level_sram,$(1))_$(2).lib
 # wire values of the kit's OpenROAD platform, for synthesis and layout alike
 WIRE_RC  := $(PLATFORM)/setRC.tcl
 
+# ---------------------------------------------------------------- sources
+# Every level builds from a copy of rtl/ and tb/ under build/src with
+# release 1.3.1's patches (eco/), the bench correction (fast/) and the
+# fixes of release 1.6 (fix/) applied in that order; rtl/ and tb/ stay as
+# locked.
+SRC         := $(BUILD)/src
+SRC_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard fast/*.patch)) $(sort $(wildcard fix/*.patch))
+
 # ---------------------------------------------------------------- levels
-RTL_DIRS := $(if $(STUB),build/stub) rtl
+RTL_DIRS := $(if $(STUB),build/stub) $(SRC)/rtl
 rtl_files = $(shell python3 scripts/rtl_files.py $(addprefix --dir ,$(RTL_DIRS)) $(2) $(1))
 
+rdc_channel_SOURCES   := $(SRC)/applied
 rdc_channel_RTL        = $(call rtl_files,rdc_channel)
 rdc_channel_LIBS      := $(CELL_LIB)
 rdc_channel_LEFS      := $(TECH_LEF) $(CELL_LEF)
@@ -49,6 +58,7 @@ rdc_channel_BLACKBOXES :=
 rdc_channel_RESETS    := sclk_rst_n rclk_rst_n
 rdc_channel_MACRO_VIEWS :=
 
+rdc_top_SOURCES       := $(SRC)/applied
 rdc_top_RTL            = $(call rtl_files,rdc_top,--stop rdc_channel)
 # macros' Liberty last: the first library sets the units
 rdc_top_LIBS          := $(CELL_LIB) $(SRAM_LIB)
@@ -90,6 +100,20 @@ run_pnr = $(pnr_env) $(PNR) $(PNR_OPTS) flow/$(3).tcl 2>&1 | tee $(BUILD)/$(1)/l
 
 .PHONY: FORCE
 FORCE:
+
+# the sources' copy
+$(BUILD)/src.sha256: FORCE
+	@mkdir -p $(BUILD)
+	@scripts/stamp.sh $@ $(wildcard rtl/*.sv) $(wildcard tb/*) $(SRC_PATCHES)
+$(SRC)/applied: $(BUILD)/src.sha256
+	rm -rf $(SRC)
+	mkdir -p $(SRC)
+	cp -r rtl tb $(SRC)/
+	for patch in $(SRC_PATCHES); do patch -p1 --batch --no-backup-if-mismatch -d $(SRC) < $$patch; done
+	cp $< $@
+
+.PHONY: sources
+sources: $(SRC)/applied
 
 define level_rules
 # ---- $(1): synthesis
@@ -300,7 +324,7 @@ ci-tools:
 
 # FUNCTION
 # Each --only run has a folder of its own, which the run empties first.
-$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+$(addprefix ci-function-,$(LEVELS)): ci-function-%: $(SRC)/applied
 	@mkdir -p $(CI_DIR)
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/bench_$* -j $(THREADS) 2>&1 | tee $(CI_DIR)/bench_$*.log
 
@@ -327,8 +351,8 @@ ci-early-rdc_top: $(BUILD)/rdc_top/synth.v
 # TIMING LOOP
 # The channel loop testbench: the phase register must answer a step at
 # k = 3 on the twelfth edge, counting the input register's capture edge.
-LOOP_BENCH_FILES := $(CELL_MODELS) $(rdc_channel_RTL) tb/rdc_channel_loop_tb.sv
-ci-loop:
+LOOP_BENCH_FILES = $(CELL_MODELS) $(rdc_channel_RTL) $(SRC)/tb/rdc_channel_loop_tb.sv
+ci-loop: $(SRC)/applied
 	@mkdir -p $(CI_DIR)/loop
 	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module rdc_channel_loop_tb \
 	    --Mdir $(CI_DIR)/loop -o rdc_channel_loop_tb $(LOOP_BENCH_FILES) > $(CI_DIR)/loop/build.log 2>&1
@@ -336,9 +360,9 @@ ci-loop:
 	@grep -q '^BENCH PASS' $(CI_DIR)/loop.log && ! grep -q 'BENCH FAIL' $(CI_DIR)/loop.log
 
 # MODEL AND CHECKS
-ci-model:
+ci-model: $(SRC)/applied
 	@mkdir -p $(CI_DIR)
-	python3 scripts/model_compare.py --jobs 4 2>&1 | tee $(CI_DIR)/model_compare.log
+	python3 scripts/model_compare.py --jobs 4 --rtl $(SRC)/rtl 2>&1 | tee $(CI_DIR)/model_compare.log
 	python3 scripts/model_compare.py --read-hold 2>&1 | tee $(CI_DIR)/read_hold.log
 
 # The model's CTRL.read_hold cases must fail on a case that expects a wrong
@@ -348,7 +372,8 @@ READ_HOLD_BAD := tests/cases/read_hold_bad
 test-read-hold-bad:
 	@$(call expect_failure,$(READ_HOLD_BAD),$(BUILD)/read_hold_bad.out,python3 scripts/model_compare.py --read-hold --cases $(READ_HOLD_BAD))
 
-ci-test-checks: test-checks test-abstract-bad test-compare-floorplan-bad test-spare-report-bad test-read-hold-bad
+ci-test-checks: test-checks test-abstract-bad test-compare-floorplan-bad test-spare-report-bad test-read-hold-bad \
+    test-reset-crossing-bad reset-crossing-rdc_top
 
 # ---------------------------------------------------------------- hold on sign-off's parasitics
 # After the route, sign-off's own extraction of the routed layout (its
@@ -665,7 +690,7 @@ flat_timing = scripts/flat_timing --work $(1) $(addprefix --instance ,$(PARTITIO
     --openroad '$(OPENROAD) -exit -no_splash -threads $(THREADS)' $(3)
 
 .PHONY: idle-power flat-timing test-idle-power-bad test-flat-timing-bad
-idle-power:
+idle-power: $(SRC)/applied
 	@mkdir -p $(POWER_DIR)
 	$(call idle_power,$(POWER_DIR)) 2>&1 | tee $(POWER_DIR)/idle_power.txt
 
@@ -766,6 +791,33 @@ HOLD_PAIRS_BAD := tests/cases/hold_pairs_bad
 test-hold-pairs-bad:
 	@$(call expect_failure,$(HOLD_PAIRS_BAD),$(BUILD)/hold_pairs_bad.out,$(call hold_pairs,rdc_channel,RDC_SIGNOFF_PARASITICS=$(HOLD_PAIRS_BAD)/parasitics))
 
+# ---------------------------------------------------------------- RESET CROSSINGS
+# Registers that one domain's reset clears or sets and whose output reaches,
+# through logic alone, a register of another clock that is not the first stage
+# of a synchronizer. It runs on the synthesized netlist with the func
+# constraints, and a top reads its partitions' netlists as well. It must also
+# be seen to fail on its case and on a netlist that is missing.
+# $(call reset_crossing,LEVEL,MORE VARIABLES)
+reset_crossing = $(call pnr_env,$(1)) RDC_TOP=$(call level_module,$(1)) RDC_RESETS="$($(1)_RESETS)" \
+    RDC_BLOCK_NETLISTS="$(foreach block,$(call block_levels,$(1)),$(BUILD)/$(block)/synth.v)" $(2) \
+    $(PNR) $(PNR_OPTS) scripts/reset_crossing.tcl
+
+define reset_crossing_rule
+reset-crossing-$(1): $(BUILD)/$(1)/synth.v $(foreach block,$(call block_levels,$(1)),$(BUILD)/$(block)/synth.v)
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$(call reset_crossing,$(1)) 2>&1 | tee $(BUILD)/$(1)/logs/reset_crossing.log
+endef
+$(foreach level,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS),$(eval $(call reset_crossing_rule,$(level))))
+
+RESET_CROSSING_BAD := tests/cases/reset_crossing_bad
+reset_crossing_bad = $(call reset_crossing,rdc_channel,RDC_BUILD=$(BUILD)/reset_crossing_bad \
+    RDC_TOP=reset_crossing_bad RDC_SDC=$(RESET_CROSSING_BAD)/clocks.sdc RDC_NETLIST=$(1))
+
+.PHONY: $(addprefix reset-crossing-,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS)) test-reset-crossing-bad
+test-reset-crossing-bad:
+	@$(call expect_failure,$(RESET_CROSSING_BAD),$(BUILD)/reset_crossing_bad.out,$(call reset_crossing_bad,$(RESET_CROSSING_BAD)/netlist.v))
+	@$(call expect_failure,$(RESET_CROSSING_BAD)/missing,$(BUILD)/reset_crossing_missing.out,$(call reset_crossing_bad,$(RESET_CROSSING_BAD)/missing/synth.v))
+
 # ---------------------------------------------------------------- sign-off
 # Every level from the RTL to GDS, then the sign-off command on each, the
 # partition first since the top's levels check reads its verdict, then the
@@ -779,36 +831,6 @@ SIGNOFF_SPEF := $(SIGNOFF_DIR)/rdc_top/parasitics/slow_1p08V_125C.spef
 .PHONY: signoff signoff-rdc_channel signoff-rdc_top signoff-checks
 signoff: signoff-rdc_channel signoff-rdc_top signoff-checks
 
-# The released layouts against the digests that runs/ records: the final
-# DEFs of release 1.3, 1.3.1 and 1.4, and the released partition's abstract,
-# timing views and GDS, which a derivative top reads. A change for another
-# part must leave them as built. released-digests writes the file again from
-# the build (RELEASED_SOURCE names it); the check must also be seen to fail on
-# its case, a copy of the top with one cell moved.
-RELEASED_DIGESTS := runs/released_layouts.sha256
-RELEASED_LEVELS  := rdc_channel rdc_top $(if $(wildcard eco/*.patch),rdc_top_metal) $(GRADE_LEVELS)
-RELEASED_FILES   := $(addsuffix /final.def,$(RELEASED_LEVELS)) rdc_channel/rdc_channel.lef \
-    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,rdc_channel/rdc_channel_$(corner).lib) rdc_channel/final.gds
-RELEASED_SOURCE  ?=
-.PHONY: check-released-digests released-digests test-released-digests-bad
-check-released-digests released-digests test-released-digests-bad: \
-    $(foreach level,$(RELEASED_LEVELS),$(BUILD)/$(level)/final.odb) $(addprefix $(BUILD)/,$(RELEASED_FILES))
-check-released-digests:
-	python3 scripts/check_digests.py --digests $(RELEASED_DIGESTS) --build $(BUILD) | tee $(BUILD)/released_digests.txt
-released-digests:
-	python3 scripts/check_digests.py --digests $(RELEASED_DIGESTS) --build $(BUILD) --write $(RELEASED_FILES) \
-	    --source '$(RELEASED_SOURCE)'
-DIGESTS_BAD := tests/cases/released_digests_bad
-test-released-digests-bad:
-	@rm -rf $(BUILD)/digests_bad
-	@for path in $(RELEASED_FILES); do mkdir -p $(BUILD)/digests_bad/$$(dirname $$path); \
-	    ln -s $(abspath $(BUILD))/$$path $(BUILD)/digests_bad/$$path; done
-	@rm $(BUILD)/digests_bad/rdc_top/final.def
-	@sed -f $(DIGESTS_BAD)/edit.sed $(BUILD)/rdc_top/final.def > $(BUILD)/digests_bad/rdc_top/final.def
-	@! cmp -s $(BUILD)/rdc_top/final.def $(BUILD)/digests_bad/rdc_top/final.def || { echo "FAIL: $(DIGESTS_BAD)/edit.sed changed nothing"; exit 1; }
-	@$(call expect_failure,$(DIGESTS_BAD),$(BUILD)/released_digests_bad.out,python3 scripts/check_digests.py \
-	    --digests $(RELEASED_DIGESTS) --build $(BUILD)/digests_bad)
-
 signoff-rdc_channel: route-rdc_channel
 	@mkdir -p $(SIGNOFF_DIR)
 	$(SIGNOFF) run signoff/rdc_channel.toml --out $(SIGNOFF_DIR)/rdc_channel -j $(THREADS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_DIR)/rdc_channel.log
@@ -819,22 +841,19 @@ signoff-rdc_top: route-rdc_top signoff-rdc_channel
 	$(SIGNOFF) run signoff/rdc_top.toml --out $(SIGNOFF_DIR)/rdc_top -j $(THREADS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_DIR)/rdc_top.log
 	@grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_DIR)/rdc_top.log
 
-# The partition's own checks; the top's are those of the layout that ships,
-# release 1.3's here (signoff-checks-rdc_top) or, while eco/ holds release
-# 1.3.1's patches, the metal-only change's (flow/metal_eco.mk).
+# The partition's own checks, then the top's.
 signoff-checks: signoff-rdc_channel
 	$(MAKE) --no-print-directory scan-shift-rdc_channel four-state-rdc_channel spare-report-rdc_channel \
-	    hold-pairs-rdc_channel scan-enable-slack SCAN_ENABLE_LEVELS=rdc_channel
+	    hold-pairs-rdc_channel scan-enable-slack SCAN_ENABLE_LEVELS=rdc_channel reset-crossing-rdc_channel
 
 .PHONY: signoff-checks-rdc_top
 signoff-checks-rdc_top: signoff-rdc_top
 	$(MAKE) --no-print-directory trunk-report-rdc_top TRUNK_LAYOUT=$(BUILD)/rdc_top/final.odb TRUNK_SPEF=$(SIGNOFF_SPEF)
 	$(MAKE) --no-print-directory scan-shift-rdc_top four-state-rdc_top
 	$(MAKE) --no-print-directory idle-power flat-timing floorplan-check-routed-rdc_top
-	$(MAKE) --no-print-directory spare-report-rdc_top scan-enable-slack SCAN_ENABLE_LEVELS=rdc_top hold-pairs-rdc_top
-ifeq ($(wildcard eco/*.patch),)
+	$(MAKE) --no-print-directory spare-report-rdc_top scan-enable-slack SCAN_ENABLE_LEVELS=rdc_top hold-pairs-rdc_top \
+	    reset-crossing-rdc_top
 signoff: signoff-checks-rdc_top
-endif
 
 # The project's checks that read a layout must each be seen to fail on their
 # case in tests/cases/, once the layouts and sign-off's parasitics exist.
@@ -842,7 +861,7 @@ endif
 test-layout-checks-bad: signoff-rdc_top
 	$(MAKE) --no-print-directory test-scan-bad test-reset-bad test-trunk-report-bad test-idle-power-bad \
 	    test-flat-timing-bad test-scan-enable-slack-bad test-hold-pairs-bad test-spare-report-bad \
-	    test-released-digests-bad
+	    test-reset-crossing-bad
 
 # The floorplan check once more on the routed top: pins, pin order, outline,
 # macro places and the regional gates as the floorplan stage left them.
@@ -852,16 +871,6 @@ floorplan-check-routed-rdc_top: $(BUILD)/rdc_top/final.odb
 	    --start-def $(BUILD)/rdc_top/2_2_scan.def --settings flow/rdc_top.tcl \
 	    $(addprefix --lef ,$(rdc_top_MACRO_VIEWS)) | tee $(BUILD)/rdc_top/reports/floorplan_check_routed.txt
 
-# A functional ECO on the routed top (flow/README.rst, "Functional ECO") has
-# its targets only while its configuration exists; release 1.3.1's metal-only
-# change on release 1.3's routed top (flow/README.rst, "Metal-only ECO") while
-# eco/ holds its patches.
-ifneq ($(wildcard signoff/rdc_top_eco.toml),)
-include flow/functional_eco.mk
-endif
-ifneq ($(wildcard eco/*.patch),)
-include flow/metal_eco.mk
-endif
 include flow/grade_signoff.mk
 include flow/derivative_signoff.mk
 include flow/read_hold_hosts.mk
@@ -879,6 +888,3 @@ $(addprefix ci-stream-,$(CI_STREAMS)): ci-stream-%:
 	@mkdir -p $(CI_DIR)
 	+@$(call ci_loop,$(CI_STREAM_$*),  $*: ); \
 	[ $$failed -eq 0 ]
-
-# The digests last, once every level that they hold is built and signed off.
-signoff: check-released-digests

@@ -1,26 +1,26 @@
 {
   "top": "rdc_top",
   "files": [
-    "rtl/rdc_sync.sv",
-    "rtl/rdc_reset_sync.sv",
-    "rtl/rdc_clock_gate.sv",
-    "rtl/rdc_clock_mux.sv",
-    "rtl/rdc_sram_2p.sv",
-    "rtl/chan_gain.sv",
-    "rtl/chan_interp.sv",
-    "rtl/chan_equalizer.sv",
-    "rtl/chan_timing.sv",
-    "rtl/chan_prelim.sv",
-    "rtl/chan_canceller.sv",
-    "rtl/chan_viterbi.sv",
-    "rtl/chan_ring_node.sv",
-    "rtl/rdc_channel.sv",
-    "rtl/rdc_burst.sv",
-    "rtl/rdc_packer.sv",
-    "rtl/rdc_segment_ctrl.sv",
-    "rtl/rdc_read_port.sv",
-    "rtl/rdc_ring_node.sv",
-    "rtl/rdc_top.sv"
+    "build/src/rtl/rdc_sync.sv",
+    "build/src/rtl/rdc_reset_sync.sv",
+    "build/src/rtl/rdc_clock_gate.sv",
+    "build/src/rtl/rdc_clock_mux.sv",
+    "build/src/rtl/rdc_sram_2p.sv",
+    "build/src/rtl/chan_gain.sv",
+    "build/src/rtl/chan_interp.sv",
+    "build/src/rtl/chan_equalizer.sv",
+    "build/src/rtl/chan_timing.sv",
+    "build/src/rtl/chan_prelim.sv",
+    "build/src/rtl/chan_canceller.sv",
+    "build/src/rtl/chan_viterbi.sv",
+    "build/src/rtl/chan_ring_node.sv",
+    "build/src/rtl/rdc_channel.sv",
+    "build/src/rtl/rdc_burst.sv",
+    "build/src/rtl/rdc_packer.sv",
+    "build/src/rtl/rdc_segment_ctrl.sv",
+    "build/src/rtl/rdc_read_port.sv",
+    "build/src/rtl/rdc_ring_node.sv",
+    "build/src/rtl/rdc_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -65,11 +65,11 @@
   "bench": {
     "top": "rdc_top_tb",
     "files": [
-      "tb/rdc_tb_pkg.sv",
-      "tb/rdc_top_tb.sv"
+      "build/src/tb/rdc_tb_pkg.sv",
+      "build/src/tb/rdc_top_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/src/tb"
     ],
     "data": [
       "tests/cases/golden/stimulus.hex",
@@ -83,12 +83,12 @@
       "+test=crosstalk +seed=4",
       "+test=ring +seed=5",
       "+test=overflow +seed=6",
-      "+test=reset_sclk +seed=7",
+      "+test=reset_sclk +seed=7 +then=reset_sclk_config",
       "+test=reset_dclk +seed=8",
       "+test=reset_rclk +seed=9",
-      "+test=reset_all +seed=10",
+      "+test=reset_all +seed=10 +then=read_hold",
       "+test=drain_edge +seed=11",
-      "+test=phase +seed=12"
+      "+test=phase +seed=12 +then=crosstalk_phase"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,12 +83,12 @@
       "+test=crosstalk +seed=4",
       "+test=ring +seed=5",
       "+test=overflow +seed=6",
-      "+test=reset_sclk +seed=7",
+      "+test=reset_sclk +seed=7 +then=reset_sclk_config",
       "+test=reset_dclk +seed=8",
       "+test=reset_rclk +seed=9",
       "+test=reset_all +seed=10 +then=read_hold",
       "+test=drain_edge +seed=11",
-      "+test=phase +seed=12"
+      "+test=phase +seed=12 +then=crosstalk_phase"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,9 +1,8 @@
 # ---------------------------------------------------------------- the derivative: sources
-# The derivative's RTL and testbench: rtl/ and tb/ with release 1.3.1's
-# patches (eco/), the grade's bench correction (fast/), then the derivative's
-# patches and new files (1k/). Its top's patch renames rdc_top.sv to
-# rdc_top_1k.sv.
-D1K_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard fast/*.patch)) $(sort $(wildcard 1k/*.patch))
+# The derivative's RTL and testbench: the main line's patches (eco/, fast/
+# and fix/, see the Makefile's sources), then the derivative's patches and new
+# files (1k/). Its top's patch renames rdc_top.sv to rdc_top_1k.sv.
+D1K_PATCHES := $(SRC_PATCHES) $(sort $(wildcard 1k/*.patch))
 D1K_FILES   := $(sort $(wildcard 1k/*.sv))
 
 $(BUILD)/1k/sources.sha256: FORCE
@@ -73,7 +72,7 @@ floorplan-check-routed-rdc_top_1k: $(D1K_TOP)/final.odb $(TOP)/final.odb
 signoff-checks-1k: signoff-rdc_top_1k
 	$(MAKE) --no-print-directory trunk-report-rdc_top_1k TRUNK_LAYOUT=$(D1K_TOP)/final.odb TRUNK_SPEF=$(D1K_SPEF)
 	$(MAKE) --no-print-directory scan-shift-rdc_top_1k four-state-rdc_top_1k floorplan-check-routed-rdc_top_1k \
-	    spare-report-rdc_top_1k hold-pairs-rdc_top_1k sram-address-rdc_top_1k
+	    spare-report-rdc_top_1k hold-pairs-rdc_top_1k sram-address-rdc_top_1k reset-crossing-rdc_top_1k
 	$(MAKE) --no-print-directory idle-power-rdc_top_1k flat-timing-rdc_top_1k
 	$(MAKE) --no-print-directory scan-enable-slack SCAN_ENABLE_LEVELS=rdc_top_1k
 

@@ -1,9 +1,8 @@
 # ---------------------------------------------------------------- the 128 MHz grade
 # Release 1.4 closes the block at a 128 MHz sample clock as levels of its own,
 # rdc_channel_fast and rdc_top_fast, beside release 1.3's and at its outline,
-# pins and places. Their RTL and testbench are a copy under build/fast/src
-# with release 1.3.1's patches (eco/) and then the grade's own (fast/)
-# applied; the main line's rtl/ and tb/ stay as locked. Each level's settings
+# pins and places. Their RTL and testbench are the main line's copy under
+# build/src. Each level's settings
 # and constraints source release 1.3's and change the clock, the outline and
 # the pins, so that the grades differ in nothing else. The levels' variables
 # stand here, ahead of the rules that every level gets; the grade's own rules
@@ -12,7 +11,7 @@ GRADE_PARTITIONS := rdc_channel_fast
 GRADE_TOPS       := rdc_top_fast
 GRADE_LEVELS     := $(GRADE_PARTITIONS) $(GRADE_TOPS)
 
-FAST_SRC     := $(BUILD)/fast/src
+FAST_SRC     := $(SRC)
 
 # ---- rdc_channel_fast
 rdc_channel_fast_MODULE      := rdc_channel

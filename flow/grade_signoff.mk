@@ -1,18 +1,4 @@
 # ---------------------------------------------------------------- the 128 MHz grade: sources
-# The grade's RTL and testbench: rtl/ and tb/ with release 1.3.1's patches
-# (eco/) and then the grade's own (fast/).
-FAST_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard fast/*.patch))
-
-$(BUILD)/fast/sources.sha256: FORCE
-	@mkdir -p $(BUILD)/fast
-	@scripts/stamp.sh $@ $(wildcard rtl/*.sv) $(wildcard tb/*) $(FAST_PATCHES)
-$(FAST_SRC)/applied: $(BUILD)/fast/sources.sha256
-	rm -rf $(FAST_SRC)
-	mkdir -p $(FAST_SRC)
-	cp -r rtl tb $(FAST_SRC)/
-	for patch in $(FAST_PATCHES); do patch -p1 --batch --no-backup-if-mismatch -d $(FAST_SRC) < $$patch; done
-	cp $< $@
-
 .PHONY: fast-sources
 fast-sources: $(FAST_SRC)/applied
 
@@ -69,7 +55,7 @@ rdc_top_fast_RELEASED     := rdc_top
 signoff-checks-fast: signoff-rdc_top_fast
 	$(MAKE) --no-print-directory trunk-report-rdc_top_fast TRUNK_LAYOUT=$(FAST_TOP)/final.odb TRUNK_SPEF=$(FAST_SPEF)
 	$(MAKE) --no-print-directory $(foreach level,$(GRADE_LEVELS),scan-shift-$(level) four-state-$(level) \
-	    floorplan-check-routed-$(level) spare-report-$(level) hold-pairs-$(level))
+	    floorplan-check-routed-$(level) spare-report-$(level) hold-pairs-$(level) reset-crossing-$(level))
 	$(MAKE) --no-print-directory idle-power-rdc_top_fast flat-timing-rdc_top_fast
 	$(MAKE) --no-print-directory scan-enable-slack SCAN_ENABLE_LEVELS="$(GRADE_LEVELS)"
 

@@ -1,10 +1,10 @@
 # ---------------------------------------------------------------- hand-off
 # Nothing here remakes a layout or writes into a level's build folder:
 # build/LEVEL/final.odb is copied into build/handoff_work/ when its content
-# changes, and every session works on that copy. Release 1.3.1's files go
-# into build/handoff/, the 128 MHz grade's into build/handoff_fast/ and the
+# changes, and every session works on that copy. The 115.2 MHz levels' files
+# go into build/handoff/, the 128 MHz grade's into build/handoff_fast/ and the
 # derivative's into build/handoff_1k/, each named by its module. The
-# derivative's partition is release 1.3.1's, whose files are in build/handoff/.
+# derivative's partition is rdc_channel, whose files are in build/handoff/.
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_FAST := $(BUILD)/handoff_fast
 HANDOFF_1K   := $(BUILD)/handoff_1k
@@ -37,22 +37,13 @@ handoff_libs = $(PLATFORM)/lib/sg13g2_stdcell_$(HANDOFF_$(2)).lib \
 handoff_pnr = RDC_DESIGN=$(1) RDC_BUILD=$(HANDOFF_WORK)/$(1) RDC_THREADS=$(THREADS) RDC_PNR_HOOK=$(PNR_HOOK) \
     $(PNR) $(PNR_OPTS) flow/$(3).tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)/logs/$(2).log
 
-# The levels' layouts, sign-off configurations and the top's bench: the
-# metal-only change's top while eco/ holds its patches (flow/metal_eco.mk),
-# with its connection list and mask report.
+# The levels' layouts, sign-off configurations and the top's bench.
 HANDOFF_FROM_rdc_channel   := $(BUILD)/rdc_channel
 HANDOFF_CONFIG_rdc_channel := signoff/rdc_channel.toml
-ifdef METAL
-HANDOFF_FROM_rdc_top       := $(METAL)
-HANDOFF_CONFIG_rdc_top     := signoff/rdc_top_metal.toml
-HANDOFF_DESIGN             := designs/rdc_top_metal.json
-HANDOFF_BENCH_SOURCES      := $(ECO_SRC)/applied
-HANDOFF_ECO                := $(HANDOFF)/eco/rdc_top_metal.connections.csv $(HANDOFF)/reports/mask_report.txt
-else
 HANDOFF_FROM_rdc_top       := $(BUILD)/rdc_top
 HANDOFF_CONFIG_rdc_top     := signoff/rdc_top.toml
 HANDOFF_DESIGN             := designs/rdc_top.json
-endif
+HANDOFF_BENCH_SOURCES      := $(SRC)/applied
 HANDOFF_FROM_rdc_channel_fast   := $(BUILD)/rdc_channel_fast
 HANDOFF_CONFIG_rdc_channel_fast := signoff/rdc_channel_fast.toml
 HANDOFF_FROM_rdc_top_fast       := $(BUILD)/rdc_top_fast
@@ -247,7 +238,7 @@ $(HANDOFF_OUT_$(1))/reports/idle_power.txt $(HANDOFF_OUT_$(1))/reports/power_wor
 	cp $(HANDOFF_WORK)/$(1)/power/idle.power.txt $(HANDOFF_OUT_$(1))/reports/power_idle.txt
 	mv $(HANDOFF_OUT_$(1))/reports/idle_power.txt.tmp $(HANDOFF_OUT_$(1))/reports/idle_power.txt
 endef
-$(eval $(call handoff_top,rdc_top,rdc_channel,$(HANDOFF_DESIGN),$(HANDOFF_BENCH_SOURCES),$(if $(METAL),--connections $(CONNECTIONS))))
+$(eval $(call handoff_top,rdc_top,rdc_channel,$(HANDOFF_DESIGN),$(HANDOFF_BENCH_SOURCES)))
 $(eval $(call handoff_top,rdc_top_fast,rdc_channel_fast,designs/rdc_top_fast.json,$(FAST_SRC)/applied,,--top-build rdc_top_fast --block-build rdc_channel_fast --sdc constraints/rdc_top_fast.func.sdc))
 $(eval $(call handoff_top,rdc_top_1k,rdc_channel,designs/rdc_top_1k.json,$(D1K_SRC)/applied,--design rdc_top_1k,--top rdc_top_1k --top-build rdc_top_1k --block-build rdc_channel --sdc constraints/rdc_top_1k.func.sdc))
 
@@ -259,7 +250,6 @@ $(HANDOFF_OUT_$(1))/spares/$(2).csv $(HANDOFF_OUT_$(1))/reports/$(2).spare_repor
 	@mkdir -p $(HANDOFF_OUT_$(1))/spares $(HANDOFF_OUT_$(1))/reports
 	python3 scripts/spare_report.py --def $(HANDOFF_WORK)/$(1)/$(1).def \
 	    $(addprefix --lef ,$($(1)_LEFS) $(if $(HANDOFF_PARTITION_$(1)),$(abspath $(HANDOFF_WORK)/$(HANDOFF_PARTITION_$(1))/$(HANDOFF_PARTITION_$(1)).lef))) \
-	    $(if $(and $(METAL),$(filter rdc_top,$(1))),--connections $(CONNECTIONS)) \
 	    --map $(HANDOFF_OUT_$(1))/spares/$(2).csv | tee $(HANDOFF_OUT_$(1))/reports/$(2).spare_report.txt.tmp || true
 	@grep -q '^\(PASS\|FAIL\): spare report' $(HANDOFF_OUT_$(1))/reports/$(2).spare_report.txt.tmp || \
 	    { echo "FAIL: the spare report of $(1) stopped before its verdict"; exit 1; }
@@ -268,32 +258,18 @@ $(HANDOFF_OUT_$(1))/spares/$(2).csv $(HANDOFF_OUT_$(1))/reports/$(2).spare_repor
 endef
 $(foreach level,$(LEVELS) $(GRADE_LEVELS) $(DERIVATIVE_TOPS),$(eval $(call handoff_spares,$(level),$(call level_module,$(level)))))
 
-# ---------------------------------------------------------------- hand-off: the change
-# The connection list and the mask report of the metal-only change.
-ifdef METAL
-$(HANDOFF)/eco/rdc_top_metal.connections.csv: $(METAL)/final.odb check-eco-connections
-	@mkdir -p $(@D)
-	cp $(CONNECTIONS) $@
-$(HANDOFF)/reports/mask_report.txt: $(TOP)/final.gds $(METAL)/final.gds scripts/mask_report.py
-	@mkdir -p $(@D)
-	python3 scripts/mask_report.py --before $(TOP)/final.gds --after $(METAL)/final.gds --layers $(MASK_LAYERS) \
-	    | tee $@.tmp || true
-	@grep -q '^\(PASS\|FAIL\): mask report' $@.tmp || { echo "FAIL: the mask report stopped before its verdict"; exit 1; }
-	mv $@.tmp $@
-endif
-
 # ---------------------------------------------------------------- hand-off: all
 # $(call handoff_files,OUT,LEVELS): every file of one hand-off folder
 handoff_files = $(foreach level,$(2),$($(level)_HANDOFF)) $(1)/reports/trunk_report.txt \
     $(1)/reports/idle_power.txt $(1)/reports/power_workload.txt $(1)/reports/power_idle.txt \
     $(foreach level,$(2),$(1)/spares/$(call level_module,$(level)).csv $(1)/reports/$(call level_module,$(level)).spare_report.txt)
-HANDOFF_FILES      := $(call handoff_files,$(HANDOFF),$(LEVELS)) $(HANDOFF_ECO)
+HANDOFF_FILES      := $(call handoff_files,$(HANDOFF),$(LEVELS))
 HANDOFF_FAST_FILES := $(call handoff_files,$(HANDOFF_FAST),$(GRADE_LEVELS)) \
     $(foreach level,$(GRADE_LEVELS),$(HANDOFF_FAST)/reports/$(call level_module,$(level)).footprint.txt)
 HANDOFF_1K_FILES   := $(call handoff_files,$(HANDOFF_1K),$(DERIVATIVE_TOPS))
 
-# The grade's abstracts keep release 1.3.1's footprint: class, size and every
-# pin's shapes.
+# The grade's abstracts keep the 115.2 MHz levels' footprint: class, size and
+# every pin's shapes.
 $(HANDOFF_FAST)/reports/%.footprint.txt: $(HANDOFF_FAST)/lef/%.lef $(HANDOFF)/lef/%.lef scripts/compare_lef.py
 	@mkdir -p $(@D)
 	python3 scripts/compare_lef.py --released $(HANDOFF)/lef/$*.lef --lef $< --macro $* | tee $@.tmp || true
@@ -309,7 +285,7 @@ $(HANDOFF_1K)/SHA256SUMS: $(HANDOFF_1K_FILES)
 	cd $(HANDOFF_1K) && sha256sum $(patsubst $(HANDOFF_1K)/%,%,$(HANDOFF_1K_FILES)) > SHA256SUMS.tmp
 	mv $@.tmp $@
 
-# Release 1.3.1's hand-off, then the grade's and the derivative's, each
+# The 115.2 MHz levels' hand-off, then the grade's and the derivative's, each
 # failing on a report's FAIL lines.
 .PHONY: handoff handoff-fast handoff-1k test-abstract-bad
 handoff: $(HANDOFF)/SHA256SUMS

@@ -21,10 +21,12 @@ set cfg(write_def)  1
 # A strip of fixed height, four of which stack with three 30 um channels in
 # the top's 1.45 mm (4 x 330 + 3 x 30 = 1,410 um, 20 um margins).
 set cfg(die_height)    330.0
-# Its width follows from the synthesized cells with their scan flip-flops at
-# the starting utilization; what the trees and repairs add shows in the
-# routed utilization.
+# Its width followed from release 1.3's synthesized cells with their scan
+# flip-flops at the starting utilization, and the top is floorplanned around
+# it, so the width stays. What the trees and repairs add shows in the routed
+# utilization.
 set cfg(utilization)   0.58
+set cfg(die_width)     1708.8
 # core to die: room for the pins' access at the edges (um; the core's corner
 # goes to the next site and row from there)
 set cfg(core_margin_x) 4.8

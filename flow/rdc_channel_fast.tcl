@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------ every stage
-# The 128 MHz grade of the partition: release 1.3's settings, with the grade's
-# constraints, and release 1.3's outline and pins, so that both grades share
+# The 128 MHz grade of the partition: the 115.2 MHz partition's settings, with
+# the grade's constraints, and its outline and pins, so that both grades share
 # one footprint.
 source flow/rdc_channel.tcl
 set cfg(module)      rdc_channel
@@ -9,5 +9,4 @@ set cfg(sdc_shift)   constraints/rdc_channel_fast.shift.sdc
 set cfg(sdc_capture) constraints/rdc_channel_fast.capture.sdc
 
 # ------------------------------------------------------------------ floorplan
-set cfg(die_width)  1708.8
 set cfg(pin_places) flow/rdc_channel_fast.pins.tcl

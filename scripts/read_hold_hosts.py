@@ -41,11 +41,14 @@ def plusargs_fields(line):
 
 
 def release_seeds(design):
+    """A test that runs second (+then) takes the seed of its run."""
     seeds = {}
     for line in design["bench"]["plusargs"]:
         fields = plusargs_fields(line)
         if "test" in fields and "seed" in fields:
             seeds[fields["test"]] = int(fields["seed"])
+            if "then" in fields and fields["then"] != FOLLOWER:
+                seeds.setdefault(fields["then"], int(fields["seed"]))
     return seeds
 
 
@@ -241,33 +244,39 @@ def main():
         for test, _ in hosts:
             if test not in tests:
                 raise HostsError(f"the dispatcher has no test {test}")
-        if not hosts or len(hosts) > MAX_RUNS:
-            raise HostsError(f"{len(hosts)} hosts, where the bench takes 1 to {MAX_RUNS} runs")
+        if not hosts:
+            raise HostsError("no host test")
         print(f"{len(tests) - 1} tests besides {FOLLOWER} in the dispatcher: {' '.join(t for t in tests if t != FOLLOWER)}")
-        design, config = write_configuration(args, design, hosts, folder)
+        # the bench takes at most MAX_RUNS runs, so more hosts go in batches
+        batches = [hosts[start:start + MAX_RUNS] for start in range(0, len(hosts), MAX_RUNS)]
+        parts = []
+        for number, batch in enumerate(batches):
+            part = folder if len(batches) == 1 else folder / f"part{number + 1}"
+            parts.append((part, batch, write_configuration(args, design, batch, part)[1]))
     except (HostsError, OSError, KeyError, ValueError) as error:
         print(f"FAIL: {error}")
         return 2
 
     # BENCH
-    out = folder / "bench"
-    command = args.signoff.split() + ["run", str(config), "--only", "bench", "--out", str(out), "-j", str(args.jobs)]
-    print(" ".join(command), flush=True)
-    with open(folder / "signoff.log", "w") as log:
-        finished = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    verdict = [line for line in (folder / "signoff.log").read_text().splitlines() if line.startswith("SIGNOFF ")]
-    print(verdict[-1] if verdict else f"FAIL: signoff gave no verdict (exit {finished.returncode})")
-
-    items = {}
-    report = out / "report.json"
-    if report.is_file():
-        bench = json.loads(report.read_text()).get("checks", {}).get("bench", {})
-        items = {item["name"]: item for item in bench.get("items", [])}
-
     results = []
-    for test, seed in hosts:
-        name = run_name(test, seed)
-        results.append(judge(test, seed, items.get(f"run/{name}"), read_log(out / "bench" / f"run.{name}.log")))
+    for part, batch, config in parts:
+        out = part / "bench"
+        command = args.signoff.split() + ["run", str(config), "--only", "bench", "--out", str(out), "-j", str(args.jobs)]
+        print(" ".join(command), flush=True)
+        with open(part / "signoff.log", "w") as log:
+            finished = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+        verdict = [line for line in (part / "signoff.log").read_text().splitlines() if line.startswith("SIGNOFF ")]
+        print(verdict[-1] if verdict else f"FAIL: signoff gave no verdict (exit {finished.returncode})")
+
+        items = {}
+        report = out / "report.json"
+        if report.is_file():
+            bench = json.loads(report.read_text()).get("checks", {}).get("bench", {})
+            items = {item["name"]: item for item in bench.get("items", [])}
+
+        for test, seed in batch:
+            name = run_name(test, seed)
+            results.append(judge(test, seed, items.get(f"run/{name}"), read_log(out / "bench" / f"run.{name}.log")))
 
     text = table(args.name, results)
     (folder / "hosts.rst").write_text(text)

@@ -115,4 +115,4 @@ reason = "the snapshot is held in sclk after the request and taken in rclk on th
 scheme = "qualified"
 from = ["u_ring_node.copy_index", "u_ring_node.copy_data"]
 to = ["u_ring_node.head_enable", "u_ring_node.window_delay", "u_ring_node.window_falling", "u_ring_node.window_length"]
-reason = "index and data of a copy are held under the request and taken in sclk on the request's synchronized edge"
+reason = "index and data of a copy have no reset and are held under the request, so an rclk reset cannot change them while sclk takes them on the request's synchronized edge"

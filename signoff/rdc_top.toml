@@ -10,6 +10,11 @@ synth = "build/rdc_top/synth.v"
 def = "build/rdc_top/$layout.def"
 gds = "build/rdc_top/final.gds"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.read_hold"]
+reason = "CTRL.read_hold, an rclk register, reaches the read port through the block's two-stage synchronizer (rdc_sync) in dclk"
+
 # Release 1.3's targets (specification, "Release 1.3"): power on the
 # workload and the read port's rate as in release 1.2, and hold at sign-off
 # with the margin that flat timing reads less. Release 1.2's area goal
