@@ -26,6 +26,12 @@ proc centre {inst} {
     set box [$inst getBBox]
     list [rdc::um [expr {([$box xMin] + [$box xMax]) / 2}]] [rdc::um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# A load's pin, where a macro's pin lies far from the macro's centre
+proc pin_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { return [centre [$iterm getInst]] }
+    list [rdc::um $x] [rdc::um $y]
+}
 proc sta_pin {iterm} { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 proc is_register_clock {iterm} { get_property [sta_pin $iterm] is_register_clock }
 # latest rising arrival (ns)
@@ -178,7 +184,7 @@ proc chain {name master points step in_net} {
 proc pad {name net loads measure target tolerance masters} {
     set kept {}
     set head $loads
-    lassign [centre [[lindex $loads 0] getInst]] x y
+    lassign [pin_place [lindex $loads 0]] x y
     while {[set now [{*}$measure]] < $target - $tolerance} {
         set added 0
         foreach master $masters {
