@@ -447,3 +447,32 @@ Found while release 1.5 was built (``runs/r26_derivative_baseline.rst``, ``runs/
 * The read port's two capture words of a head now take one SRAM's read data, which the flow's placement of capture registers at the pins skipped for a pin with two loads. They stand at the pin one above the other. Spare groups planned beside them moved up to 20 um into the channel in a first build and broke the 100 um reach, so the derivative plans its spares with a reach of 94 um. The trunk stage fixed the dclk mux on a spare cell in one build; it now moves such a cell to the nearest clear place first. Neither change moves a released layout, which the digest check confirmed.
 * Sign-off's bench may not reach inside the design, so the ownership check is an assertion in the SRAM wrapper and not in the testbench. Sign-off's mutants run on a synthesized netlist without the RTL's assertions, and one of them survives: ``u_sram_2.wr_en`` inverted (mutant 19). The inversion makes the macro write with a cycle's delay, from the address and data registers, which hold their values between writes, and keeps writing the last word again while no write is asked for. The words read out stay correct unless two writes fall on consecutive sclk edges (a close one cycle after a word completes), which no bench test produces, and the rewrites of a taken segment's last word carry its own value. In an RTL simulation of the workload test with the inversion written into a copy of ``rdc_top_1k``, the assertion fired 676 times and failed the run, while the bench's own checks passed. No bench test for the consecutive-write case was added; it is listed as open. The other three survivors (11, 20, 25) are the partition's mutants argued under "Mutants that no test kills".
 * Sign-off reads the four 1024x32 SRAMs at 0.081 mW on the workload at the typical corner, against 0.070 mW for release 1.3's eight 512x32, far under the 1.13 and 1.54 mW that the datasheets' access energies give at 14.4 million words a second. The goal's 0.42 mW for the macros was therefore not drawn on. The cause of the difference in sign-off's macro power was not looked into.
+
+Release 1.6 findings
+--------------------
+
+These faults were found in the RTL of every configuration after release 1.5 (rdc_channel, rdc_top with release 1.3.1's patches, the 128 MHz grade and ``rdc_top_1k``). Each fix is carried into the specification ("Release 1.6") and the patch set ``fix/``, and every level is laid out again. The covering runs are named here, and their results go into the release run (``runs/``) and the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - After an sclk reset alone, the burst controller opened a head's window as soon as the top's own copies had landed (about 1.3 us), while the partition's copies came back until about 8 us. A segment detected with the partition's default configuration was delivered as data, with nothing counted or flagged.
+     - high
+     - After an sclk reset a head's window opens only once that partition's synchronized ``cfg_pending`` has been seen at 1 and has fallen. Copies in traffic never hold a window.
+     - ``test=reset_sclk_config`` (chained behind ``reset_sclk``), which fails on release 1.5's RTL with 20 to 37 wrong decisions in 288 in the windows after each of three resets.
+   * - M2
+     - The canceller took delta from the heads' integer delays k alone. At tau 1.97 (k 1, f 31) and 2.0 (k 2, f 0) the same bits sat one tap apart, so a head at the reset phase, whose k flips with loop noise, split the neighbour's taps and left 3% to 7% wrong decisions.
+     - high
+     - The neighbour buses carry the 7-bit phase register, and delta is the rounded difference of the two heads' phases. The k that travelled with each sample is gone.
+     - ``test=crosstalk_phase`` (chained behind ``phase``), which fails on release 1.5's RTL with 2,930 wrong decisions in 95,648. The model comparison's case ``phase_offsets``, whose neighbour phases change in every cycle.
+   * - M3
+     - The top's copy index and data were cleared by ``rclk_rst_n`` while the sclk side could still load them from a request already in its synchronizer. In silicon the reset reaches the bits at different times, so a mix of old bits and 0 could land, for example head enables that software never set.
+     - medium
+     - Index and data have no reset, as the partition's held copy already had none.
+     - The reset-domain crossing check ``scripts/reset_crossing.tcl`` on every level's synthesized netlist, which lists ``u_ring_node.copy_index`` and ``copy_data`` on release 1.3.1's top and must fail on ``tests/cases/reset_crossing_bad``. A simulation cannot show this fault.

@@ -762,7 +762,7 @@ Release 1.1 handed off the partition's views as in release 1.0 and the top's vie
      - release 1.3: the top's timing views in ``capture``, with ``scan_en``'s setup and hold checks against ``tck``
      - ``flow/mode_views.tcl``, one session a corner
    * - ``spares/rdc_channel.csv``, ``spares/rdc_top.csv``
-     - release 1.3: the spare map of each level, every spare instance with its cell, place (lower left, um), orientation and group; from release 1.3.1 the top's also marks each spare used or free
+     - release 1.3: the spare map of each level, every spare instance with its cell, place (lower left, um), orientation and group (releases 1.3.1 to 1.5 also marked the spares that the metal-only change used)
      - ``scripts/spare_report.py``
    * - ``reports/LEVEL.spare_report.txt``
      - release 1.3: the spares by type, each group's mix and ties, the distance from every row point to a group, the capacity near the units
@@ -786,11 +786,5 @@ Release 1.1 handed off the partition's views as in release 1.0 and the top's vie
      - idle and full-load power of the standard cells and their ratio
      - ``scripts/idle_power``
    * - ``reports/LEVEL.footprint.txt``
-     - release 1.4, under ``build/handoff_fast/`` only: the grade's abstract against release 1.3.1's, class, size and every pin's direction, use and shapes
+     - release 1.4, under ``build/handoff_fast/`` only: the grade's abstract against the 115.2 MHz level's, class, size and every pin's direction, use and shapes
      - ``scripts/compare_lef.py``
-   * - ``eco/rdc_top_metal.connections.csv``
-     - release 1.3.1: every pin that the metal-only change connected or disconnected, with net, instance, cell and place
-     - ``flow/metal_eco.tcl``
-   * - ``reports/mask_report.txt``
-     - release 1.3.1: the top's GDS against release 1.3's, layer by layer, with the layers whose shapes changed
-     - ``scripts/mask_report.py``

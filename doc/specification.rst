@@ -637,12 +637,12 @@ The reference model's read port (``RdcReadPort``) takes the bit, with the cycle 
 Release 1.4
 -----------
 
-Release 1.4 is a second grade of the block for a deck whose tape runs 11% faster and reads the same format at a 128 MHz sample clock. The channel bits per track do not change, so the drum period, the windows and every count that the registers hold stay the same in sclk cycles, and each cycle is shorter. The grade has the function of release 1.3.1 (the partition's RTL as locked, the top's RTL with the patches of ``eco/``) and release 1.3's outline, pins, pin order, partition places and SRAM places, so chip integration can place either grade in the same footprint. It stands beside release 1.3.1 and does not replace it. ``make signoff`` builds and signs off both grades, and releases 1.3 and 1.3.1 keep building as released. The findings on the grade are in *Kinoite-RDC design review*, "Release 1.4 review" (K1 to K4).
+Release 1.4 is a second grade of the block for a deck whose tape runs 11% faster and reads the same format at a 128 MHz sample clock. The channel bits per track do not change, so the drum period, the windows and every count that the registers hold stay the same in sclk cycles, and each cycle is shorter. The grade has the function of release 1.3.1 (the partition's RTL as locked, the top's RTL with the patches of ``eco/``) and release 1.3's outline, pins, pin order, partition places and SRAM places, so chip integration can place either grade in the same footprint. It was released beside release 1.3.1 and does not replace it. The findings on the grade are in *Kinoite-RDC design review*, "Release 1.4 review" (K1 to K4).
 
 Levels and clocks
 ~~~~~~~~~~~~~~~~~
 
-The grade's levels are ``rdc_channel_fast`` and ``rdc_top_fast``, and their modules stay ``rdc_channel`` and ``rdc_top``. Their flow settings (``flow/rdc_channel_fast.tcl``, ``flow/rdc_top_fast.tcl``) source release 1.3's and change only the constraints, the partition's width (fixed at 1,708.8 um) and the pin places, which are generated from release 1.3's partition floorplan. The RTL and testbench are a copy under ``build/fast/src`` with release 1.3.1's patches and then the grade's own (``fast/``) applied.
+The grade's levels are ``rdc_channel_fast`` and ``rdc_top_fast``, and their modules stay ``rdc_channel`` and ``rdc_top``. Their flow settings (``flow/rdc_channel_fast.tcl``, ``flow/rdc_top_fast.tcl``) source the 115.2 MHz levels' and change only the constraints and the pin places, which are generated from the 115.2 MHz partition's floorplan. The RTL and testbench are the main line's copy (see `Release 1.6`_).
 
 .. list-table::
    :header-rows: 1
@@ -825,14 +825,14 @@ The locked testbench and release 1.3.1's patched tests run at the grade's period
 
 The grade's patch set holds one patch, of the top's testbench (``fast/rdc_top_tb.sv.patch``), and changes no RTL. In release 1.3.1's bench a test chained with ``+then`` inherited the first test's stimulus phase across the resets, while the resets returned each timing loop to tau = 2.0, and the 1100 preamble does not acquire such a phase (see `Timing recovery (chan_timing)`_). The ``read_hold`` test therefore failed behind ``ring``, ``phase`` and ``crosstalk``. The patch restarts the stimulus and the reader after the resets of a chained run, so the second test starts as in a run of its own. The first test of a run and every run without ``+then`` are unchanged.
 
-The grade's function is therefore release 1.3.1's. Its equivalence reference is the RTL with release 1.3.1's patches and the grade's applied. The grade's patch changes no RTL, so that reference equals release 1.3.1's patched RTL. The patches in ``eco/`` stay as release 1.3.1 built them, because ``rdc_top_metal``'s equivalence and bench compare the metal-only layout with them (K2).
+The grade's function is therefore release 1.3.1's. Its equivalence reference is the RTL with release 1.3.1's patches and the grade's applied. The grade's patch changes no RTL, so that reference equals release 1.3.1's patched RTL. The patches in ``eco/`` stay as release 1.3.1 built them (K2), and later patch sets are applied after them.
 
 Sign-off
 ~~~~~~~~
 
-Each grade level has its own sign-off configuration (``signoff/rdc_channel_fast.toml``, ``signoff/rdc_top_fast.toml``) with the locked limits of its name and its own design file at the grade's clock. Its ``[frozen]`` table starts from release 1.3's final DEF of the same level and keeps ``ports``, ``pins``, ``pin_order`` and ``outline``, which proves the shared footprint. The project's checks run on the grade's layouts as on release 1.3.1's: the trunk report, idle power, flat timing in three modes at both corners, scan shift, the four-state reset check, the floorplan check and the spare report.
+Each grade level has its own sign-off configuration (``signoff/rdc_channel_fast.toml``, ``signoff/rdc_top_fast.toml``) with the locked limits of its name and its own design file at the grade's clock. Its ``[frozen]`` table starts from the 115.2 MHz final DEF of the same level and keeps ``ports``, ``pins``, ``pin_order`` and ``outline``, which proves the shared footprint. The project's checks run on the grade's layouts as on release 1.3.1's: the trunk report, idle power, flat timing in three modes at both corners, scan shift, the four-state reset check, the floorplan check and the spare report.
 
-Release 1.3.1's ECO starts from release 1.3's routed top as ``make`` rebuilds it, so no change made for the grade may move release 1.3's layout. The grade's changes are settings of its own levels, with three rearrangements that the released levels share: sclk's period and uncertainty come from one clock file per grade, the floorplan stage links a level's named module and takes a fixed partition width, and the sign-off settings that both grades share stand in common files. With them the released levels' build commands and their constraints as the layout tool writes them out are unchanged, and a rebuild gave release 1.3's and 1.3.1's final DEFs byte for byte. Every ``make signoff`` also checks the SHA-256 digests of release 1.3's two final DEFs and release 1.3.1's final DEF against those from run r23 (``runs/released_layouts.sha256``), and fails when a rebuild differs (K4).
+Release 1.3.1's ECO started from release 1.3's routed top as ``make`` rebuilt it, so no change made for the grade could move release 1.3's layout. The grade's changes are settings of its own levels, with three rearrangements that the released levels share: sclk's period and uncertainty come from one clock file per grade, the floorplan stage links a level's named module and takes a fixed partition width, and the sign-off settings that both grades share stand in common files. With them the released levels' build commands and their constraints as the layout tool writes them out were unchanged, and a rebuild gave release 1.3's and 1.3.1's final DEFs byte for byte. Until release 1.6 every ``make signoff`` also checked the SHA-256 digests of the released final DEFs against ``runs/released_layouts.sha256`` and failed when a rebuild differed (K4).
 
 Targets of release 1.4, in each grade level's own sign-off configuration beside the locked limits: hold slack of at least 0.05 ns at both levels, and at the top power on the workload of at most 107.1 mW and a read rate of at least 0.99 words per dclk cycle.
 
@@ -841,7 +841,7 @@ Release 1.5
 
 Release 1.5 is a derivative top, ``rdc_top_1k``, built as a level and a module of that name beside release 1.3.1's ``rdc_top``. The kit's two-port SRAM also comes as 1,024 words of 32 bits (``RM_IHPSG13_2P_1024x32_c2_bm_bist``, 685.49 by 385.37 um), and one such macro holds both 2,048-byte segments of a head. Four of them replace the eight 512x32 buffers and take 1,056,669 um2 against 1,205,201 um2, which is 12% less. The top then needs four SRAM halos instead of eight and one logic channel instead of two.
 
-The derivative is a second part beside release 1.3.1 and does not replace it. Releases 1.3, 1.3.1 and 1.4 keep building as released, and the digest check in ``make signoff`` holds their layouts. The findings on the derivative are in *Kinoite-RDC design review*, "Release 1.5 review" (L1 to L4).
+The derivative is a second part beside the 115.2 MHz top and does not replace it. The findings on the derivative are in *Kinoite-RDC design review*, "Release 1.5 review" (L1 to L4).
 
 What is kept and what changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -865,7 +865,7 @@ What is kept and what changes
      - release 1.4's, with the patch set ``1k/``
      - locked RTL with the patches of ``eco/``
    * - partition
-     - ``rdc_channel`` as release 1.3 built it
+     - ``rdc_channel``, the 115.2 MHz partition
      - the same
    * - module name
      - ``rdc_top_1k``
@@ -883,9 +883,9 @@ What is kept and what changes
      - release 1.3's, with the east edge and the north and south pins moved
      - release 1.3's
 
-The function is release 1.4's, that is release 1.3.1's RTL (the locked RTL with the patches of ``eco/``) and the testbench with the correction of ``fast/``. The derivative's own patch set ``1k/`` is applied after them to a copy under ``build/1k/src``, and ``rtl/`` and ``tb/`` stay as locked. Because the module is named ``rdc_top_1k``, its LEF macro, GDS cell and Liberty cell never share a name with release 1.3.1's ``rdc_top``.
+The function is the main line's (see `Release 1.6`_). The derivative's own patch set ``1k/`` is applied after the main line's patches to a copy under ``build/1k/src``, and ``rtl/`` and ``tb/`` stay as locked. Because the module is named ``rdc_top_1k``, its LEF macro, GDS cell and Liberty cell never share a name with release 1.3.1's ``rdc_top``.
 
-The hardened partition is the one release 1.3 built, with the same netlist, DEF, GDS, abstract and timing views, and with the same instance names, places and orientations at the top. The digest check holds the partition's final DEF, its abstract, its three timing views and its GDS. The GDS is compared with its record dates taken as zero, because the stream writer stamps the run's time there and nothing else in the file differs from run to run.
+The hardened partition is the 115.2 MHz level ``rdc_channel``, with the same netlist, DEF, GDS, abstract and timing views, and with release 1.3's instance names, places and orientations at the top.
 
 Segment buffers in one macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1066,6 +1066,52 @@ The release record gives the macros' power and that of the rest of the top again
 Sign-off and the released builds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/rdc_top_1k.toml`` includes the locked limits of that name and the common top settings, and it takes release 1.3's partition views. The locked limits are release 1.3's top limits with a die-area ceiling of 4,200,000 um2. Each top's configuration names its own SRAM macro. The common file no longer does, because an included file's entries can only be added to and a derivative could not drop the 512x32. Equivalence compares the layout's netlist with the derivative's patched RTL synthesized again.
+``signoff/rdc_top_1k.toml`` includes the locked limits of that name and the common top settings, and it takes ``rdc_channel``'s views. The locked limits are release 1.3's top limits with a die-area ceiling of 4,200,000 um2. Each top's configuration names its own SRAM macro. The common file no longer does, because an included file's entries can only be added to and a derivative could not drop the 512x32. Equivalence compares the layout's netlist with the derivative's patched RTL synthesized again.
 
-``make signoff`` builds and signs off the derivative beside the released levels. The project's checks run on its layout as on the grade's, and each of them was seen to fail on its case. The digest check then holds releases 1.3, 1.3.1 and 1.4 and the partition as they were built.
+``make signoff`` builds and signs off the derivative beside the other levels. The project's checks run on its layout as on the grade's, and each of them was seen to fail on its case.
+
+Release 1.6
+-----------
+
+Release 1.6 mends three faults of the RTL from which every level is built, and lays every level out again from synthesis: ``rdc_channel`` and ``rdc_top`` at 115.2 MHz, the grade's ``rdc_channel_fast`` and ``rdc_top_fast`` at 128 MHz, and the derivative ``rdc_top_1k``. The rules stand in their sections:
+
+* `Burst controller (rdc_burst)`_: after an sclk reset a head's window opens only once its partition has its configuration back, so no decision made with a configuration that software did not set is delivered as data.
+* `Crosstalk canceller (chan_canceller)`_: delta follows the difference of the two heads' phases, k and f, so a neighbour bit keeps its tap where a phase crosses a whole sample. The neighbour buses carry the phase register, and the k that travelled with each sample through the interpolator, equalizer and preliminary detector is gone.
+* `Configuration copies`_: the top's copy index and data have no reset.
+
+Sources and levels
+~~~~~~~~~~~~~~~~~~
+
+Every level builds from a copy of ``rtl/`` and ``tb/`` under ``build/src``, with the patch sets ``eco/`` (release 1.3.1's function), ``fast/`` (release 1.4's bench correction) and ``fix/`` (this release) applied in that order. The derivative applies ``1k/`` after them under ``build/1k/src``. ``rtl/`` and ``tb/`` stay as locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+     - Releases 1.3.1 to 1.5
+   * - top ports, pins, pin order and port budgets
+     - as release 1.3
+     - the same
+   * - partition ports
+     - ``nbr_*_in_delay`` and ``nbr_*_out_delay`` 7 bits wide (the phase register), the rest as release 1.3
+     - ``nbr_*_delay`` 2 bits wide (k)
+   * - partition outline
+     - 1,708.8 by 330 um at both grades
+     - the same
+   * - partition pins
+     - placed by the floorplan's groups, with 20 more on the north and south edges
+     - release 1.3's
+   * - ``rdc_top``
+     - release 1.3.1's function, laid out from synthesis on release 1.3's floorplan
+     - release 1.3.1: a metal-only change on release 1.3's routed top
+   * - floorplans of the tops
+     - release 1.3's for ``rdc_top`` and ``rdc_top_fast``, release 1.5's for ``rdc_top_1k``
+     - the same
+   * - targets
+     - each level's own, as its release set them
+     - the same
+
+The partition keeps release 1.3's width because the tops are floorplanned around it. Its cells now plan to 0.578 of the free core, under the 0.58 that set the width. The 20 new pins lie in the same groups on the north and south edges, so the neighbour buses still cross each channel straight.
+
+The metal-only change of release 1.3.1 and the digest check of the released layouts are not built any more, because every level is laid out again. Their scripts stay in the tree.
