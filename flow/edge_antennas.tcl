@@ -6,6 +6,7 @@ proc edge_antennas {} {
 
     # GUARDED PINS
     set wanted {}
+    set inputs {}
     foreach part [rdc::macros] {
         if {[master_of $part] ne $cfg(partition)} continue
         foreach iterm [$part getITerms] {
@@ -14,9 +15,7 @@ proc edge_antennas {} {
             # a tied input: its tie cell stands at the pin and is kept as it is
             if {[$net isDoNotTouch]} continue
             if {[$iterm isInputSignal]} {
-                set box [$iterm getBBox]
-                lappend wanted [list $net [rdc::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                                    [rdc::um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+                dict lappend inputs [$net getName] $iterm
             } elseif {[$iterm isOutputSignal]} {
                 # With a cell beside each load, a net of more than half the
                 # fan-out limit in loads broke the limit: a buffer at the pin
@@ -40,6 +39,33 @@ proc edge_antennas {} {
                     lappend wanted [list $net {*}[centre $inst]]
                 }
             }
+        }
+    }
+
+    # A net that feeds several partitions' inputs takes a cell beside each of
+    # them: where its other loads and those cells would break the fan-out
+    # limit (a scan-enable net with three partition pins and three other
+    # loads did), a buffer takes the partitions' pins and the cells stand on
+    # its net.
+    dict for {name pins} $inputs {
+        set net [[lindex $pins 0] getNet]
+        set others [lmap load [loads_of $net] {
+            set inst [$load getInst]
+            if {[$inst getMaster] eq $diode || $load in $pins} continue
+            set load
+        }]
+        if {[llength $others] > 0 && [llength $others] + 2 * [llength $pins] > $cfg(edge_fanout_limit)} {
+            insert_buffer -buffer_cell $kit::port_buffer -load_pins [lmap load $pins { sta_pin $load }] \
+                -buffer_name edge_buffer -net_name edge_buffer_net
+            set buffer [driver_of [[lindex $pins 0] getNet]]
+            set box [[lindex $pins 0] getBBox]
+            move_to $buffer [rdc::um [expr {([$box xMin] + [$box xMax]) / 2}]] [rdc::um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            rdc::log "$name: [llength $pins] partition pins behind [$buffer getName]"
+        }
+        foreach iterm $pins {
+            set box [$iterm getBBox]
+            lappend wanted [list [$iterm getNet] [rdc::um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                [rdc::um [expr {([$box yMin] + [$box yMax]) / 2}]]]
         }
     }
 

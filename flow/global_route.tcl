@@ -38,12 +38,18 @@ global_route -end_incremental -congestion_report_file $congestion
 
 # ------------------------------------------------------------------ antennas again
 # The repair's buffers split and move nets, which can leave a new antenna
-# (a reset port's net on the top did).
-global_route -start_incremental
-repair_antennas $cfg(antenna_diode) -ratio_margin $cfg(antenna_ratio_margin)
-rdc::connect_supplies
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+# (a reset port's net on the top did), and the incremental route that
+# follows a repair can lay a net that passed along a new path (a ring port's
+# net of the 128 MHz top did), so the repair is repeated while one is left.
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    repair_antennas $cfg(antenna_diode) -ratio_margin $cfg(antenna_ratio_margin)
+    rdc::connect_supplies
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+    if {![check_antennas]} break
+    rdc::log "antenna round $round left a violation, repairing again"
+}
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------ checks

@@ -562,10 +562,11 @@ set cfg(tree_clocks)       {dclk rclk}
 # the partitions' other clock pins, brought to their sclk pin in shift
 set cfg(partition_clock_pins) {rclk}
 # SRAM clock pins ahead of their leaf (ns), for their inputs' hold: the
-# write port's alone, and at most 0.2 ns, which the sclk skew limit leaves
-# beside the partitions' own spread (0.17 ns) and the 5% derate on the
-# uncommon path (about 0.2 ns)
-set cfg(sram_clock_lead)   {A_CLK 0.2}
+# write port's alone, and at most 0.1 ns, which the sclk skew limit leaves
+# beside the partitions' own spread (0.17 ns), the 5% derate on the uncommon
+# path (about 0.2 ns) and the regions' means, which the padding leaves up to
+# 0.13 ns apart on the extracted top
+set cfg(sram_clock_lead)   {A_CLK 0.1}
 # and no farther from the driver of the net they move to (um)
 set cfg(sram_clock_reach)  150.0
 # the leaf driver of an SRAM clock pin, by kind

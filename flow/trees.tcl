@@ -158,6 +158,7 @@ proc leaf_near {net inst} {
 }
 set joined 0
 set apart {}
+set sync_stages {}
 foreach net [$block getNets] {
     if {![$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set first [driver_of $net]
@@ -167,6 +168,7 @@ foreach net [$block getNets] {
         if {![string match $kit::scan_to* [master_of $next]] || [[$iterm getMTerm] getName] ne "D"} continue
         set a [$first findITerm CLK]
         set b [$next findITerm CLK]
+        lappend sync_stages $first $next
         if {[$a getNet] eq [$b getNet]} continue
         if {[leaf_room [$a getNet]] && [leaf_near [$a getNet] $next]} {
             set leaf [$a getNet]; $b disconnect; $b connect $leaf; incr joined
@@ -178,28 +180,6 @@ foreach net [$block getNets] {
     }
 }
 note "synchronizer stages moved onto one leaf: $joined; left apart: [llength $apart] [join $apart {, }]"
-# A scan hop from a synchronizer's stage to a flip-flop of another unit
-# shares the held net, so no repair could pad its hold: one to a capture
-# word of the read port, behind its gate and 0.3 ns later on the tree,
-# missed hold by 0.11 ns. Such a hop gets a buffer of its own, whose net
-# the repairs may pad.
-set hops {}
-foreach net [$block getNets] {
-    if {![$net isDoNotTouch] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    # the spares' tie nets are held too, and a spare flop is on no chain
-    if {[string match $cfg(spare_prefix)* [$net getName]]} continue
-    set data_loads [lmap iterm [loads_of $net] { if {[[$iterm getMTerm] getName] ne "D"} continue; $iterm getInst }]
-    foreach iterm [loads_of $net] {
-        if {[[$iterm getMTerm] getName] ne "SCD" || [$iterm getInst] in $data_loads} continue
-        $net setDoNotTouch 0
-        insert_buffer -buffer_cell $cfg(scan_hop_buffer) -load_pins [list [sta_pin $iterm]] \
-            -buffer_name scan_hop -net_name scan_hop_net
-        $net setDoNotTouch 1
-        lappend hops [[$iterm getInst] getName]
-    }
-}
-note "scan hops from a synchronizer's stage given a buffer: [llength $hops] [join $hops {, }]"
-estimate_parasitics -placement
 
 # The SRAMs hold their inputs 0.37 ns after the clock at the fast corner, so
 # on the leaf net every data and address pin of the write port took a delay
@@ -465,6 +445,23 @@ foreach line [rdc::scene_slacks] { rdc::log "before repair: $line" }
 # ------------------------------------------------------------------ repair
 repair_timing -setup_margin $cfg(cts_setup_margin) -hold_margin $cfg(cts_hold_margin)
 rdc::connect_supplies
+detailed_placement
+
+# ------------------------------------------------------------------ synchronizer leaves
+# A leaf whose driver stands far from a synchronizer's stage, once the
+# repair has moved cells, takes the strong size of its kind: two stages that
+# the repairs' cell moves carried 285 um apart, on an inverter of size 1,
+# came 0.28 ns after the other ungated leaves and broke sclk's derated skew.
+foreach inst [lsort -unique $sync_stages] {
+    set leaf [[$inst findITerm CLK] getNet]
+    set driver [driver_of $leaf]
+    if {$driver eq "" || [leaf_near $leaf $inst]} continue
+    foreach {kind strong} $cfg(sram_leaf_drivers) {
+        if {![string match $kind [master_of $driver]] || [master_of $driver] eq $strong} continue
+        $driver swapMaster [[ord::get_db] findMaster $strong]
+        rdc::log "[$driver getName] now $strong, for the synchronizer stages that stand apart on its leaf"
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -6,7 +6,7 @@
 set -e
 out=$1
 shift
-new=$out.new
+new=$out.new.$$
 words=0
 mkdir -p "$(dirname "$out")"
 for arg in "$@"; do
