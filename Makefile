@@ -422,7 +422,7 @@ CORNER_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM)/li
 # of a partition's level
 define partition_rules
 $(call stage_rule,$(1),3_4_scan_order,scan_order,$(BUILD)/$(1)/placed.odb flow/scan_lib.tcl)
-$(call stage_rule,$(1),4_1_cts,cts,$(BUILD)/$(1)/3_4_scan_order.odb $(CORNER_LIBS))
+$(call stage_rule,$(1),4_1_cts,cts,$(BUILD)/$(1)/3_4_scan_order.odb $(CORNER_LIBS) flow/trunk_lib.tcl)
 $(call stage_rule,$(1),5_1_grt,global_route,$(BUILD)/$(1)/4_1_cts.odb $(CORNER_LIBS))
 $(call stage_rule,$(1),5_2_route,detail_route,$(BUILD)/$(1)/5_1_grt.odb $(CORNER_LIBS) $(RCX_RULES))
 $(call hold_rules,$(1),$(CORNER_LIBS))

@@ -572,6 +572,8 @@ set cfg(sram_clock_reach)  150.0
 # the leaf driver of an SRAM clock pin, by kind
 set cfg(sram_leaf_drivers) {sg13g2_buf_* sg13g2_buf_8 sg13g2_inv_* sg13g2_inv_8}
 set cfg(region_tolerance) 0.02
+# pads for a partition's clock pin start this far east of it (um)
+set cfg(macro_pad_offset) 30.0
 # the feed buffer of the gates behind a tree's root (the read port's word
 # gates), up to eight gate clock pins over about 150 um
 set cfg(gate_feed_cell)   sg13g2_buf_8

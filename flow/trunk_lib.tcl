@@ -26,11 +26,19 @@ proc centre {inst} {
     set box [$inst getBBox]
     list [rdc::um [expr {([$box xMin] + [$box xMax]) / 2}]] [rdc::um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-# A load's pin, where a macro's pin lies far from the macro's centre
+# A load's pin, where a macro's pin lies far from the macro's centre. Pads
+# for a macro's pin start cfg(macro_pad_offset) um east of it, clear of the
+# gate and its enable pads: in the 128 MHz top eight pads and twelve enable
+# pads at the middle channel's two free rows by the gates pushed three pads
+# into the next channel, 355 um away.
 proc pin_place {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { return [centre [$iterm getInst]] }
-    list [rdc::um $x] [rdc::um $y]
+    set x [rdc::um $x]
+    if {[[[$iterm getInst] getMaster] isBlock] && [info exists ::cfg(macro_pad_offset)]} {
+        set x [expr {$x + $::cfg(macro_pad_offset)}]
+    }
+    list $x [rdc::um $y]
 }
 proc sta_pin {iterm} { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 proc is_register_clock {iterm} { get_property [sta_pin $iterm] is_register_clock }
