@@ -28,7 +28,9 @@ read-hold-hosts-rdc_top_1k: $(D1K_SRC)/applied
 # BAD CASES
 # Each case under tests/cases/read_hold_after_*/ names a host on which
 # release 1.3.1's bench fails read_hold. All cases go into one run, which
-# must fail with every finding that each case's expect lists. Release
+# must fail with every finding that each case's expect lists. Behind
+# crosstalk the host test itself now fails, on the golden files that the
+# fixed canceller of release 1.6 gives. Release
 # 1.3.1's RTL and bench are a copy under build/eco/src with its patches
 # (eco/) alone.
 READ_HOLD_CASES := $(sort $(wildcard tests/cases/read_hold_after_*))
