@@ -465,7 +465,7 @@ These faults were found in the RTL of every configuration after release 1.5 (rdc
      - After an sclk reset alone, the burst controller opened a head's window as soon as the top's own copies had landed (about 1.3 us), while the partition's copies came back until about 8 us. A segment detected with the partition's default configuration was delivered as data, with nothing counted or flagged.
      - high
      - After an sclk reset a head's window opens only once that partition's synchronized ``cfg_pending`` has been seen at 1 and has fallen. Copies in traffic never hold a window.
-     - ``test=reset_sclk_config`` (chained behind ``reset_sclk``), which fails on release 1.5's RTL with 20 to 37 wrong decisions in 288 in the windows after each of three resets.
+     - ``test=reset_sclk_config`` (chained behind ``reset_sclk``): three sclk resets, the last 520 cycles ahead of its edge so that heads 2 and 3 open a window in the wait too. It fails on release 1.5's RTL (heads 0 and 1 after each reset, 21 to 33 wrong decisions in 288 after the first two, and head 2 after the third) and kills the mutant of head 2's wait.
    * - M2
      - The canceller took delta from the heads' integer delays k alone. At tau 1.97 (k 1, f 31) and 2.0 (k 2, f 0) the same bits sat one tap apart, so a head at the reset phase, whose k flips with loop noise, split the neighbour's taps and left 3% to 7% wrong decisions.
      - high

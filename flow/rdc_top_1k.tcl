@@ -139,3 +139,8 @@ proc cfg_place_macros {} {
 # read data pins, and a group planned beside them stands a few um inward.
 # Release 1.3's reach left 3 um for that; the derivative plans with 6.
 set cfg(spare_reach) 94.0
+
+# ------------------------------------------------------------------ clock trees
+# The tree stage's repair keeps the buffers behind the input ports: its
+# remapping took rd_ready's into the logic behind it.
+set cfg(keep_port_buffers) sg13g2_buf_*

@@ -443,6 +443,20 @@ estimate_parasitics -placement
 foreach line [rdc::scene_slacks] { rdc::log "before repair: $line" }
 
 # ------------------------------------------------------------------ repair
+# A top may hold the buffers behind its input ports (cells of the pattern
+# cfg(keep_port_buffers)) out of the repair: in
+# rdc_top_1k the repair's remapping took rd_ready's buffer into the logic
+# behind it and left the port driving that logic, which sign-off refuses.
+if {[info exists cfg(keep_port_buffers)]} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [set net [$bterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach iterm [loads_of $net] {
+            if {[string match $cfg(keep_port_buffers) [master_of [$iterm getInst]]]} {
+                set_dont_touch [get_cells [[$iterm getInst] getName]]
+            }
+        }
+    }
+}
 repair_timing -setup_margin $cfg(cts_setup_margin) -hold_margin $cfg(cts_hold_margin)
 rdc::connect_supplies
 detailed_placement
