@@ -15,13 +15,13 @@ scheme = "synchroniser"
 from = ["u_ring_node.read_hold"]
 reason = "CTRL.read_hold, an rclk register, reaches the read port through the block's two-stage synchronizer (rdc_sync) in dclk"
 
-# Release 1.3's targets (specification, "Release 1.3"): power on the
-# workload and the read port's rate as in release 1.2, and hold at sign-off
-# with the margin that flat timing reads less. Release 1.2's area goal
-# belonged to the respin without spares and is withdrawn.
+# Release 1.6's targets (specification, "Release 1.6"): release 1.3.1's
+# power goal with the spread of a top built again from synthesis, the read
+# port's rate, and hold at sign-off with the margin that flat timing reads
+# less.
 [[goal]]
 figure = "power_mw"
-max = 95.33
+max = 96.42
 
 [[goal]]
 figure = "bench_read_words_per_cycle"
