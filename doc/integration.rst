@@ -696,6 +696,18 @@ The derivative's hand-off is a folder of its own, ``build/handoff_1k/``, with th
 
 What the derivative does not change: the register map, the ring protocol, the read port's valid/ready protocol and its rate, the segment sizes and the loss rules ("Segment loss" below), the scan chains of the partitions and the test modes.
 
+Release 1.6
+-----------
+
+Release 1.6 mends three faults in every level and lays every level out again (specification, "Release 1.6"). For the chip:
+
+* The top's ports, directions, budgets, pins, pin order and outline are unchanged, at both grades and in the derivative.
+* After ``sclk_rst_n`` alone, a head delivers nothing until its partition has its configuration back, about 870 sclk cycles after the release with the ring idle, and its first segment starts at the next window that opens after that. A window due in that wait does not open.
+* The partition's abstract has 7-bit ``nbr_*_in_delay`` and ``nbr_*_out_delay`` pins in place of 2-bit ones, in the same groups on the north and south edges. Only the top connects them.
+* The hand-off holds no connection list or mask report any more, since no level is a metal-only change.
+
+Figures of run r29 are in the README and in ``runs/r29_release_1_6.rst``.
+
 Known limitations
 -----------------
 
