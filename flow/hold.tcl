@@ -15,6 +15,7 @@ foreach mode $cfg(modes) {
     }
 }
 proc read_signoff {folder} {
+    set ::signoff_folder $folder
     foreach scene [get_scenes] {
         set name [$scene name]
         set spef $folder/[dict get $kit::corner_names [lindex [split $name _] end]].spef
@@ -76,12 +77,48 @@ if {[info exists cfg(edge_antenna_cell)]} {
     source flow/edge_antennas.tcl
     free_rows
 }
+# The drivers whose output breaks a slew or capacitance limit on the flow's
+# own extraction, by which the final stage judges the limits. A buffer that
+# the hold repair put on a long wire read 0.30 pF against its 0.30 pF limit
+# there, though not on sign-off's parasitics, and the final stage stopped
+# (the 128 MHz top, release 1.6.1's first build). Sign-off's parasitics are
+# read again after.
+proc electrical_drivers {} {
+    set block [rdc::block]
+    set drivers {}
+    rdc::read_extracted
+    with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+    foreach line [split $limits \n] {
+        if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL"} continue
+        # a load's slew is its driver's to mend
+        if {![$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set inst ""
+            foreach other [$net getITerms] { if {[$other isOutputSignal]} { set inst [$other getInst] } }
+            if {$inst eq ""} continue
+        }
+        if {$inst ni $drivers} { lappend drivers $inst }
+    }
+    read_signoff $::signoff_folder
+    return $drivers
+}
 set added 0
 set rerouted 0
 set rounds 0
-while {[llength [set under [under_margin]]] && $rounds < $cfg(hold_stage_rounds)} {
+# A round runs while hold is under the margin, or while a driver breaks an
+# electrical limit: that driver then takes the next size of its kind.
+while {([llength [set under [under_margin]]] || [llength [set weak [electrical_drivers]]]) && $rounds < $cfg(hold_stage_rounds)} {
     incr rounds
-    rdc::log "round $rounds: hold under [format %.3f $cfg(hold_stage_margin)] ns in [join $under {, }]"
+    if {[llength $under]} {
+        rdc::log "round $rounds: hold under [format %.3f $cfg(hold_stage_margin)] ns in [join $under {, }]"
+    } else {
+        rdc::log "round $rounds: electrical limits broken at [join [lmap inst $weak { $inst getName }] {, }]"
+    }
     set before [net_pins]
     set held {}
     foreach inst [$block getInsts] {
@@ -90,10 +127,31 @@ while {[llength [set under [under_margin]]] && $rounds < $cfg(hold_stage_rounds)
     set cells_before [llength [$block getInsts]]
 
     global_route -start_incremental
-    repair_timing -hold -hold_margin $cfg(hold_stage_margin)
-    # for the loads that the new cells drive: a delay cell at an SRAM data
-    # input broke the SRAM's 0.6 ns slew limit
-    repair_design
+    if {[llength $under]} {
+        repair_timing -hold -hold_margin $cfg(hold_stage_margin)
+        # for the loads that the new cells drive: a delay cell at an SRAM data
+        # input broke the SRAM's 0.6 ns slew limit
+        repair_design
+    } else {
+        foreach inst $weak {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_(\d+)$} $master -> kind size]} {
+                rdc::fail "[$inst getName] ($master) breaks an electrical limit and has no larger size"
+                continue
+            }
+            set bigger ""
+            foreach next {2 4 8 16} {
+                if {$next <= $size} continue
+                set bigger [[ord::get_db] findMaster ${kind}_$next]
+                if {$bigger ne "NULL"} break
+                set bigger ""
+            }
+            if {$bigger eq ""} { rdc::fail "[$inst getName] ($master) breaks an electrical limit and has no larger size"; continue }
+            $inst swapMaster $bigger
+            rdc::log "round $rounds: [$inst getName] $master now [$bigger getName]"
+        }
+        rdc::stop_on_failures
+    }
     set new [expr {[llength [$block getInsts]] - $cells_before}]
     incr added $new
     rdc::log "round $rounds: hold cells added: $new"

@@ -125,6 +125,8 @@ foreach entry $srams {
         set best [new_net sram_leaf_net_$own_leaves]
         [output_of $cell] connect $best
         set least [expr {abs($mx - $px) + abs($my - $py)}]
+        # the leaf that it stands for, whose registers set its lead
+        set own_model($iterm) $nearest
     }
     $iterm connect $best
     note [format "%s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $least]
@@ -196,6 +198,16 @@ foreach entry $srams {
     set lead [dict get $cfg(sram_clock_lead) [[$iterm getMTerm] getName]]
     set leaf [$iterm getNet]
     set want [expr {[arrival $iterm] - $lead}]
+    # A pin on a leaf cell of its own leads the registers of the leaf that
+    # the cell stands for: the strong cell with one pin came 0.17 ns before
+    # them in the 128 MHz top, and the pin was the earliest sclk sink by
+    # 0.1 ns.
+    if {[info exists own_model($iterm)]} {
+        set registers [lmap load [loads_of $own_model($iterm)] { if {![is_register_clock $load]} continue; set load }]
+        if {[llength $registers]} {
+            set want [expr {[tcl::mathop::+ {*}[lmap load $registers { arrival $load }]] / double([llength $registers]) - $lead}]
+        }
+    }
     set best $leaf
     set error [expr {abs([arrival $iterm] - $want)}]
     set net $leaf
@@ -225,11 +237,109 @@ foreach entry $srams {
         $iterm connect $best
     }
     estimate_parasitics -placement
+    # still early (a pin on a leaf of its own): pads in front of it
+    if {[arrival $iterm] < $want - $cfg(region_tolerance)} {
+        regsub -all {[^A-Za-z0-9_]} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _ pad_name
+        set pads [pad ${pad_name}_pad [$iterm getNet] [list $iterm] [list arrival $iterm] $want \
+            $cfg(region_tolerance) $cfg(long_pads)]
+        note [format "%s/%s: %d pads" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [llength $pads]]
+    }
     note [format "%s/%s on %s, %.3f ns (%.3f ns wanted)" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [$best getName] [arrival $iterm] $want]
 }
 
 # ------------------------------------------------------------------ regions
+# Pads that go to free sites (cfg(pad_free_sites)) need the tree's new
+# buffers legal first: left where the builder put them, they hid the free
+# sites, and took the pads' sites in the legalization after.
+if {[info exists cfg(pad_free_sites)]} {
+    rdc::connect_supplies
+    detailed_placement
+    estimate_parasitics -placement
+    set ::pads_to_free_sites 1
+}
+# Where the tree builder's buffers landed far from where it planned them, a
+# small one can drive a long wire: in the 128 MHz top a buf_1 legalized into
+# the west margin fed two leaves of burst registers 100 um away, 0.3 ns late
+# at each of the two stages. With cfg(tree_slew_limit), each of the tree
+# builder's cells under the write gate and the ungated tap whose loads see a
+# slower slew than the limit takes the next size of its kind, before the
+# regions are balanced.
+if {[info exists cfg(tree_slew_limit)]} {
+    proc tree_cells {net} {
+        set found {}
+        set queue [list $net]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            foreach iterm [loads_of $net] {
+                set inst [$iterm getInst]
+                if {[llength [inputs_of $inst]] != 1 || [output_of $inst] eq "" || [is_register_clock $iterm]} continue
+                lappend found $inst
+                lappend queue [[output_of $inst] getNet]
+            }
+        }
+        return $found
+    }
+    # With cfg(tree_cells_to_loads), each of the write tree's cells first
+    # moves to the free site nearest the centre of its loads, the leaves
+    # first: the tree builder planned some of them over the partitions, and
+    # legalization put them in the west margin, 100 to 300 um from their
+    # registers in the channels. The ungated tree is left as built: moved
+    # so, its first cell stood 1 mm from the tap, and its registers in the
+    # west channels came later.
+    if {[info exists cfg(tree_cells_to_loads)]} {
+        set cells [tree_cells $write_net]
+        set moved 0
+        foreach inst [lreverse $cells] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set xs {}; set ys {}
+            foreach iterm [loads_of [[output_of $inst] getNet]] {
+                lassign [pin_place $iterm] lx ly
+                lappend xs $lx; lappend ys $ly
+            }
+            if {![llength $xs]} continue
+            set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+            set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+            lassign [centre $inst] ix iy
+            if {abs($ix - $cx) + abs($iy - $cy) < $cfg(tree_cells_to_loads)} continue
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus NONE
+            set place [free_spot $cx $cy [rdc::um [[$inst getMaster] getWidth]] 400.0 400.0]
+            if {$place eq ""} { $inst setPlacementStatus $status; continue }
+            lassign $place px py orient
+            $inst setOrient $orient
+            $inst setLocation [rdc::dbu_of $px] [rdc::dbu_of $py]
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+        note "tree cells moved to their loads: $moved"
+        estimate_parasitics -placement
+    }
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set resized 0
+        foreach inst [concat [tree_cells $write_net] [tree_cells $ungated_net]] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set worst 0.0
+            foreach iterm [loads_of [[output_of $inst] getNet]] { set worst [expr {max($worst, [slew $iterm])}] }
+            if {$worst <= $cfg(tree_slew_limit)} continue
+            if {![regexp {^(.*)_(\d+)$} [master_of $inst] -> kind size]} continue
+            foreach next {2 4 8 16} {
+                if {$next <= $size} continue
+                set bigger [[ord::get_db] findMaster ${kind}_$next]
+                if {$bigger eq "NULL"} continue
+                note [format "%s %s now %s: slew %.3f ns at its loads" [$inst getName] [master_of $inst] [$bigger getName] $worst]
+                $inst swapMaster $bigger
+                incr resized
+                break
+            }
+        }
+        estimate_parasitics -placement
+        if {!$resized} break
+    }
+    rdc::connect_supplies
+    detailed_placement
+    estimate_parasitics -placement
+}
 # Every sclk region is brought to the latest one's mean leaf latency: pads
 # behind an early gate, in front of the ungated tap, and in front of each
 # partition's enable leaf. A partition's latency inside comes from its view,
@@ -286,6 +396,9 @@ foreach entry $partition_gates {
         $target $cfg(region_tolerance) $cfg(long_pads)]
     note [format "enable %-40s %d pads: %.3f ns" [$register getName] [llength $pads] [arrival $clock_pin]]
 }
+# The other clocks' pads go where legalization puts them: around the read
+# port no free site lies within reach of the dclk mux.
+set ::pads_to_free_sites 0
 rdc::connect_supplies
 detailed_placement
 foreach inst $clock_cells { $inst setPlacementStatus FIRM }

@@ -291,6 +291,7 @@ proc end_arrival {net} {
 }
 set target [tcl::mathfunc::max {*}[lmap end $end_nets { end_arrival [lindex $end 1] }]]
 note [format "latest end %.3f ns" $target]
+set ::pads_to_free_sites [info exists cfg(pad_free_sites)]
 foreach end $end_nets {
     lassign $end names net
     set buffer [driver_of $net]

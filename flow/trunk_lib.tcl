@@ -116,6 +116,74 @@ proc spot {x y width} {
     }
     return $best
 }
+# The nearest site {x y orient} where a cell of this width overlaps no placed
+# cell and no hard blockage, in a row within rise um of the point and within
+# reach um of it along the row, or "" if there is none. The rise keeps a pad
+# in its own channel: searched as far up as along, one pad of the south
+# partition's region went to the middle channel, 360 um away.
+proc free_spot {x y width {reach 400.0} {rise 20.0}} {
+    set block [rdc::block]
+    set site $kit::site_width
+    set x0 [expr {$x - $reach}]
+    set x1 [expr {$x + $reach}]
+    set y0 [expr {$y - $rise}]
+    set y1 [expr {$y + $rise}]
+    # the rows in reach, and what covers each of them
+    set taken {}
+    foreach row $::rows {
+        lassign $row ry rx0 rx1 orient
+        if {$ry + $kit::row_height < $y0 || $ry > $y1 || $rx1 < $x0 || $rx0 > $x1} continue
+        dict set taken $ry {}
+    }
+    foreach b $::blockages {
+        lassign $b bx0 by0 bx1 by1
+        if {$bx1 < $x0 || $bx0 > $x1} continue
+        dict for {ry spans} $taken {
+            if {$ry < $by1 && $ry + $kit::row_height > $by0} { dict lappend taken $ry [list $bx0 $bx1] }
+        }
+    }
+    # cells are gathered a cell's width beyond the reach, so that a site at
+    # its end is judged against them too
+    set dx0 [rdc::dbu_of [expr {$x0 - $width}]]; set dx1 [rdc::dbu_of [expr {$x1 + $width}]]
+    set dy0 [rdc::dbu_of $y0]; set dy1 [rdc::dbu_of [expr {$y1 + $kit::row_height}]]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} continue
+        set b [$inst getBBox]
+        if {[$b xMax] <= $dx0 || [$b xMin] >= $dx1 || [$b yMax] <= $dy0 || [$b yMin] >= $dy1} continue
+        set bx0 [rdc::um [$b xMin]]; set bx1 [rdc::um [$b xMax]]
+        set by0 [rdc::um [$b yMin]]; set by1 [rdc::um [$b yMax]]
+        dict for {ry spans} $taken {
+            if {$ry < $by1 - 1e-3 && $ry + $kit::row_height > $by0 + 1e-3} { dict lappend taken $ry [list $bx0 $bx1] }
+        }
+    }
+    set best ""
+    foreach row $::rows {
+        lassign $row ry rx0 rx1 orient
+        if {![dict exists $taken $ry]} continue
+        set dy [expr {abs($ry - $y)}]
+        if {$best ne "" && $dy >= $least} continue
+        set spans [dict get $taken $ry]
+        # the point itself, and each side of everything in the row
+        set tries [list [expr {$rx0 + round(($x - $rx0) / $site) * $site}]]
+        foreach span $spans {
+            lassign $span sx0 sx1
+            lappend tries [expr {$rx0 + ceil(($sx1 - $rx0) / $site - 1e-6) * $site}] \
+                          [expr {$rx0 + floor(($sx0 - $width - $rx0) / $site + 1e-6) * $site}]
+        }
+        foreach cx $tries {
+            if {$cx < $rx0 - 1e-6 || $cx + $width > $rx1 + 1e-6 || $cx < $x0 || $cx + $width > $x1} continue
+            set cost [expr {$dy + abs($cx - $x)}]
+            if {$best ne "" && $cost >= $least} continue
+            set clear 1
+            foreach span $spans {
+                lassign $span sx0 sx1
+                if {$cx < $sx1 - 1e-6 && $cx + $width > $sx0 + 1e-6} { set clear 0; break }
+            }
+            if {$clear} { set best [list $cx $ry $orient]; set least $cost }
+        }
+    }
+    return $best
+}
 proc move_to {inst x y} {
     set place [spot $x $y [rdc::um [[$inst getMaster] getWidth]]]
     if {$place eq ""} { rdc::fail "no free row near $x $y for [$inst getName]"; return }
@@ -123,6 +191,24 @@ proc move_to {inst x y} {
     $inst setOrient $orient
     $inst setLocation [rdc::dbu_of $px] [rdc::dbu_of $py]
     $inst setPlacementStatus PLACED
+}
+
+# A cell moved from where it stands to the nearest free site (free_spot),
+# and held there (FIRM): legalization moves the cells around it instead.
+proc move_free {inst x y} {
+    set width [rdc::um [[$inst getMaster] getWidth]]
+    # off the rows while the free sites are found
+    $inst setPlacementStatus NONE
+    set place [free_spot $x $y $width]
+    if {$place eq ""} {
+        $inst setPlacementStatus PLACED
+        rdc::fail "no free site within reach of $x $y for [$inst getName]"
+        return
+    }
+    lassign $place px py orient
+    $inst setOrient $orient
+    $inst setLocation [rdc::dbu_of $px] [rdc::dbu_of $py]
+    $inst setPlacementStatus FIRM
 }
 
 # ------------------------------------------------------------------ new cells
@@ -189,6 +275,11 @@ proc chain {name master points step in_net} {
 # the target: each time the first cell of the list that does not overshoot
 # it by more than the tolerance. Where every cell overshoots, the last one is
 # kept if it ends nearer the target. Returns the masters of the pads kept.
+# While ::pads_to_free_sites is 1 (the sclk trunk's ends, regions and enable
+# leaves of a level that sets cfg(pad_free_sites)), each pad goes to the
+# nearest free site at once and is held there, so that what is measured is
+# where it stays; the cells around must then be legal.
+set ::pads_to_free_sites 0
 proc pad {name net loads measure target tolerance masters} {
     set kept {}
     set head $loads
@@ -197,6 +288,7 @@ proc pad {name net loads measure target tolerance masters} {
         set added 0
         foreach master $masters {
             set cell [new_cell ${name}_[expr {[llength $kept] + 1}] $master [expr {$x - 4.0}] $y]
+            if {$::pads_to_free_sites} { move_free $cell [expr {$x - 4.0}] $y }
             set cell_net [new_net [$cell getName]_net]
             foreach iterm $head { $iterm disconnect; $iterm connect $cell_net }
             [input_of $cell] connect $net
