@@ -642,7 +642,7 @@ Release 1.4 is a second grade of the block for a deck whose tape runs 11% faster
 Levels and clocks
 ~~~~~~~~~~~~~~~~~
 
-The grade's levels are ``rdc_channel_fast`` and ``rdc_top_fast``, and their modules stay ``rdc_channel`` and ``rdc_top``. Their flow settings (``flow/rdc_channel_fast.tcl``, ``flow/rdc_top_fast.tcl``) source the 115.2 MHz levels' and change only the constraints and the pin places, which are generated from the 115.2 MHz partition's floorplan. The RTL and testbench are the main line's copy (see `Release 1.6`_).
+The grade's levels are ``rdc_channel_fast`` and ``rdc_top_fast``, and their modules stay ``rdc_channel`` and ``rdc_top``. Their flow settings (``flow/rdc_channel_fast.tcl``, ``flow/rdc_top_fast.tcl``) source the 115.2 MHz levels' and change only the constraints and the pin places, which are generated from the 115.2 MHz partition's floorplan, and, in the top, three settings of the clock tree stage (see `Release 1.6.1`_). The RTL and testbench are the main line's copy (see `Release 1.6`_).
 
 .. list-table::
    :header-rows: 1
@@ -1120,3 +1120,12 @@ Targets
 ~~~~~~~
 
 ``rdc_top`` is now a top built again from synthesis around a partition built again, so its builds vary as release 1.3's did, by 1.09 mW between runs r22 and r20. Following the rule of releases 1.4 and 1.5, its power goal on the workload is release 1.3.1's 95.33 mW with that spread, at most 96.42 mW. The grade keeps 107.1 mW and the derivative 96.8 mW, whose goals already carry the spread. Every level keeps hold of at least 0.05 ns and every top a read rate of at least 0.99 words per dclk cycle.
+
+Release 1.6.1
+-------------
+
+Release 1.6.1 lays out the 128 MHz top ``rdc_top_fast`` again, with release 1.6's function, netlist, floorplan and targets, so that its sclk trunk meets the skew limit with the derate (0.6 ns; release 1.6's top read 0.817 ns). Every other level is release 1.6's layout.
+
+The top's tree stage takes three settings of its own (``flow/rdc_top_fast.tcl``). The pads that balance the sclk regions, the trunk's ends and the partitions' enable leaves go each to the nearest free site as they are tried, and stay there. In release 1.6 they were put on top of each other at the two middle partitions' pins and left to legalization, which strung them along the middle channel's two free rows. The write tree's cells move to the free site nearest the centre of their loads. The cells under the write gate and the ungated tap take a larger size where their loads see a slower slew than 0.10 ns. The burst controller's and the packers' registers that stand in the west channels otherwise came up to 0.3 ns after their trees' means.
+
+Two rules of the flow apply to every level and change no other level's layout. A write clock pin on a leaf cell of its own leads the registers of the leaf that the cell stands for, not its own cell. The hold stage also repairs a driver that breaks a slew or capacitance limit on the flow's own extraction.
