@@ -81,19 +81,19 @@ rdc_top_fast,bench_read_hold_resume_ns,79.3
 rdc_top_fast,bench_read_words_per_cycle,0.9966
 rdc_top_fast,bench_workload_end_ns,289997
 rdc_top_fast,bench_workload_start_ns,18014.5
-rdc_top_fast,cell_area_um2,285741
+rdc_top_fast,cell_area_um2,284355
 rdc_top_fast,core_area_um2,4.29365e+06
 rdc_top_fast,die_area_um2,4.33018e+06
 rdc_top_fast,excepted_endpoints,794
 rdc_top_fast,exceptions,13
-rdc_top_fast,hold_slack_ns,0.086471
+rdc_top_fast,hold_slack_ns,0.07745
 rdc_top_fast,max_delays_ns,57.8125
 rdc_top_fast,period_ns,7.8125
-rdc_top_fast,power_mw,104.806
-rdc_top_fast,setup_slack_ns,0.808202
+rdc_top_fast,power_mw,106.014
+rdc_top_fast,setup_slack_ns,0.116278
 rdc_top_fast,synth_cells,9026
 rdc_top_fast,timed_endpoints,22456
-rdc_top_fast,wire_length_um,1.56568e+06
+rdc_top_fast,wire_length_um,1.59912e+06
 rdc_top_metal,bench_buffer_bits_per_cycle,4
 rdc_top_metal,bench_read_hold_held_ns,26896.9
 rdc_top_metal,bench_read_hold_resume_ns,79.3
