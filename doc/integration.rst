@@ -708,6 +708,13 @@ Release 1.6 mends three faults in every level and lays every level out again (sp
 
 Figures of run r29 are in the README and in ``runs/r29_release_1_6.rst``.
 
+Release 1.6.1
+-------------
+
+Release 1.6.1 lays out the 128 MHz top ``rdc_top_fast`` again (specification, "Release 1.6.1"). Its ports, directions, budgets, pins, pin order, outline, partitions, SRAM places and function are release 1.6's, and so are every other level and its views. For the chip, the grade's top has a new GDS, netlists, SPEF and Liberty views in ``build/handoff_fast/``; its sclk insertion at the slow corner is 3.076 ns where release 1.6's was 3.427 ns, so a chip that balances ``sclk`` across blocks takes the new top's Liberty view. The grade's partition, ``rdc_channel_fast``, is release 1.6's, file for file.
+
+Figures of run r30 are in the README and in ``runs/r30_release_1_6_1.rst``.
+
 Known limitations
 -----------------
 
