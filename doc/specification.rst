@@ -1124,7 +1124,7 @@ Targets
 Release 1.6.1
 -------------
 
-Release 1.6.1 lays out the 128 MHz top ``rdc_top_fast`` again, with release 1.6's function, netlist, floorplan and targets, so that its sclk trunk meets the skew limit with the derate (0.6 ns; release 1.6's top read 0.817 ns). Every other level is release 1.6's layout.
+Release 1.6.1 lays out the 128 MHz top ``rdc_top_fast`` again, with release 1.6's function, synthesized netlist, floorplan and targets, so that its sclk trunk meets the skew limit with the derate (0.6 ns; release 1.6's top read 0.817 ns). Every other level is release 1.6's layout.
 
 The top's tree stage takes three settings of its own (``flow/rdc_top_fast.tcl``). The pads that balance the sclk regions, the trunk's ends and the partitions' enable leaves go each to the nearest free site as they are tried, and stay there. In release 1.6 they were put on top of each other at the two middle partitions' pins and left to legalization, which strung them along the middle channel's two free rows. The write tree's cells move to the free site nearest the centre of their loads. The cells under the write gate and the ungated tap take a larger size where their loads see a slower slew than 0.10 ns. The burst controller's and the packers' registers that stand in the west channels otherwise came up to 0.3 ns after their trees' means.
 
