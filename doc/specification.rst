@@ -148,7 +148,7 @@ The preliminary detector works on the equalized sample before cancellation, so t
 Crosstalk canceller (``chan_canceller``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For each neighbour side (n and s, named by the partition's R0 edges) the canceller keeps a 14-entry history of the neighbour's decisions with their valid bits. Entry 0 is the boundary input register itself and entries 1 to 13 are stored, so with 13 cycles from q to entry 0 and 19 of alignment the aligned bit is entry 6 + delta. A valid decision reads as +1 for a 1 and -1 for a 0, and an invalid one as 0. The own sample q is delayed by 19 cycles. Tap i (0 to 7) of a side multiplies history entry ``10 + delta - i``, where entry 0 is the newest. delta is the difference of the two heads' phases tau, own minus neighbour, rounded to the nearest whole sample (a half rounds up) and limited to -3 to 3. The tap inputs of cycle t take both phases as the phase registers held them in cycle t - 3: the own phase passes two registers, the neighbour's its output register and the boundary input register, and the offset is registered once. Tap 0 then meets the neighbour bit 4 positions before the aligned bit and tap 7 the bit 3 positions after it, and the neighbour bit stays on its tap while either phase moves by a fraction of a sample, also where k steps.
+For each neighbour side (n and s, named by the partition's R0 edges) the canceller keeps a 14-entry history of the neighbour's decisions with their valid bits. Entry 0 is the boundary input register itself and entries 1 to 13 are stored, so with 13 cycles from q to entry 0 and 19 of alignment the aligned bit is entry 6 + delta. A valid decision reads as +1 for a 1 and -1 for a 0, and an invalid one as 0. The own sample q is delayed by 19 cycles. Tap i (0 to 7) of a side multiplies history entry ``10 + delta - i``, where entry 0 is the newest. delta is the difference of the two heads' phases tau, own minus neighbour, rounded to the nearest whole sample (a half rounds up) and limited to -3 to 3. The tap inputs of cycle t take both phases as the phase registers held them in cycle t - 3: the own phase passes two registers, the neighbour's its output register and the boundary input register, and the offset is registered once. Tap 0 then meets the neighbour bit 4 positions before the aligned bit and tap 7 the bit 3 positions after it, and the neighbour bit stays on its tap while either phase moves by a fraction of a sample, also where k steps. Where the difference lies near a half sample, phase noise moves the neighbour bits between two adjacent taps.
 
 ``r = sat8(q_delayed - round_shift(sum of tap_n[i]*b_n[i] + tap_s[i]*b_s[i], 2))``
 
