@@ -1109,8 +1109,8 @@ Every level builds from a copy of ``rtl/`` and ``tb/`` under ``build/src``, with
      - release 1.3's for ``rdc_top`` and ``rdc_top_fast``, release 1.5's for ``rdc_top_1k``
      - the same
    * - targets
-     - each level's own, ``rdc_top``'s power goal with the spread of a new build (see Targets)
-     - as each release set them
+     - each level's own, as its release set them (see Targets)
+     - the same
 
 The partition keeps release 1.3's width because the tops are floorplanned around it. Its cells now plan to 0.578 of the free core, under the 0.58 that set the width. The 20 new pins lie in the same groups on the north and south edges, so the neighbour buses still cross each channel straight.
 
@@ -1119,7 +1119,7 @@ The metal-only change of release 1.3.1 and the digest check of the released layo
 Targets
 ~~~~~~~
 
-``rdc_top`` is now a top built again from synthesis around a partition built again, so its builds vary as release 1.3's did, by 1.09 mW between runs r22 and r20. Following the rule of releases 1.4 and 1.5, its power goal on the workload is release 1.3.1's 95.33 mW with that spread, at most 96.42 mW. The grade keeps 107.1 mW and the derivative 96.8 mW, whose goals already carry the spread. Every level keeps hold of at least 0.05 ns and every top a read rate of at least 0.99 words per dclk cycle.
+No target is relaxed. ``rdc_top``'s power on the workload is at most 95.33 mW, as since release 1.2, the grade's at most 107.1 mW and the derivative's at most 96.8 mW, whose goals were set with the spread of a new build when those levels were planned. Every level keeps hold of at least 0.05 ns and every top a read rate of at least 0.99 words per dclk cycle. A target that a build misses stays in force, and the miss is recorded with its figure until it is met.
 
 Release 1.6.1
 -------------

@@ -15,13 +15,12 @@ scheme = "synchroniser"
 from = ["u_ring_node.read_hold"]
 reason = "CTRL.read_hold, an rclk register, reaches the read port through the block's two-stage synchronizer (rdc_sync) in dclk"
 
-# Release 1.6's targets (specification, "Release 1.6"): release 1.3.1's
-# power goal with the spread of a top built again from synthesis, the read
-# port's rate, and hold at sign-off with the margin that flat timing reads
-# less.
+# The top's targets (specification, "Release 1.6", "Targets"): release
+# 1.3's power goal on the workload, the read port's rate, and hold at
+# sign-off with the margin that flat timing reads less.
 [[goal]]
 figure = "power_mw"
-max = 96.42
+max = 95.33
 
 [[goal]]
 figure = "bench_read_words_per_cycle"
