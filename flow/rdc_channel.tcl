@@ -125,6 +125,10 @@ set cfg(corners) {slow fast}
 set cfg(cts_max_skew)      0.3
 set cfg(cts_cluster_size)  8
 set cfg(cts_max_sink_slew) 0.15
+# The leaves aim at the most that this limit lets the tree aim at (4/5 of
+# it), not at the libraries' pace of 84 ps: a tree of smaller leaf cells,
+# which draws less of the partition's power on the workload.
+set cfg(cts_max_slew)      0.12
 # Both trees end at the same mean latency, so that tck, balanced at the
 # ports by the top, is balanced at the registers too.
 set cfg(equal_trees)       {sclk rclk}

@@ -7,6 +7,9 @@ set cfg(module)      rdc_channel
 set cfg(sdc_func)    constraints/rdc_channel_fast.func.sdc
 set cfg(sdc_shift)   constraints/rdc_channel_fast.shift.sdc
 set cfg(sdc_capture) constraints/rdc_channel_fast.capture.sdc
+# The grade's tree aims at the libraries' pace, as in the layout that it
+# was released with.
+unset cfg(cts_max_slew)
 
 # ------------------------------------------------------------------ floorplan
 set cfg(pin_places) flow/rdc_channel_fast.pins.tcl
