@@ -715,6 +715,13 @@ Release 1.6.1 lays out the 128 MHz top ``rdc_top_fast`` again (specification, "R
 
 Figures of run r30 are in the README and in ``runs/r30_release_1_6_1.rst``.
 
+Release 1.6.2
+-------------
+
+Release 1.6.2 lays out the partition ``rdc_channel`` again, and the tops ``rdc_top`` and ``rdc_top_1k`` around it (specification, "Release 1.6.2"). Ports, directions, budgets, pins, pin order, outlines, SRAM places and function are release 1.6's. For the chip, the 115.2 MHz levels have a new GDS, netlists, SPEF and Liberty views in ``build/handoff/``, and the derivative in ``build/handoff_1k/``. The top's sclk insertion at the slow corner is 2.794 ns where release 1.6's was 2.916 ns, and the derivative's 2.693 ns where it was 2.890 ns, so a chip that balances ``sclk`` across blocks takes the new Liberty views. The partition's clock pins see about 77 ps of slew at typical where they saw about 56 ps. The grade's two levels are release 1.6.1's, file for file.
+
+Figures of run r31 are in the README and in ``runs/r31_release_1_6_2.rst``.
+
 Known limitations
 -----------------
 

@@ -1129,3 +1129,10 @@ Release 1.6.1 lays out the 128 MHz top ``rdc_top_fast`` again, with release 1.6'
 The top's tree stage takes three settings of its own (``flow/rdc_top_fast.tcl``). The pads that balance the sclk regions, the trunk's ends and the partitions' enable leaves go each to the nearest free site as they are tried, and stay there. In release 1.6 they were put on top of each other at the two middle partitions' pins and left to legalization, which strung them along the middle channel's two free rows. The write tree's cells move to the free site nearest the centre of their loads. The cells under the write gate and the ungated tap take a larger size where their loads see a slower slew than 0.10 ns. The burst controller's and the packers' registers that stand in the west channels otherwise came up to 0.3 ns after their trees' means.
 
 Two rules of the flow apply to every level and change no other level's layout. A write clock pin on a leaf cell of its own leads the registers of the leaf that the cell stands for, not its own cell. The hold stage also repairs a driver that breaks a slew or capacitance limit on the flow's own extraction.
+
+Release 1.6.2
+-------------
+
+Release 1.6.2 lays out the partition ``rdc_channel`` again, and the two tops built around it, ``rdc_top`` and ``rdc_top_1k``, with release 1.6's function, synthesized netlists, floorplans, pins and targets, so that ``rdc_top`` meets its power goal on the workload of at most 95.33 mW. The grade's two levels are release 1.6.1's layouts.
+
+The partition's clock tree aims its leaves at a slew of 0.12 ns at the slow corner, 4/5 of the 0.15 ns to which the tree holds the clock pins there, where it aimed at the libraries' pace of 84 ps. Most leaves are then the second size of buffer where they were the fourth and eighth, and the tree's power on the workload falls by about 0.5 mW a partition, four times over at the top. The partition's clock pins then see a slew of about 77 ps at typical, against the limit of 150 ps. The tops balance their sclk regions to the partition's new timing views as before.
