@@ -323,5 +323,15 @@ Every run that decided something has a record here. Figures are placed slow-corn
      - 0
      - 0
      - 364,032, 279,287; 368,722, 284,355; 269,271
+   * - r31
+     - rdc_channel, rdc_top, rdc_top_1k (all five built and judged)
+     - aeb43f7 (its flow change tried first in a development build)
+     - release 1.6.2: the partition's tree stage trials judged on power at the tree stage, then every level built from a clean checkout with an empty build folder: the three changed levels recorded, --release on all five levels, the project's checks, the checks' cases, make handoff, read_hold behind every other test
+     - +0.977, +1.924; +0.827, +0.116; +1.301
+     - 0.000
+     - +0.093, +0.083; +0.097, +0.077; +0.088
+     - 0
+     - 0
+     - 362,512, 280,038; 368,722, 284,355; 264,100
 
-Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ `r09, sign-off <r09_signoff.rst>`_, `r10 to r13, the outline at the starting utilization <r10_r13_outline.rst>`_ `r14, sign-off at the new outline <r14_signoff.rst>`_ `r15, release 1.0 <r15_release.rst>`_ `r16 and r17, release 1.1 <r16_release_1_1.rst>`_ `r18 and r19, release 1.2 <r18_r19_release_1_2.rst>`_ `r20 and r21, release 1.3 <r20_r21_release_1_3.rst>`_ `r22, release 1.3's second release run <r22_release_1_3.rst>`_ `r23, release 1.3.1 <r23_release_1_3_1.rst>`_, `read_hold behind every other test <read_hold_hosts.rst>`_, `r24, the 128 MHz grade's first run <r24_grade_first_run.rst>`_, `r25, release 1.4 <r25_release_1_4.rst>`_ `r26, the derivative's first run <r26_derivative_baseline.rst>`_ `r27, release 1.5 <r27_release_1_5.rst>`_, `r28, release 1.6's development <r28_release_1_6_development.rst>`_ `r29, release 1.6 <r29_release_1_6.rst>`_ and `r30, release 1.6.1 <r30_release_1_6_1.rst>`_.
+Records: `r01 and r03, channel timing <r01_r03_channel_timing.rst>`_ `r02 and r04, top enable paths <r02_top_enables.rst>`_ `r05, buffer placement <r05_top_buffers.rst>`_ `r06 and r07, partition routing <r06_r07_channel_route.rst>`_ `r08, top routing <r08_top_route.rst>`_ `r09, sign-off <r09_signoff.rst>`_, `r10 to r13, the outline at the starting utilization <r10_r13_outline.rst>`_ `r14, sign-off at the new outline <r14_signoff.rst>`_ `r15, release 1.0 <r15_release.rst>`_ `r16 and r17, release 1.1 <r16_release_1_1.rst>`_ `r18 and r19, release 1.2 <r18_r19_release_1_2.rst>`_ `r20 and r21, release 1.3 <r20_r21_release_1_3.rst>`_ `r22, release 1.3's second release run <r22_release_1_3.rst>`_ `r23, release 1.3.1 <r23_release_1_3_1.rst>`_, `read_hold behind every other test <read_hold_hosts.rst>`_, `r24, the 128 MHz grade's first run <r24_grade_first_run.rst>`_, `r25, release 1.4 <r25_release_1_4.rst>`_ `r26, the derivative's first run <r26_derivative_baseline.rst>`_ `r27, release 1.5 <r27_release_1_5.rst>`_, `r28, release 1.6's development <r28_release_1_6_development.rst>`_ `r29, release 1.6 <r29_release_1_6.rst>`_ `r30, release 1.6.1 <r30_release_1_6_1.rst>`_ and `r31, release 1.6.2 <r31_release_1_6_2.rst>`_.

@@ -5,19 +5,19 @@ rdc_channel,bench_read_hold_resume_ns,79.3
 rdc_channel,bench_read_words_per_cycle,0.9966
 rdc_channel,bench_workload_end_ns,321195
 rdc_channel,bench_workload_start_ns,18991.8
-rdc_channel,cell_area_um2,364032
+rdc_channel,cell_area_um2,362512
 rdc_channel,core_area_um2,545953
 rdc_channel,die_area_um2,563904
 rdc_channel,excepted_endpoints,480
 rdc_channel,exceptions,9
-rdc_channel,hold_slack_ns,0.060864
+rdc_channel,hold_slack_ns,0.093128
 rdc_channel,max_delays_ns,8.68
 rdc_channel,period_ns,8.68
-rdc_channel,power_mw,20.5189
-rdc_channel,setup_slack_ns,0.648878
+rdc_channel,power_mw,20.0132
+rdc_channel,setup_slack_ns,0.976769
 rdc_channel,synth_cells,16401
 rdc_channel,timed_endpoints,28166
-rdc_channel,wire_length_um,775508
+rdc_channel,wire_length_um,767608
 rdc_channel_fast,bench_buffer_bits_per_cycle,4
 rdc_channel_fast,bench_read_hold_held_ns,24798.4
 rdc_channel_fast,bench_read_hold_resume_ns,79.3
@@ -43,38 +43,38 @@ rdc_top,bench_read_hold_resume_ns,79.3
 rdc_top,bench_read_words_per_cycle,0.9966
 rdc_top,bench_workload_end_ns,321195
 rdc_top,bench_workload_start_ns,18991.8
-rdc_top,cell_area_um2,279287
+rdc_top,cell_area_um2,280038
 rdc_top,core_area_um2,4.29365e+06
 rdc_top,die_area_um2,4.33018e+06
 rdc_top,excepted_endpoints,794
 rdc_top,exceptions,13
-rdc_top,hold_slack_ns,0.080117
+rdc_top,hold_slack_ns,0.082892
 rdc_top,max_delays_ns,58.68
 rdc_top,period_ns,8.68
-rdc_top,power_mw,95.9751
-rdc_top,setup_slack_ns,2.01555
+rdc_top,power_mw,93.5334
+rdc_top,setup_slack_ns,1.92414
 rdc_top,synth_cells,9026
 rdc_top,timed_endpoints,22456
-rdc_top,wire_length_um,1.55579e+06
+rdc_top,wire_length_um,1.59228e+06
 rdc_top_1k,bench_buffer_bits_per_cycle,4
 rdc_top_1k,bench_read_hold_held_ns,26896.9
 rdc_top_1k,bench_read_hold_resume_ns,79.3
 rdc_top_1k,bench_read_words_per_cycle,0.9966
 rdc_top_1k,bench_workload_end_ns,321195
 rdc_top_1k,bench_workload_start_ns,18991.8
-rdc_top_1k,cell_area_um2,269271
+rdc_top_1k,cell_area_um2,264100
 rdc_top_1k,core_area_um2,4.03372e+06
 rdc_top_1k,die_area_um2,4.06887e+06
 rdc_top_1k,excepted_endpoints,792
 rdc_top_1k,exceptions,13
-rdc_top_1k,hold_slack_ns,0.094539
+rdc_top_1k,hold_slack_ns,0.088419
 rdc_top_1k,max_delays_ns,58.68
 rdc_top_1k,period_ns,8.68
-rdc_top_1k,power_mw,94.9744
-rdc_top_1k,setup_slack_ns,1.31467
+rdc_top_1k,power_mw,92.232
+rdc_top_1k,setup_slack_ns,1.30133
 rdc_top_1k,synth_cells,8993
 rdc_top_1k,timed_endpoints,21887
-rdc_top_1k,wire_length_um,847581
+rdc_top_1k,wire_length_um,839255
 rdc_top_fast,bench_buffer_bits_per_cycle,4
 rdc_top_fast,bench_read_hold_held_ns,24798.4
 rdc_top_fast,bench_read_hold_resume_ns,79.3
