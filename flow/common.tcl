@@ -16,6 +16,22 @@ if {[info exists ::env(RDC_PNR_HOOK)] && $::env(RDC_PNR_HOOK) ne ""} {
     source $::env(RDC_PNR_HOOK)
 }
 if {[info commands ::rdc_pnr_hook] eq ""} { proc ::rdc_pnr_hook {stage} {} }
+
+# The place-and-route tool's own options of a command for a purpose, from its
+# hook; none where the hook gives none.
+proc rdc::tool_options {purpose} {
+    if {[info commands ::rdc_pnr_options] eq ""} { return {} }
+    return [::rdc_pnr_options $purpose]
+}
+# A trial that can be taken back (begin, undo), which only the tool's hook
+# can give.
+proc rdc::trial {action} {
+    if {[info commands ::rdc_pnr_trial] eq ""} {
+        puts "RDC-ERROR: the place-and-route tool's hook has no trials"
+        exit 1
+    }
+    ::rdc_pnr_trial $action
+}
 set_thread_count $rdc::threads
 
 proc rdc::log {text} { puts "RDC: \[$rdc::stage\] $text" }

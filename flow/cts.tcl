@@ -5,11 +5,11 @@ rdc::read_modes func
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------ trees
-# A level that sets cts_max_slew aims its leaves at that slew; else the tree
+# The bound on skew (cfg(cts_max_skew)), the clock-pin slew limit
+# (cfg(cts_max_sink_slew)) and, where the level sets one, the leaves' slew
+# aim (cfg(cts_max_slew)) are the tool's own options; without an aim the tree
 # builder aims at the libraries' own pace.
-set aim [expr {[info exists cfg(cts_max_slew)] ? [list -max_slew $cfg(cts_max_slew)] : {}}]
-clock_tree_synthesis -sink_clustering_size $cfg(cts_cluster_size) -max_skew $cfg(cts_max_skew) \
-    -max_sink_slew $cfg(cts_max_sink_slew) {*}$aim
+clock_tree_synthesis -sink_clustering_size $cfg(cts_cluster_size) {*}[rdc::tool_options partition_tree]
 rdc::connect_supplies
 report_cts -out_file $rdc::build/reports/4_1_cts.tree.txt
 

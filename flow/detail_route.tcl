@@ -22,5 +22,5 @@ rdc::save 5_2_route
 
 # ------------------------------------------------------------------ routed timing
 # Only after the save: extraction drops the router's patches.
-extract_parasitics -ext_model_file $kit::rcx_rules -for_timing
+extract_parasitics -ext_model_file $kit::rcx_rules {*}[rdc::tool_options timing_extraction]
 rdc::report_stage "extracted: "

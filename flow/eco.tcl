@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if {[llength $setup_misses]} { repair_timing -setup -setup_margin 0.0 -few_cells }
+if {[llength $setup_misses]} { repair_timing -setup -setup_margin 0.0 {*}[rdc::tool_options setup_few_cells] }
 # last, for the loads that new cells drive
 repair_design
 # A net held between synchronizer stages takes no buffer: a driver over its

@@ -107,7 +107,7 @@ rdc::stop_on_failures
 # into the room around, and detailed placement finds them legal sites.
 place_new_cells $new_cells
 set locked [lock_start_cells $start_cells]
-global_placement -incremental -density $cfg(eco_density) -skip_routability
+global_placement -incremental -density $cfg(eco_density) {*}[rdc::tool_options eco_spread]
 rdc::connect_supplies
 detailed_placement
 unlock $locked

@@ -15,7 +15,7 @@ rdc::check_grid
 rdc::check_fanout
 set violations $rdc::build/reports/6_final.drc.rpt
 file delete $violations
-detailed_route -check_only -output_drc $violations
+detailed_route {*}[rdc::tool_options drc_check_only] -output_drc $violations
 set markers [rdc::router_markers $violations]
 rdc::log "router violations: $markers"
 if {$markers} { rdc::fail "$markers router violations after the fill (see $violations)" }

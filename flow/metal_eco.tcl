@@ -533,7 +533,7 @@ set congestion $rdc::build/reports/6_final.congestion.rpt
 global_route -end_incremental -congestion_report_file $congestion
 set violations $rdc::build/reports/6_final.drc.rpt
 file delete $violations
-detailed_route -output_drc $violations -bridge_antennas -verbose 1
+detailed_route -output_drc $violations {*}[rdc::tool_options antenna_bridges] -verbose 1
 rdc::connect_supplies
 
 # ------------------------------------------------------------------ checks

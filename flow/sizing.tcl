@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
         set verdict "not a buffer"
     } else {
         set in_net [[lindex $inputs 0] getNet]
-        begin_trial
+        rdc::trial begin
         remove_buffers [list $cell]
         set driver ""
         foreach iterm [$in_net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
@@ -142,7 +142,7 @@ foreach inst [$block getInsts] {
         set now [violations]
         set dv [lmap a $now b $base { expr {$a - $b} }]
         set joined [half_perimeter $in_net]
-        end_trial -undo
+        rdc::trial undo
         set reasons {}
         if {$removed eq "" || $removed >= 1e9} {
             lappend reasons "untimed"

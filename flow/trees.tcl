@@ -64,8 +64,10 @@ foreach {clock nets} $roots {
 # or four sinks (191 leaf buffers for 704 sinks, against 103 in release 1.2),
 # for 0.9 mW more clock power.
 set tree_nets [concat {*}[dict values $roots]]
+# The bound on skew, the clock-pin slew limit and the build without the data
+# paths are the tool's own options.
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -sink_clustering_size $cfg(cts_cluster_size) \
-    -max_skew $cfg(cts_max_skew) -max_sink_slew $cfg(cts_max_sink_slew) -no_timing
+    {*}[rdc::tool_options top_tree]
 rdc::connect_supplies
 report_cts -out_file $rdc::build/reports/4_1_cts.tree.txt
 estimate_parasitics -placement
