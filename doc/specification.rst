@@ -1135,4 +1135,4 @@ Release 1.6.2
 
 Release 1.6.2 lays out the partition ``rdc_channel`` again, and the two tops built around it, ``rdc_top`` and ``rdc_top_1k``, with release 1.6's function, synthesized netlists, floorplans, pins and targets, so that ``rdc_top`` meets its power goal on the workload of at most 95.33 mW. The grade's two levels are release 1.6.1's layouts.
 
-The partition's clock tree aims its leaves at a slew of 0.12 ns at the slow corner, 4/5 of the 0.15 ns to which the tree holds the clock pins there, where it aimed at the libraries' pace of 84 ps. Most leaves are then the second size of buffer where they were the fourth and eighth, and the tree's power on the workload falls by about 0.5 mW a partition, four times over at the top. The partition's clock pins then see a slew of about 77 ps at typical, against the limit of 150 ps. The tops balance their sclk regions to the partition's new timing views as before.
+The partition's clock tree aims its leaves at a slew of 0.12 ns at the slow corner, 4/5 of the 0.15 ns to which the tree holds the clock pins there, where it aimed at the libraries' pace of 84 ps. Most leaves are then buffers or inverters of size 2 where they were of size 4, and the tree's power on the workload falls by about 0.5 mW a partition, four times over at the top. The partition's clock pins then see a slew of about 77 ps at typical, against the limit of 150 ps. The tops balance their sclk regions to the partition's new timing views as before.

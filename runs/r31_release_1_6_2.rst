@@ -16,11 +16,13 @@ SRAMs 0.08 mW. In each partition, by sign-off's table of instances, the
 flip-flops drew 12.13 mW and the 619 cells of the clock tree 3.90 mW;
 sign-off's clock power figure was 4.09 mW.
 The tree's leaves aimed at the slew that the tree builder takes from the
-libraries, 84 ps at the slow corner (its message LPN-0154), so each leaf of
-eight clock pins was a buf_4 or a buf_8.
+libraries, 84 ps at the slow corner: of the 391 leaves (the tree's cells
+that drive flip-flop clock pins), 299 were buf_4 or inv_4, 60 buf_8 or
+inv_8. With the new aim 314 of the 439 leaves are buf_2 or inv_2, and 103
+of size 4.
 
-Each trial ran the partition's tree stage (``flow/cts.tcl``, with the
-options below added to ``clock_tree_synthesis``) on release 1.6.1's
+Each trial ran the partition's tree stage (``flow/cts.tcl``, with the tree
+settings below) on release 1.6.1's
 ``3_4_scan_order.odb``, then read the stage's DEF in OpenROAD at the
 typical corner with placement parasitics and the activity of release
 1.6.1's sign-off workload run, and summed the instances' power. The trial
@@ -31,43 +33,43 @@ for byte.
 .. list-table::
    :header-rows: 1
 
-   * - Options
+   * - Tree settings
      - Tree cells
      - Largest slew at a register, slow
      - Setup after the stage's repair
      - Tree power
      - Partition power
-   * - none (release 1.6.1)
+   * - release 1.6.1's: leaves aimed at the libraries' pace, sink limit 0.15 ns
      - 619
      - 87 ps
      - +0.534 ns
      - 4.246 mW
      - 21.193 mW
-   * - ``-no_inverters``
+   * - the same, buffers alone (no inverters)
      - 454
      - 85 ps
      - +0.522 ns
      - 3.978 mW
      - 20.942 mW
-   * - ``-max_slew 0.12``
+   * - leaves aimed at 0.12 ns
      - 671
      - 120 ps
      - +0.941 ns
      - 3.711 mW
      - 20.687 mW
-   * - ``-max_slew 0.12 -no_inverters``
+   * - leaves aimed at 0.12 ns, buffers alone
      - 536
      - 123 ps
      - +0.409 ns
      - 3.677 mW
      - 20.590 mW
-   * - ``-max_slew 0.14 -max_sink_slew 0.175``
+   * - leaves aimed at 0.14 ns, sink limit 0.175 ns
      - 577
      - 140 ps
      - +0.396 ns
      - 3.366 mW
      - 20.224 mW
-   * - ``-max_slew 0.14 -max_sink_slew 0.175 -no_inverters``
+   * - leaves aimed at 0.14 ns, sink limit 0.175 ns, buffers alone
      - 449
      - 143 ps
      - +0.512 ns
@@ -79,8 +81,8 @@ The flow holds the tree to a sink slew of 0.15 ns at the slow corner, which
 keeps a margin under sign-off's 150 ps at typical, and the tree builder aims
 at most at 4/5 of that limit: 0.12 ns. That aim was kept
 (``cfg(cts_max_slew)`` in ``flow/rdc_channel.tcl``, commit aeb43f7). An aim
-of 0.14 ns needs the limit raised to 0.175 ns and was not taken;
-``-no_inverters`` gave no more power and was not taken either. The
+of 0.14 ns needs the limit raised to 0.175 ns and was not taken; a tree of
+buffers alone gave no more power and was not taken either. The
 grade's partition unsets the aim and keeps its released layout.
 
 The development build then routed the partition and both tops built around
@@ -253,6 +255,9 @@ Hand-off: ``build/handoff/`` 48 files, ``build/handoff_fast/`` 50 files and
 
 ``read_hold`` behind each other test of the bench: 14 of 14 hosts at each
 of the three tops, each resuming 79.3 ns after the clear.
+
+CI (``make ci``) on a clean clone of f408e67 with an empty home folder
+passed in 1,311 s, while the layouts were built again beside it.
 
 Not run: the stricter antenna deck and the kit's density rules.
 
